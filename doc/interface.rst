@@ -153,14 +153,14 @@ Parameter registers
 
 Each quadrant has its own weights, cuts and enable.
 
-==========  ==========================================================  =======
-register    contents                                                    reset
-==========  ==========================================================  =======
+==========  ===========================================================  =======
+register    contents                                                     reset
+==========  ===========================================================  =======
 weights     ``data[4*sl+3:4*sl]``: unsigned weight of superlayer ``sl``  none
             (0 to 4); ``data[31:20]`` ignored
 cuts        ``data[8*o+7:8*o]``: unsigned cut of outer superlayer ``o``  none
-enable      ``data[0]``: the quadrant accepts seeds                     0
-==========  ==========================================================  =======
+enable      ``data[0]``: the quadrant accepts seeds                      0
+==========  ===========================================================  =======
 
 The outer superlayer ``o`` uses the weight of superlayer 0, 1, 3 and 4 for
 ``o`` = 0 to 3; the seed uses the weight of superlayer 2. Tables, weights and
@@ -183,7 +183,8 @@ A seed is accepted for quadrant ``q`` when it is valid, its sector is below
 ``SECTORS``, it lies in quadrant ``q``, its cycle is accepted (see Reset) and
 the enable of ``q`` is 1. An enable written in configuration cycle ``c``
 applies to seeds of cycle ``c+1`` onward. While ``bist_en`` or ``test_mode``
-is 1 every enable reads as 0 and enable writes are ignored.
+is 1 every enable is cleared and enable writes are ignored; the enables stay
+0 after the mode ends until they are written again.
 
 Seed queue
 ~~~~~~~~~~
@@ -293,7 +294,7 @@ is all zeros.
 bits       field      meaning
 =========  =========  ==========================================================
 [31:18]    time       fitted time, finder units, modulo ``2**14``
-[17:14]    lr         left-right bit of the candidate linked in ``o`` (0 if none)
+[17:14]    lr         left-right bit of the candidate linked in ``o`` (0 if ``o`` is not in ``M2``)
 [13]       refit      a candidate was dropped by the cut
 [12:9]     mask       ``M2``: bit ``o`` set when outer superlayer ``o`` is linked
 [8:1]      sector     global sector of the seed
@@ -328,7 +329,7 @@ The merge drops the track of quadrant ``q`` in cycle ``t`` when its key matches
 
 Only tracks that were sent out enter the history. A dropped slot is all zeros.
 Tags repeat every ``2**TAGW`` = 64 cycles, more than the widest spread between
-two candidates that can meet in this comparison (46 cycles), so a tag never
+two candidates that can meet in this comparison (43 cycles), so a tag never
 aliases.
 
 Reset
@@ -365,8 +366,9 @@ mode port 0 of every SRAM belongs to the BIST controller, so configuration
 table writes are ignored, and every quadrant enable reads 0. Weight and cut
 writes still take effect.
 
-With ``bist_en`` = 1 and the reset released, the first cycle with
-``bist_start`` = 1 starts the run. All eight macros are tested in parallel at
+With ``bist_en`` = 1, the first cycle from ``r + 4`` on (the first accepted
+cycle after the reset, as for segments) with ``bist_start`` = 1 starts the
+run; ``bist_start`` in earlier cycles is ignored. All eight macros are tested in parallel at
 the functional clock: a March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; r0) on port 0 with a solid and a checkerboard background, then a
 read march on port 1 with port 0 writing each background. Read data of port 1
@@ -382,34 +384,56 @@ and reload tables, weights, cuts and enables.
 Scan
 ----
 
-``test_mode`` = 1 holds both ports of every SRAM deselected and every quadrant
-enable at 0. With ``scan_en`` = 1 the chains shift on ``clk`` at up to 25 MHz.
-Each chain holds at most 1,000 flip-flops. After a scan test, reset the design
-and reload the configuration enables; table contents are kept.
+``test_mode`` = 1 holds both ports of every SRAM deselected, clears every
+quadrant enable and ignores enable writes; it acts on the seeds and enable
+writes of its own cycle. The enables stay 0 when ``test_mode`` falls, until
+they are written again. Table reads and writes that reach an SRAM while
+``test_mode`` is 1 are lost, so a seed read near a change of ``test_mode`` has
+an undefined table word, and no configuration should be sent in test mode.
+With ``scan_en`` = 1 the chains shift on ``clk`` at up to 25 MHz. Each chain
+holds at most 1,000 flip-flops. A shift overwrites every flip-flop, weights
+and cuts included, so after a scan test the design is reset and its weights,
+cuts and enables are reloaded; table contents are kept.
 
 Outcomes where requests meet
 ----------------------------
 
-=================================================  =================================================
-case                                               outcome
-=================================================  =================================================
-two candidates of one cycle on one sector           the higher slot is stored
-hit-store write and window read on one sector,      the seed sees candidates of cycles up to
-one cycle                                           ``a + w + 3``, none later
-four seeds into one quadrant, full queue            list order, newest dropped by slot order
-configuration write and seed read, one address      the seed gets the new word (``a + w >= c``)
-weight or cut write with seeds in flight            seeds with ``a + w >= c`` use the new value
-duplicates in one cycle                              ``q`` survives against ``(q+1) mod 4``, (3, 0) too
-duplicates up to ``HIST`` cycles apart                the earlier copy survives
-tag exactly ``LINK_EARLY`` cycles older             linked; one cycle older is not
-entry older than ``2**(TAGW-1)`` at a top-bit flip  cleared, whether or not it could link
-seed without linkable candidate                     no track
-first cycle after reset                             cycle ``r + 4`` is the first accepted
-reset in mid-traffic                                tracks to ``f + 4`` normal, then zeros
-BIST or scan with traffic in flight                 enables read 0 in the mode; a reset ends the mode
-configuration address out of range                  ignored
-window past the end of the store                    reads as empty
-=================================================  =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - two candidates of one cycle on one sector
+     - the higher slot is stored
+   * - hit-store write and window read on one sector in one cycle
+     - the seed sees candidates of cycles up to ``a + w + 3``, none later
+   * - four seeds into one quadrant, full queue
+     - list order, newest dropped by slot order
+   * - configuration write and seed read on one address
+     - the seed gets the new word when ``a + w >= c``
+   * - weight or cut write with seeds in flight
+     - seeds with ``a + w >= c`` use the new value
+   * - duplicates in one cycle
+     - ``q`` survives against ``(q+1) mod 4``, the pair (3, 0) included
+   * - duplicates up to ``HIST`` cycles apart
+     - the earlier copy survives
+   * - candidate exactly ``LINK_EARLY`` cycles older than its seed
+     - linked; one cycle older is not
+   * - entry older than ``2**(TAGW-1)`` cycles at a top-bit flip
+     - cleared, whether or not it could link
+   * - seed without a linkable candidate
+     - no track
+   * - first cycle after reset
+     - cycle ``r + 4`` is the first accepted
+   * - reset in mid-traffic
+     - tracks up to ``f + 4`` as normal, then zeros
+   * - BIST or scan entry with traffic in flight
+     - enables cleared and kept at 0; reset and reload after the mode
+   * - configuration address out of range
+     - ignored
+   * - window past the end of the store
+     - reads as empty
 
 Partition ports
 ---------------
@@ -417,36 +441,36 @@ Partition ports
 ``tlk_linker`` registers every input and output within about 50 um of its pin.
 Widths are for ``SECTORS`` = 128.
 
-=====================  =====  =============  ============================================
-port                   dir    width          function
-=====================  =====  =============  ============================================
-``clk``                in     1              clock
-``rst_n``              in     1              reset from the top's tree, active low
-``cand_data``          in     16 x CW = 288  candidate ``j = 4*o + k``
-``cand_tag``           in     ``TAGW``       tag of this cycle's candidates
-``seed_valid``         in     1              a seed is presented
-``seed_index``         in     ``LW``         local index of the seed's sector
-``seed_lr``            in     1              left-right bit
-``seed_drift``         in     10             drift time
-``seed_arrival``       in     ``ARRW``       arrival count ``A_s``
-``seed_window``        in     32             window word
-``seed_offset``        in     32             offset word
-``cfg_valid``          in     1              write a parameter register
-``cfg_select``         in     1              0 weights, 1 cuts
-``cfg_data``           in     32             register data
-``trk_valid``          out    1              a track is presented
-``trk_index``          out    ``LW``         local index of the seed's sector
-``trk_time``           out    14             fitted time
-``trk_mask``           out    4              ``M2``
-``trk_refit``          out    1              refit flag
-``trk_lr``             out    4              left-right bits
-``trk_key_index``      out    4 x ``LW``     local index of the candidate in ``o``
-``trk_key_tag``        out    4 x ``TAGW``   tag of the candidate in ``o``
-``scan_en``            in     1              scan shift enable
-``test_mode``          in     1              scan test mode
+=====================  =====  ===============  ============================================
+port                   dir    width            function
+=====================  =====  ===============  ============================================
+``clk``                in     1                clock
+``rst_n``              in     1                reset from the top's tree, active low
+``cand_data``          in     16 x CW = 288    candidate ``j = 4*o + k``
+``cand_tag``           in     ``TAGW``         tag of this cycle's candidates
+``seed_valid``         in     1                a seed is presented
+``seed_index``         in     ``LW``           local index of the seed's sector
+``seed_lr``            in     1                left-right bit
+``seed_drift``         in     10               drift time
+``seed_arrival``       in     ``ARRW``         arrival count ``A_s``
+``seed_window``        in     32               window word
+``seed_offset``        in     32               offset word
+``cfg_valid``          in     1                write a parameter register
+``cfg_select``         in     1                0 weights, 1 cuts
+``cfg_data``           in     32               register data
+``trk_valid``          out    1                a track is presented
+``trk_index``          out    ``LW``           local index of the seed's sector
+``trk_time``           out    14               fitted time
+``trk_mask``           out    4                ``M2``
+``trk_refit``          out    1                refit flag
+``trk_lr``             out    4                left-right bits
+``trk_key_index``      out    4 x ``LW``       local index of the candidate in ``o``
+``trk_key_tag``        out    4 x ``TAGW``     tag of the candidate in ``o``
+``scan_en``            in     1                scan shift enable
+``test_mode``          in     1                scan test mode
 ``scan_in``            in     ``SCAN_LINKER``  chain inputs
 ``scan_out``           out    ``SCAN_LINKER``  chain outputs
-=====================  =====  =============  ============================================
+=====================  =====  ===============  ============================================
 
 A candidate word is ``CW = LW + 12`` bits: ``[0]`` valid, ``[10:1]`` drift,
 ``[11]`` lr, ``[LW+11:12]`` local index. ``cand_tag`` is presented in every

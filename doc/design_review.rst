@@ -1,0 +1,127 @@
+Bidarka-TLK design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it.
+Each worked concrete cases through the plan and reported only faults that a
+failing case shows. A second review of the plan added cases S1 to S4. The table
+keeps each finding with its fix and the bench run or flow run that covers it;
+bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Seeds in sectors 31 (quadrant 0) and 32 (quadrant 1) of one track, with
+       an earlier seed queued in quadrant 0: its copy leaves one cycle later
+       and both copies go out. At the phi wrap the rules "q-1" and "keep the
+       lower" disagreed.
+     - high
+     - The merge keeps the neighbours' keys for 16 cycles and the earlier copy
+       survives; in one cycle quadrant q survives against (q+1) mod 4, so
+       quadrant 3 survives against quadrant 0.
+     - ``boundary``
+   * - R2
+     - Global sector 33 is local 41 in quadrant 0 and local 9 in quadrant 1, so
+       keys in local indices never matched and output seed sectors were
+       ambiguous.
+     - high
+     - Partitions stay identical and local; the merge converts keys and seed
+       sectors to global.
+     - ``boundary``, every run's seed-sector check
+   * - R3
+     - A lone hit at cycle 1000 with an 8-bit tag reads as age 0 at cycle 1256
+       and is linked.
+     - high
+     - At each flip of the tag's top bit the entries whose tag top bit equals
+       the new value are cleared; 2^5 exceeds the longest link age of 27.
+     - ``expiry``
+   * - R4
+     - A stage gated by its own valid never captures the seed behind a bubble,
+       and gated valid flops repeat a track every cycle.
+     - high
+     - Data registers are gated by the feeding stage's valid; valid bits are
+       never gated.
+     - ``bubbles``, gate-level runs, mutants
+   * - R5
+     - A valid hit-store entry behind a closed gate keeps its valid bit through
+       reset and is linked after it.
+     - high
+     - Every gate enable is ORed with the internal reset and the tag clear; the
+       minimum reset length is 6 cycles.
+     - ``reset``, gate-level runs from random starts
+   * - R6
+     - At 160 sectors with 8 bins, local sector 39 needs address 639, which
+       truncates to sector 7's word; a sector count not divisible by 4 leaves
+       sectors without a quadrant.
+     - high
+     - SECTORS is a multiple of 4 by assertion; the bin takes 8 - clog2(SECTORS/4)
+       bits; configuration addresses past the quadrant are ignored.
+     - elaboration assertion, ``config``
+   * - R7
+     - After BIST the word 0xFFFFFFFF gives window start 255 in a 48-entry
+       store, which reads X in RTL and an aliased entry in the netlist; the
+       same happens at power-up.
+     - high
+     - Entries past the store read as empty; a per-quadrant enable, reset to 0
+       and forced to 0 in BIST and scan, blocks seeds until the tables are
+       loaded.
+     - ``window``, ``config``, ``bist``
+   * - R8
+     - 400 bus bits cross every vertical cut; a 70 um band gives 102 met3
+       tracks, and met5 over the blocks 256, with nothing left for other long
+       nets or power.
+     - high
+     - North band of about 150 um with a placement blockage over its bus part;
+       sparse met5 straps over the blocks; the band is resized from the first
+       global route.
+     - top placement and global route (runs/)
+   * - R9
+     - 100 + 4 x 683.1 + 4 x 480 + 7 x 40 = 5,032 um against an outline of
+       5,020 um, no core margin, and S3's port-0 pins faced the die edge.
+     - medium
+     - Outline derived from the blocks, about 5,100 by 1,110 um, with a 60 um
+       east zone and margins.
+     - floorplan check in CI
+   * - R10
+     - A 0 ns minimum input delay on the segments needs about one delay cell
+       per bit for hold.
+     - medium
+     - Minimum input delay 0.2 ns, the finders' fastest clock-to-output, in the
+       limits and the integration notes; at most one delay cell per bit.
+     - hold-buffer share, early and full sign-off hold
+   * - S1
+     - With keys of sectors only, a track of a seed in sector 32 in cycle 8 is
+       dropped against a track of a seed in sector 31 in cycle 0 that links the
+       same outer sectors with other segments.
+     - high
+     - Keys carry each linked candidate's tag as well as its sector; both must
+       match. Every partition stamps a candidate with the same tag, and tags
+       repeat only after 64 cycles.
+     - ``boundary``
+   * - S2
+     - A seed that waited in its queue aged its candidates against the read
+       cycle, so a later hit with a smaller residual won over its own.
+     - high
+     - Seeds carry their arrival count through the queue; ages and residuals
+       count from the seed's own tag, with residual
+       r = (d_c + offset - d_s) + 32 (t_c - t_s).
+     - ``bubbles``
+   * - S3
+     - Seeds with empty windows gave tracks with empty keys, which all matched,
+       and four unrelated tracks of one cycle removed each other in a ring.
+     - high
+     - A seed whose final mask is empty gives no track, so no key is empty.
+     - ``bubbles``
+   * - S4
+     - Configuration sent right after the reset pin rises was dropped silently
+       while the tree held the logic in reset.
+     - medium
+     - The first accepted cycle is fixed at 4 cycles after ``rst_n`` rises;
+       earlier segments and configuration are ignored.
+     - ``reset``

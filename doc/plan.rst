@@ -1,0 +1,248 @@
+Bidarka-TLK implementation plan
+===============================
+
+Bidarka-TLK is the segment linker of a drift-chamber 2D track trigger. It sits
+in a strip of the trigger ASIC between the segment finders, which abut its
+north edge, and the track-decision block to the south. Every 104 MHz clock it
+takes up to 20 segments, links each seed of the middle superlayer with the
+nearest-in-time segments of the four outer superlayers, fits a track time and
+sends up to four tracks south. It is built in sky130 with the sky130_fd_sc_hd
+cells, as four copies of one hardened partition (``tlk_linker``, one per phi
+quadrant) and a top level (``tlk_top``) that holds eight 512x32 table SRAMs,
+the seed queues, the candidate crossbar, the configuration decoder, the track
+merge, memory BIST and the scan and clock structure.
+
+The behaviour at every port is specified in *Bidarka-TLK interface
+specification*. This plan covers how the design is split, sized, clocked,
+placed and powered, and derives the main figures.
+
+Data flow
+---------
+
+Segments enter at the north pins and are registered there. The input stage
+detects configuration cycles, splits seeds from candidates and computes each
+candidate's quadrant mask. Candidates are broadcast along the north band to
+the four crossbar stations, one above each partition, which select their
+quadrant's candidates, convert them to local indices and drive the
+partition's ``cand_`` ports. Seeds go to their quadrant's queue. The queue
+head is the address register of port 1 of both of the quadrant's SRAMs, which
+sit beside the partition. The read data are captured beside the SRAMs and
+enter the partition with the seed. The partition's tracks go south to the
+merge, which converts them to global sectors, removes duplicates and drives
+``trk_data``.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+The seed latency without contention is 19 cycles against the limit of 20.
+
+=================================================  =======  ================
+step                                               edges    level
+=================================================  =======  ================
+input register at the north pins                   1        top
+classification and broadcast                       1        top
+seed-queue head (port-1 address register)          1        top
+SRAM read, captured beside the SRAM                2        top
+partition input register                           1        partition
+window read, residuals, nearest, fit, cut, refit   12       partition
+merge and output register                          1        top
+spare                                              1
+=================================================  =======  ================
+
+Candidates take three edges to reach the partition and a fourth to be
+written into the hit store. The window read is two edges after the seed's
+partition input register and forwards a write of the same edge, so a
+candidate of the seed's cycle or of the three cycles after it is seen when the
+queue is empty.
+
+Sizes
+-----
+
+``SECTORS`` = 128 gives 32 sectors per quadrant and 48 hit-store entries per
+outer superlayer (the quadrant plus 8 sectors of overlap each side). The table
+address is {bin, left-right, quadrant sector}: 5 bits of sector leave 3 bits
+for the drift-time bin.
+
+Time tags
+~~~~~~~~~
+
+A seed waits at most ``QDEPTH`` = 8 cycles in its queue and sees candidates up
+to 3 cycles newer than itself, and a candidate can link when it is at most
+``LINK_EARLY`` = 16 cycles older. The oldest entry that can link is therefore
+8 + 3 + 16 = 27 cycles old at the window read, and a tag of 6 bits gives
+2^5 = 32 > 27, so no linkable entry is ever cleared by the expiry rule and
+ages modulo 64 are exact.
+
+Merge history
+~~~~~~~~~~~~~
+
+Two copies of one track leave their partitions at most the difference of their
+queue waits (8 cycles) plus the spread of the two seeds' arrival (up to 8
+cycles) apart, so the history covers ``HIST`` = 16 cycles. Two candidates that
+meet in a key comparison can be at most 16 + 8 + 16 + 3 = 43 cycles apart
+in arrival, below the tag period of 64, so equal tags mean the same segment.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the west edge. A spine carries it to the middle
+of the strip, and a balanced tree spreads it east and west, so the four
+quadrants see the same insertion delay. SRAM and partition clock pins hang on
+the register tree, with the partitions' own insertion delay allowed for.
+
+==========  ===========  ===========================================  ====================
+mode        clock        case analysis                                timed
+==========  ===========  ===========================================  ====================
+func        9.615 ns     scan_en 0, test_mode 0, bist_en 0            functional paths
+shift       40 ns        test_mode 1, bist_en 0, scan_en live         shift and capture
+bist        9.615 ns     scan_en 0, test_mode 0, bist_en 1            collars and BIST
+==========  ===========  ===========================================  ====================
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp_4`` cells behind the wrapper
+``tlk_clock_gate``, with ``scan_en`` on their test pin. They gate the data
+registers of hit-store entries and pipeline stages, each enabled by the valid
+bit of the stage that feeds it, and the configuration and history registers.
+Valid bits are never gated. Every enable is ORed with the internal reset and,
+in the hit store, with the tag clear, so that reset and expiry reach every
+register behind a gate.
+
+Reset
+-----
+
+``rst_n`` is registered at the west edge and passed through a registered tree
+of depth 4 to every register of both levels: stages 1 and 2 are at the top,
+and each partition adds stages 3 and 4 behind its pin. All registers therefore
+enter and leave reset in the same cycle. The minimum reset length of 6 cycles
+covers the tree (4), the clock-gate latch that must open on the reset (1) and
+the clearing edge (1).
+
+Memories
+--------
+
+Each quadrant has a window table and an offset table, both
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros behind the wrapper ``tlk_sram``.
+Port 1 serves seeds: the queue head drives the address, the macro latches it on
+the rising edge and delivers data after the falling edge, and a register
+beside the macro captures it. The read therefore has half a cycle, so the
+capture register sits within about 50 um of the ``dout1`` pins and no BIST
+logic lies between them. Port 0 serves configuration writes and BIST. A
+configuration write reaches a write register beside the macro one cycle after
+decoding; when it meets a seed read at the same address in the same cycle, the
+seed takes the write register's data.
+
+The macro has only a typical Liberty view, so every SRAM timing figure is an
+estimate with a 10% derate. The functional SRAM paths (read address, read data
+and configuration writes) must keep 0.5 ns of setup slack with the collars in
+place.
+
+The BIST controller at the west drives all eight collars in parallel through
+three registered stages, and the fail flags return through three stages. The
+run is a March C- on port 0 with a solid and a checkerboard background and a
+read march on port 1 with port 0 writing the backgrounds. BIST overwrites the
+tables, so a reset and a reload follow it.
+
+Floorplan
+---------
+
+The strip is about five times as long as it is tall. From west to east:
+
+    | west | S0 | P0 | P1 | S1 | S2 | P2 | P3 | S3 | east |
+
+Each Sq is the stack of quadrant q's two SRAMs and each Pq a partition. The
+quadrants are placed in mirrored pairs, so that every partition sits beside its
+own SRAM stack and the partitions of a pair are one channel apart.
+
+Outline
+~~~~~~~
+
+==========================  =======================================  ==========
+item                        derivation                               um
+==========================  =======================================  ==========
+west zone                   clock entry, scan and BIST pins, BIST    100
+                            controller, S0's port-0 logic
+SRAM stacks                 4 x 683.1                                2,732.4
+partitions                  4 x 480                                  1,920
+channels                    7 x 40                                   280
+east zone                   S3's port-0 logic                        60
+width                                                                5,092.4
+south band                  merge and output registers               60
+SRAM stack                  2 x 416.5 + 40                           873
+north band                  input stage, stations, segment bus       150
+height                      with core margins                        about 1,110
+==========================  =======================================  ==========
+
+The die is therefore about 5.7 mm2, above the statement's estimate of
+4.5 mm2 because the macro is 0.285 mm2 rather than 0.25 and the segment bus
+needs its band. Every channel between hard blocks is at most 50 um wide.
+
+SRAM orientation
+~~~~~~~~~~~~~~~~
+
+In R0 the macro has its port-1 read data and most port-1 address pins on its
+north edge, ``csb1`` on its east edge, and port 0 on its south and west edges.
+The lower macro of a stack is placed in R0 and the upper one in MX, so both
+read-data buses face the 40 um channel between them, where the capture
+registers sit, and port 0 faces the north and south bands. S0 and S2 keep this
+orientation; S1 and S3 are mirrored about the vertical axis (MY and R180), so
+the east-edge pins of every stack face its own partition.
+
+Segment bus
+~~~~~~~~~~~
+
+Any candidate can belong to any quadrant, so the 400-bit bus crosses every
+vertical cut of the strip, with about 100 other long nets beside it
+(configuration, reset, BIST stations and the partitions' scan chains). Over the
+blocks only met5 is free: 873 um / 3.4 um gives 256 tracks, about 200 of them
+usable while the top's met5 straps over the blocks stay sparse. The remaining
+300 wires run on met1 and met3 in the north band at about 2 usable tracks per
+micrometre, which sets the band at 150 um. The top's cells use the rows of the
+stations, the queue and collar channels, the west and east zones and the south
+band; the upper part of the north band is a placement blockage kept for the
+bus. Segment pins are grouped by superlayer over the middle half of the north
+edge, superlayer 2 at the centre, so that no candidate travels more than about
+2.5 mm to a station.
+
+Utilization
+~~~~~~~~~~~
+
+At RTL freeze the partition's utilization is 58% and the top's 54%, the top's
+counted over the rows its cells may use, with the bus blockage excluded. The
+partition's outline of 480 x 880 um holds 0.42 mm2, so 58% is about
+0.245 mm2 of cells.
+
+Power
+-----
+
+The static IR drop limit of 3% per rail is split as 2% at the top and 1% in
+the partition, because the drops of the two levels add. At 1.8 V that is
+36 mV and 18 mV. Each SRAM is taken at 5 mW. Partitions route and carry their
+supply pins on met1 to met4; the top joins them and the SRAMs on met5. The
+chip's grid meets the strip along its north and south edges, so the top's
+supply sources are placed there and not on every strap.
+
+Timing budgets
+--------------
+
+=========================  ====================  ========================================
+interface                  budget                reason
+=========================  ====================  ========================================
+``seg_data``               3.8 ns max, 0.2 min   the finders abut; 0.2 ns is their
+                                                 fastest clock-to-output
+``trk_data``               4.3 ns max, 0 min     decision logic sits deeper
+scan, BIST, ``rst_n``      half the period       pins on the west edge
+=========================  ====================  ========================================
+
+All budgets count from the mean clock arrival at the registers. The minimum
+input delay of 0.2 ns on the segments keeps the hold fixes there to at most one
+delay cell per bit. Hold buffers must stay under 2% of each level's cell area
+in every mode, scan shift included.
+
+Scan
+----
+
+Scan uses mux-D flip-flops, swapped in after the floorplan and stitched by
+location after a first global placement. Chains hold at most 1,000 flops and
+are balanced within 10% in each level. Each partition has its own chains on its
+own scan ports; the top pins carry the top's chains and all four partitions'
+chains. ``scan_out`` is gated by ``scan_en`` at the pins, and ``test_mode``
+holds both SRAM ports deselected.

@@ -1,0 +1,205 @@
+"""Directed checks of the reference model against numbers worked by hand."""
+
+import pytest
+
+import gen_cases
+import tlk_model as tlk
+from gen_cases import Case, address_of
+
+
+# arithmetic
+def test_reciprocal_table():
+    assert [tlk.reciprocal(weight) for weight in (0, 1, 2, 3, 7, 16, 75)] == [0, 65536, 32768, 21845, 9362, 4096, 874]
+
+
+def test_weighted_mean_rounds_half_up():
+    assert tlk.weighted_mean(400, 8) == 50
+    assert tlk.weighted_mean(-400, 8) == -50
+    assert tlk.weighted_mean(3, 2) == 2
+    assert tlk.weighted_mean(-3, 2) == -1
+    assert tlk.weighted_mean(123, 0) == 0
+
+
+def test_sector_conversions():
+    assert tlk.table_address(13, 1, 700) == 365
+    assert tlk.local_index(127, 0) == 7
+    assert tlk.local_index(127, 3) == 39
+    assert tlk.local_index(0, 3) == 40
+    assert tlk.local_index(40, 0) == 48
+    assert tlk.global_sector(41, 0) == 33
+    assert tlk.global_sector(9, 1) == 33
+
+
+def test_relative_arrival_window():
+    assert tlk.relative_arrival(63, 1, 0) == -2
+    assert tlk.relative_arrival(4, 0, 0) == -60
+    assert tlk.relative_arrival(4, 0, 1) == 4
+    assert tlk.relative_arrival(11, 0, 8) == 11
+
+
+def test_config_words_round_trip():
+    words = tlk.config_words(2, 3, 0x1A5, 0xDEADBEEF, (0x7FF, 0x7FF, 0x7FF, 0x7FF))
+    assert tlk.decode_config(words + [0] * 16) == (2, 3, 0x1A5, 0xDEADBEEF)
+    words[0] &= ~1
+    assert tlk.decode_config(words + [0] * 16) is None
+
+
+def test_package_values():
+    assert (tlk.SECTORS, tlk.QSECT, tlk.STORE, tlk.LW, tlk.WS, tlk.BINW) == (128, 32, 48, 6, 5, 3)
+
+
+# one seed at the pins
+def single_track_case():
+    # Seed weight 4, weights 4 and 8 in superlayers 0 and 1, residuals 100 and -20:
+    # W1 = 16, S1 = 240, D1 = 15, e = 85 and 35, so superlayer 0 is cut (85 > 50).
+    # W2 = 12, S2 = -160, R(12) = 5461, D2 = -13, time = 32*5 + 300 - 13 = 447.
+    case = Case("single", 1)
+    n = case.start()
+    address = tlk.table_address(5, 0, 300)
+    case.table(n, 0, tlk.TARGET_WINDOW, address, [9, 9, 9, 9])
+    case.table(n + 1, 0, tlk.TARGET_OFFSET, address, [10, -10, 0, 0])
+    case.weights(n + 2, 0, [4, 8, 4, 0, 0])
+    case.cuts(n + 3, 0, [50, 50, 50, 50])
+    case.enable(n + 4, 0)
+    seed_cycle = n + 5
+    plan = case.seed(seed_cycle, 0, 5, 0, 300)
+    case.link(plan, 0, 2, residual=100, lr=1)
+    case.link(plan, 1, 6, delta=-1, residual=-20, lr=1)
+    case.line(seed_cycle + 30)
+    return case, plan
+
+
+def test_single_track_word():
+    case, plan = single_track_case()
+    case.run()
+    seed = case.record(plan)
+    assert seed.arrival == 5
+    assert (seed.fit.total_weight, seed.fit.moment, seed.fit.first) == (16, 240, 15)
+    assert seed.fit.dropped == 0 and seed.fit.second == -13
+    expected = 447 << 18 | 0b0010 << 14 | 1 << 13 | 0b0010 << 9 | 5 << 1 | 1
+    output = seed.output_cycle
+    assert output == plan.cycle + 19
+    assert case.expect[output] == 0xF << 128 | expected
+    assert all(case.expect[cycle] & ((1 << 128) - 1) == 0 for cycle in range(len(case.expect)) if cycle != output)
+    assert [case.expect[cycle] >> 128 for cycle in (0, 4, 5)] == [0, 0, 0xF]
+
+
+def test_candidate_one_cycle_late_is_unseen():
+    case, plan = single_track_case()
+    case.link(plan, 2, 1, delta=4, residual=0)
+    case.run()
+    assert case.record(plan).fit.links[2] is None
+    assert case.event("window_write_unseen") == 1
+
+
+# queue, merge and reset
+def test_queue_drops_newest_slot():
+    case = Case("queue", 2)
+    n = case.start()
+    address = address_of(5, 0, 1)
+    n = case.load(n, 0, {address: ([255] * 4, [0] * 4)}, [1] * 5, [255] * 4)
+    case.enable(n, 0)
+    plans = [case.seed_at(n + 1 + cycle, 0, address, slot=slot) for cycle in range(3) for slot in range(4)]
+    case.line(n + 40)
+    case.run()
+    waits = [case.record(plan).wait for plan in plans]
+    assert waits == [0, 1, 2, 3, 3, 4, 5, 6, 6, 7, 8, None]
+    assert case.record(plans[-1]).status == "dropped"
+
+
+def test_same_cycle_copy_at_the_wrap():
+    case = Case("wrap", 3)
+    n = case.start()
+    for q in (0, 3):
+        address = address_of(0 if q == 0 else 31, 0, 1)
+        window = 4 if q == 0 else 36
+        n = case.load(n, q, {address: ([window] * 4, [0] * 4)}, [2] * 5, [255] * 4)
+        case.enable(n, q)
+        n += 1
+    right = case.seed(n + 1, 3, 31, 0, 200)
+    left = case.seed(n + 1, 0, 0, 0, 200)
+    case.hit(n + 1, 1, 0, 1, 210)
+    case.line(n + 40)
+    case.run()
+    assert case.record(right).status == "track"
+    assert case.record(left).status == "merged_same_cycle"
+
+
+def test_reset_keeps_tracks_to_f_plus_4():
+    case = Case("reset", 4)
+    n = case.start()
+    address = address_of(5, 0, 1)
+    n = case.load(n, 0, {address: ([9] * 4, [0] * 4)}, [2] * 5, [255] * 4)
+    case.enable(n, 0)
+    plans = []
+    for cycle in range(n + 1, n + 31):
+        plan = case.seed_at(cycle, 0, address)
+        case.link(plan, 0, 0, residual=0)
+        plans.append(plan)
+    f = n + 40
+    case.reset(f)
+    case.line(f + 60)
+    case.run()
+    emitted = sorted(cycle for cycle, q, word, seed in case.model.emitted)
+    assert emitted[-1] == f + 4
+    assert emitted == list(range(n + 20, f + 5))
+
+
+def test_short_reset_is_refused():
+    case = Case("short", 5)
+    case.reset(0, tlk.RESET_MIN - 1)
+    case.line(20)
+    with pytest.raises(gen_cases.CaseError):
+        case.run()
+
+
+def test_unwritten_table_is_refused():
+    case = Case("unwritten", 6)
+    n = case.start()
+    case.weights(n, 0, [1] * 5)
+    case.cuts(n + 1, 0, [1] * 4)
+    case.enable(n + 2, 0)
+    case.seed(n + 3, 0, 5, 0, 100)
+    case.line(n + 40)
+    with pytest.raises(gen_cases.CaseError, match="unwritten table"):
+        case.run()
+
+
+# hit-store clearing
+def test_entry_of_arrival_0_is_cleared_at_64():
+    case = Case("clear", 7)
+    n = case.start()
+    address = address_of(5, 0, 1)
+    case.hit(n, 1, 10, 0, 150)
+    n = case.load(n, 0, {address: ([12] * 4, [0] * 4)}, [2] * 5, [255] * 4)
+    case.enable(n, 0)
+    fresh = case.seed(n + 1, 0, 5, 0, 150)
+    stale = case.seed(tlk.RESET_MIN + tlk.RESET_DEPTH + 64, 0, 5, 0, 150)
+    case.line(stale.cycle + 30)
+    case.run()
+    assert case.record(fresh).fit.links[1].delta == -(n + 1 - tlk.RESET_MIN - tlk.RESET_DEPTH)
+    seed = case.record(stale)
+    assert seed.status == "none" and seed.clear_decided
+
+
+def test_expiry_checks_catch_a_missing_clear(monkeypatch):
+    def no_clear(model, n, words, config_cycle):
+        model.top_bit = None
+        return original(model, n, words, config_cycle)
+
+    original = tlk.TopModel.write_store
+    # The model's own age check or the case checks must stop the run.
+    monkeypatch.setattr(tlk.TopModel, "write_store", no_clear)
+    with pytest.raises((gen_cases.CaseError, AssertionError)):
+        gen_cases.case_expiry()
+
+
+def test_boundary_checks_catch_a_merge_without_history(monkeypatch):
+    def forgetful(model, n):
+        model.history.clear()
+        return original(model, n)
+
+    original = tlk.TopModel.merge
+    monkeypatch.setattr(tlk.TopModel, "merge", forgetful)
+    with pytest.raises(gen_cases.CaseError, match="history"):
+        gen_cases.case_boundary()

@@ -348,7 +348,8 @@ high again.
 
 * Tracks in cycles up to ``f + 4`` are those of the traffic before the reset,
   as if no reset had come. From cycle ``f + 5`` on, ``trk_data`` is all zeros
-  until tracks of seeds accepted after the reset appear.
+  until tracks of seeds accepted after the reset appear, and ``bist_done`` and
+  ``bist_fail`` are 0 until a new BIST run sets them.
 * Segments of cycles ``f`` to ``r + 3`` are ignored, and all seeds in flight
   are lost. Segments of cycle ``r + 4`` are the first accepted, with arrival
   count 0.

@@ -15,10 +15,6 @@ module tlk_linker
   input  logic [TAGW-1:0]          cand_tag,
   input  logic                     seed_valid,
   input  logic [LW-1:0]            seed_index,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // The seed's left-right bit only selects its table words, which the top reads.
-  input  logic                     seed_lr,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [9:0]               seed_drift,
   input  logic [ARRW-1:0]          seed_arrival,
   input  logic [31:0]              seed_window,

@@ -14,7 +14,7 @@ on ``trk_data``.
 
 This document gives everything that is seen at the ports and registers, bit by
 bit, so that a testbench and a reference model can be written from it alone.
-Sizes are given for the planned ``SECTORS`` = 128 and as formulas.
+Sizes are given as formulas and for the chosen ``SECTORS`` = 64.
 
 Parameters
 ----------
@@ -22,14 +22,14 @@ Parameters
 All parameters live in the package ``tlk_pkg``.
 
 =================  =======================================  ========
-name               value                                    at 128
+name               value                                    at 64
 =================  =======================================  ========
-``SECTORS``        sectors per superlayer, multiple of 4    128
-``QSECT``          ``SECTORS/4``, sectors per quadrant      32
-``STORE``          ``QSECT + 16``, hit-store entries        48
-``LW``             ``clog2(STORE)``, local index width       6
-``WS``             ``clog2(QSECT)``, table sector field      5
-``BINW``           ``8 - WS``, drift-time bin width          3
+``SECTORS``        sectors per superlayer, multiple of 4    64
+``QSECT``          ``SECTORS/4``, sectors per quadrant      16
+``STORE``          ``QSECT + 16``, hit-store entries        32
+``LW``             ``clog2(STORE)``, local index width       5
+``WS``             ``clog2(QSECT)``, table sector field      4
+``BINW``           ``8 - WS``, drift-time bin width          4
 ``TAGW``           time-tag width                           6
 ``ARRW``           seed arrival count width                 9
 ``QDEPTH``         seed-queue entries behind the head       8
@@ -173,8 +173,9 @@ Partition ``q`` works in local indices. A global sector ``s`` has the local
 index ``i = (s - q*QSECT + 8) mod SECTORS`` in quadrant ``q``, and belongs to
 the quadrant when ``i < STORE``. Every quadrant therefore sees its own sectors
 at indices 8 to ``QSECT+7`` and eight sectors of each neighbour on both sides,
-wrapping at the phi boundary. A candidate near a quadrant boundary goes to two
-partitions. The reverse conversion is ``s = (i - 8 + q*QSECT) mod SECTORS``.
+wrapping at the phi boundary. A candidate within 8 sectors of a quadrant
+boundary also goes to the neighbouring partition; at 64 sectors that is every
+candidate, since a quadrant is 16 sectors wide. The reverse conversion is ``s = (i - 8 + q*QSECT) mod SECTORS``.
 
 Seed path
 ---------
@@ -440,18 +441,17 @@ Partition ports
 ---------------
 
 ``tlk_linker`` registers every input and output within about 50 um of its pin.
-Widths are for ``SECTORS`` = 128.
+Widths are for ``SECTORS`` = 64.
 
 =====================  =====  ===============  ============================================
 port                   dir    width            function
 =====================  =====  ===============  ============================================
 ``clk``                in     1                clock
 ``rst_n``              in     1                reset from the top's tree, active low
-``cand_data``          in     16 x CW = 288    candidate ``j = 4*o + k``
+``cand_data``          in     16 x CW = 272    candidate ``j = 4*o + k``
 ``cand_tag``           in     ``TAGW``         tag of this cycle's candidates
 ``seed_valid``         in     1                a seed is presented
 ``seed_index``         in     ``LW``           local index of the seed's sector
-``seed_lr``            in     1                left-right bit
 ``seed_drift``         in     10               drift time
 ``seed_arrival``       in     ``ARRW``         arrival count ``A_s``
 ``seed_window``        in     32               window word
@@ -474,8 +474,14 @@ port                   dir    width            function
 =====================  =====  ===============  ============================================
 
 A candidate word is ``CW = LW + 12`` bits: ``[0]`` valid, ``[10:1]`` drift,
-``[11]`` lr, ``[LW+11:12]`` local index. ``cand_tag`` is presented in every
-cycle, with or without candidates, and counts up by one a cycle.
+``[11]`` lr, ``[LW+11:12]`` local index. Candidate ``j`` sits at
+``cand_data[CW*j +: CW]``, and the key fields of outer superlayer ``o`` at
+``trk_key_index[LW*o +: LW]`` and ``trk_key_tag[TAGW*o +: TAGW]``.
+``cand_tag`` is presented in every cycle, with or without candidates. It is the
+arrival count of the candidates' cycle modulo ``2**TAGW``, and 0 for cycles
+that were not accepted, so it holds 0 during a reset and counts up by one a
+cycle from the first accepted cycle on. The seed's left-right bit only selects
+its table words, so it does not enter the partition.
 
 Partition timing contract:
 

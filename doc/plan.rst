@@ -58,10 +58,26 @@ queue is empty.
 Sizes
 -----
 
-``SECTORS`` = 128 gives 32 sectors per quadrant and 48 hit-store entries per
-outer superlayer (the quadrant plus 8 sectors of overlap each side). The table
-address is {bin, left-right, quadrant sector}: 5 bits of sector leave 3 bits
-for the drift-time bin.
+The size parameter ``SECTORS`` (sectors per superlayer) may lie between 64
+and 160; it is set to come nearest the estimates of 21,000 cells per partition
+and 22,000 of the top's own. The first synthesis of the full RTL gave:
+
+==========  ===================  ==============
+SECTORS     partition cells      top cells
+==========  ===================  ==============
+64          26,069               not run
+96          29,242               not run
+128         31,499               24,719
+160         34,147               not run
+==========  ===================  ==============
+
+The partition is larger than estimated at every size, so ``SECTORS`` = 64,
+the bottom of the range, comes nearest. It gives 16 sectors per quadrant and
+32 hit-store entries per outer superlayer (the quadrant plus 8 sectors of
+overlap each side). The table address is {bin, left-right, quadrant sector}:
+4 bits of sector leave 4 bits, 16 bins, for the drift-time bin. The counts
+above come from quick synthesis runs of each unit's RTL without scan; the
+flow's own counts are recorded with its runs.
 
 Time tags
 ~~~~~~~~~

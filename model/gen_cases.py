@@ -30,6 +30,8 @@ def require(condition, message):
 
 
 def address_of(quadrant_sector, lr, drift_bin):
+    require(0 <= quadrant_sector < 1 << tlk.WS and 0 <= drift_bin < BINS,
+            f"table address of quadrant sector {quadrant_sector} and bin {drift_bin} does not exist")
     return drift_bin << (tlk.WS + 1) | lr << tlk.WS | quadrant_sector
 
 
@@ -45,8 +47,25 @@ def pack_weights(values):
     return sum((value & 0xF) << (4 * position) for position, value in enumerate(values))
 
 
+# Fixed positions are given in 32nds of a quadrant and in eighths of the drift
+# range, so every size keeps the same layout.
+def sector_of(position):
+    return position * tlk.QSECT // 32
+
+
+def bin_of(position):
+    return position * BINS // 8
+
+
 def centered(quadrant_sector, shift=0):
     return quadrant_sector + 4 + shift
+
+
+def lanes(count, first=10):
+    """Starts of count windows side by side, moved down where the store is short."""
+    start = min(first, tlk.STORE - tlk.WINDOW * count)
+    require(start >= 0, f"{count} windows do not fit in the store")
+    return [start + tlk.WINDOW * position for position in range(count)]
 
 
 def clamp(value, low, high):
@@ -141,6 +160,7 @@ class Case:
         return sum(1 for k in range(tlk.SLOTS) if line.segments[base + k] == 0)
 
     def seed(self, n, quadrant, quadrant_sector, lr, drift, slot=None):
+        require(0 <= quadrant_sector < tlk.QSECT, f"{self.name}: quadrant sector {quadrant_sector} does not exist")
         sector = quadrant * tlk.QSECT + quadrant_sector
         slot = self.put(n, tlk.SEED_SUPERLAYER, tlk.segment_word(sector, lr, drift), slot)
         address = tlk.table_address(quadrant_sector, lr, drift)
@@ -148,8 +168,10 @@ class Case:
 
     def seed_at(self, n, quadrant, address, fine=None, slot=None):
         quadrant_sector, lr, drift_bin = address_fields(address)
+        # Seeds keep to the low 128 units of a bin, so the drift sums of the cases
+        # stay in range where the bins are wider.
         if fine is None:
-            fine = self.random.randrange(BIN_SIZE)
+            fine = self.random.randrange(min(BIN_SIZE, 128))
         return self.seed(n, quadrant, quadrant_sector, lr, drift_bin * BIN_SIZE + fine, slot)
 
     def hit(self, n, o, sector, lr, drift, slot=None):
@@ -295,6 +317,7 @@ def require_sensitive(case, plan, what, **changes):
 
 def require_events(case, **minimum):
     for name, count in minimum.items():
+        require(count >= 1, f"{case.name}: check of event {name} asks for {count}")
         require(case.event(name) >= count,
                 f"{case.name}: event {name} seen {case.event(name)} times, wanted {count}")
 
@@ -383,13 +406,14 @@ def case_config():
     case = Case("config", 102)
     rng = case.random
     n = case.start()
-    forward = address_of(10, 0, 2)
-    spare = address_of(22, 1, 4)
+    forward = address_of(sector_of(10), 0, bin_of(2))
+    spare = address_of(sector_of(22), 1, bin_of(4))
     last = address_of(tlk.QSECT - 1, 1, BINS - 1)
-    shifted = address_of(14, 1, 3)
-    switch = address_of(25, 0, 6)
-    queued = address_of(20, 0, 5)
-    weighted = address_of(8, 1, 1)
+    shifted = address_of(sector_of(14), 1, bin_of(3))
+    switch = address_of(sector_of(25), 0, bin_of(6))
+    queued = address_of(sector_of(20), 0, bin_of(5))
+    weighted = address_of(sector_of(8), 1, bin_of(1))
+    weight_addresses = [weighted, address_of(sector_of(8), 0, bin_of(1)), address_of(sector_of(8), 0, bin_of(3))]
 
     def standard(quadrant_sector):
         return [centered(quadrant_sector)] * tlk.OUTER, [rng.randint(-30, 30) for o in range(tlk.OUTER)]
@@ -398,22 +422,26 @@ def case_config():
         0: [forward, spare, last],
         1: [shifted, switch],
         2: [queued],
-        3: [weighted, last],
+        3: weight_addresses + [last],
     }
     base_weights = [[rng.randint(2, 12) for sl in range(tlk.SUPERLAYERS)] for q in range(tlk.QUADRANTS)]
     base_cuts = [[200] * tlk.OUTER, [200] * tlk.OUTER, [200] * tlk.OUTER, [255] * tlk.OUTER]
     for q, addresses in layout.items():
         tables = {address: standard(address_fields(address)[0]) for address in addresses}
+        if q == 3:
+            for address, start in zip(weight_addresses, lanes(3)):
+                tables[address] = ([start] * tlk.OUTER, tables[address][1])
         n = case.load(n, q, tables, base_weights[q], base_cuts[q])
     for q in (0, 1, 3):
         case.enable(n, q)
         n += 1
 
-    def probe(cycle, quadrant, address, slot=None, delta_zero=True):
+    def probe(cycle, quadrant, address, slot=None, delta_zero=True, positive=False):
         plan = case.seed_at(cycle, quadrant, address, slot=slot)
         for o in range(tlk.OUTER):
             delta = 0 if delta_zero and case.free_slots(cycle, tlk.OUTER_SUPERLAYERS[o]) else -2
-            case.link(plan, o, rng.randrange(tlk.WINDOW), delta, spread=40)
+            residual = rng.randint(30, 60) if positive else None
+            case.link(plan, o, rng.randrange(tlk.WINDOW), delta, residual=residual, spread=40)
         return plan
 
     # disabled quadrant, then its enable
@@ -457,8 +485,12 @@ def case_config():
     # weight write with seeds in flight
     c3 = a + 12
     new_weights = [clamp(value + 3, 0, 15) for value in base_weights[3]]
-    new_weights[tlk.SEED_SUPERLAYER] = 15 - base_weights[3][tlk.SEED_SUPERLAYER]
-    weight_seeds = [probe(cycle, 3, weighted, delta_zero=cycle != c3) for cycle in (c3 - 1, c3, c3 + 1)]
+    new_weights[tlk.SEED_SUPERLAYER] = 15 if base_weights[3][tlk.SEED_SUPERLAYER] < 8 else 0
+
+    # Each seed has a window of its own and residuals of one sign, so its fit
+    # follows the large change of the seed weight.
+    weight_seeds = [probe(cycle, 3, address, delta_zero=cycle != c3, positive=True)
+                    for cycle, address in zip((c3 - 1, c3, c3 + 1), weight_addresses)]
     case.weights(c3, 3, new_weights)
 
     # cut write with queued seeds in flight
@@ -492,7 +524,7 @@ def case_config():
     second_cycle = t + 4
     second = case.line(second_cycle)
     second_plan = case.seed_at(second_cycle, 0, spare)
-    case.link(second_plan, 0, 2, residual=12, slot=0)
+    case.link(second_plan, 0, 2, residual=0, slot=0)
     second.segments[1] = tlk.config_words(tlk.TARGET_OFFSET, 0, spare, 0x80808080)[0]
     for o in (1, 2, 3):
         case.link(second_plan, o, rng.randrange(tlk.WINDOW), spread=40)
@@ -559,7 +591,8 @@ def case_config():
 
 
 # case: boundary
-BOUNDARY_DRIFT = 3 * BIN_SIZE + 60
+BOUNDARY_BIN = bin_of(3)
+BOUNDARY_DRIFT = BOUNDARY_BIN * BIN_SIZE + 60
 BOUNDARY_OFFSET = [10, -6, 4, -12]
 
 
@@ -567,16 +600,16 @@ def case_boundary():
     case = Case("boundary", 103)
     rng = case.random
     n = case.start()
-    high = address_of(tlk.QSECT - 1, 0, 3)
-    low = address_of(0, 0, 3)
-    low_narrow = address_of(0, 1, 3)
-    filler = address_of(16, 0, 3)
+    high = address_of(tlk.QSECT - 1, 0, BOUNDARY_BIN)
+    low = address_of(0, 0, BOUNDARY_BIN)
+    low_narrow = address_of(0, 1, BOUNDARY_BIN)
+    filler = address_of(sector_of(16), 0, BOUNDARY_BIN)
     weights = [6, 5, 8, 4, 7]
     for q in range(tlk.QUADRANTS):
         tables = {
             high: ([tlk.QSECT + 4] * tlk.OUTER, BOUNDARY_OFFSET),
             low: ([4] * tlk.OUTER, BOUNDARY_OFFSET),
-            low_narrow: ([4, 4, 4, 20], BOUNDARY_OFFSET),
+            low_narrow: ([4, 4, 4, 4 + 2 * tlk.WINDOW], BOUNDARY_OFFSET),
             filler: (EMPTY_WINDOW, BOUNDARY_OFFSET),
         }
         n = case.load(n, q, tables, weights, [255] * tlk.OUTER)
@@ -696,12 +729,15 @@ def case_expiry():
     case = Case("expiry", 104)
     rng = case.random
     n = case.start()
-    regions = {"stale": address_of(6, 0, 2), "middle": address_of(14, 0, 2), "flip": address_of(22, 0, 2)}
-    filler = address_of(30, 0, 2)
+    regions = {name: address_of(sector_of(position), 0, bin_of(2))
+               for name, position in (("middle", 6), ("stale", 14), ("flip", 22))}
+    filler = address_of(sector_of(30), 0, bin_of(2))
     offsets = [5, -5, 3, -3]
+
+    # The stale and flip windows take the upper lanes, so the next quadrant's
+    # copies of their sectors lie past the end of the store.
     for q in (1, 2, 3, 0):
-        tables = {address: ([centered(address_fields(address)[0])] * tlk.OUTER, offsets)
-                  for address in regions.values()}
+        tables = {address: ([start] * tlk.OUTER, offsets) for address, start in zip(regions.values(), lanes(3))}
         tables[filler] = (EMPTY_WINDOW, offsets)
         n = case.load(n, q, tables, [6, 5, 8, 4, 7], [200] * tlk.OUTER)
         case.enable(n, q)
@@ -802,10 +838,10 @@ def case_bubbles():
     case = Case("bubbles", 105)
     rng = case.random
     n = case.start()
-    plain = address_of(6, 0, 3)
-    other = address_of(14, 1, 4)
-    target = address_of(22, 0, 3)
-    empty = address_of(30, 0, 3)
+    plain = address_of(sector_of(6), 0, bin_of(3))
+    other = address_of(sector_of(14), 1, bin_of(4))
+    target = address_of(sector_of(22), 0, bin_of(3))
+    empty = address_of(sector_of(30), 0, bin_of(3))
     offsets = [8, -4, 0, 6]
     setup = {
         0: ([5, 6, 8, 7, 4], [200] * 4),
@@ -814,8 +850,7 @@ def case_bubbles():
         3: ([0, 5, 0, 7, 3], [50] * 4),
     }
     for q, (weights, cuts) in setup.items():
-        tables = {address: ([centered(address_fields(address)[0])] * tlk.OUTER, offsets)
-                  for address in (plain, other, target)}
+        tables = {address: ([start] * tlk.OUTER, offsets) for address, start in zip((plain, other, target), lanes(3))}
         tables[empty] = (EMPTY_WINDOW, offsets)
         n = case.load(n, q, tables, weights, cuts)
     for q in range(tlk.QUADRANTS):
@@ -931,14 +966,16 @@ def case_reset():
     rng = case.random
     n = case.start()
     common = {q: random_tables(rng, q, 4, range(4, tlk.QSECT - 3)) for q in range(tlk.QUADRANTS)}
-    marked = [address_of(12 + q, 1, 5) for q in range(tlk.QUADRANTS)]
-    first_address = address_of(14, 0, 2)
+    marked_sectors = [sector_of(12) + q for q in range(tlk.QUADRANTS)]
+    marked = [address_of(sector, 1, bin_of(5)) for sector in marked_sectors]
+    first_sector = sector_of(14)
+    first_address = address_of(first_sector, 0, bin_of(2))
     weights = [[rng.randint(2, 12) for sl in range(tlk.SUPERLAYERS)] for q in range(tlk.QUADRANTS)]
     for q in range(tlk.QUADRANTS):
         tables = dict(common[q])
-        tables[marked[q]] = ([centered(12 + q)] * tlk.OUTER, [-20, 20, -10, 10])
+        tables[marked[q]] = ([centered(marked_sectors[q])] * tlk.OUTER, [-20, 20, -10, 10])
         if q == 0:
-            tables[first_address] = ([centered(14)] * tlk.OUTER, [0, 0, 0, 0])
+            tables[first_address] = ([centered(first_sector)] * tlk.OUTER, [0, 0, 0, 0])
         n = case.load(n, q, tables, weights[q], [60] * tlk.OUTER)
     for q in range(tlk.QUADRANTS):
         case.enable(n, q)
@@ -1047,33 +1084,37 @@ def case_window():
         address_of(0, 0, 0): ([0, 7, 16, store - 9], [-128, 127, 0, -1]),
         address_of(tlk.QSECT - 1, 1, BINS - 1): ([store - 8, store - 1, store, 255], [127, -128, 5, 5]),
         address_of(0, 1, 0): ([200, 0, 64, 250], [0, 0, 0, 0]),
-        address_of(tlk.QSECT - 1, 0, BINS - 1): ([store - 7, store - 2, 255, 56], [-128, -128, 127, 127]),
-        address_of(5, 1, 4): ([store, 100, 255, store + 1], [0, 0, 0, 0]),
+        address_of(tlk.QSECT - 1, 0, BINS - 1): ([store - 7, store - 2, 255, store + 8], [-128, -128, 127, 127]),
+        address_of(sector_of(5), 1, bin_of(4)): ([store, 100, 255, store + 1], [0, 0, 0, 0]),
     }
     bins = {}
     for lr in (0, 1):
         for drift_bin in range(BINS):
-            window = [clamp(4 * drift_bin + 2 * lr + 3 * o, 0, store - 8) for o in range(tlk.OUTER)]
+            window = [clamp(32 * drift_bin // BINS + 2 * lr + 3 * o, 0, store - 8) for o in range(tlk.OUTER)]
             offset = [rng.choice((-128, 127, rng.randint(-128, 127))) for o in range(tlk.OUTER)]
-            bins[address_of(12, lr, drift_bin)] = (window, offset)
+            bins[address_of(sector_of(12), lr, drift_bin)] = (window, offset)
     tables = dict(special)
     tables.update(bins)
+    if tlk.QSECT == 1 << tlk.WS:
+        require(0 in tables and 511 in tables, "window: table address 0 or 511 missing")
     n = case.load(n, 0, tables, [7, 3, 9, 5, 11], [255] * tlk.OUTER)
-    low_extreme = address_of(10, 1, BINS - 1)
-    n = case.load(n, 2, {low_extreme: ([centered(10)] * tlk.OUTER, [-128] * tlk.OUTER)},
+    low_sector = sector_of(10)
+    low_extreme = address_of(low_sector, 1, BINS - 1)
+    n = case.load(n, 2, {low_extreme: ([centered(low_sector)] * tlk.OUTER, [-128] * tlk.OUTER)},
                   [15, 15, 0, 15, 15], [255] * tlk.OUTER)
-    high_extreme = address_of(4, 0, 0)
-    both_extreme = address_of(4, 1, BINS - 1)
-    n = case.load(n, 3, {high_extreme: ([centered(4)] * tlk.OUTER, [127] * tlk.OUTER),
-                         both_extreme: ([centered(4)] * tlk.OUTER, [-128] * tlk.OUTER)},
+    high_sector = sector_of(4)
+    high_extreme = address_of(high_sector, 0, 0)
+    both_extreme = address_of(high_sector, 1, BINS - 1)
+    n = case.load(n, 3, {high_extreme: ([centered(high_sector)] * tlk.OUTER, [127] * tlk.OUTER),
+                         both_extreme: ([centered(high_sector)] * tlk.OUTER, [-128] * tlk.OUTER)},
                   [15] * tlk.SUPERLAYERS, [255] * tlk.OUTER)
     for q in (0, 2, 3):
         case.enable(n, q)
         n += 1
 
-    # keep every entry of quadrant 0 fresh
+    # keep every entry of quadrant 0 fresh until the seeds below have passed
     start = n
-    stop = n + 400
+    stop = n + max(400, 16 + 4 * 3 * len(tables) + 30)
     cells = [(o, index) for index in range(store) for o in range(tlk.OUTER)]
     position = 0
     for cycle in range(start, stop):
@@ -1104,6 +1145,12 @@ def case_window():
     dropped = case.seed_at(t + 30, 3, both_extreme, BIN_SIZE - 1)
     for o in range(tlk.OUTER):
         case.link(dropped, o, 7 - o, delta=-tlk.LINK_EARLY, drift=0)
+
+    # first and last entry of the store, alone in their windows once the fill has aged
+    first_entry = case.seed_at(t, 0, address_of(0, 0, 0))
+    case.link(first_entry, 0, 0, drift=512)
+    last_entry = case.seed_at(t + 1, 0, address_of(tlk.QSECT - 1, 1, BINS - 1))
+    case.link(last_entry, 1, 0, drift=512)
     case.line(t + 60)
     case.highlights = ('window_past_store', 'no_link')
     case.run()
@@ -1126,7 +1173,7 @@ def case_window():
     seed = case.record(dropped)
     require(seed.fit.deviation_tie and seed.fit.dropped == 0, "window: extreme drop")
     linked_starts = collections.Counter()
-    for plan in plans:
+    for plan in plans + [first_entry, last_entry]:
         seed = case.record(plan)
         for o in range(tlk.OUTER):
             if seed.fit.links[o] is not None:
@@ -1279,8 +1326,8 @@ def case_random():
             window, offset = tables[q][address]
             window[rng.randrange(tlk.OUTER)] = rng.randint(tlk.STORE - 8, 255)
         offset = [rng.randint(-20, 20) for o in range(tlk.OUTER)]
-        tables[q][address_of(tlk.QSECT - 1, 0, 3)] = ([tlk.QSECT + 4] * tlk.OUTER, offset)
-        tables[q][address_of(0, 0, 3)] = ([4] * tlk.OUTER, offset)
+        tables[q][address_of(tlk.QSECT - 1, 0, BOUNDARY_BIN)] = ([tlk.QSECT + 4] * tlk.OUTER, offset)
+        tables[q][address_of(0, 0, BOUNDARY_BIN)] = ([4] * tlk.OUTER, offset)
         weights[q] = [rng.randint(0, 15) for sl in range(5)]
         n = case.load(n, q, tables[q], weights[q], [rng.randint(0, 255) for o in range(tlk.OUTER)])
     for q in range(tlk.QUADRANTS):
@@ -1295,6 +1342,9 @@ def case_random():
         case.reset(first_low, low_cycles)
         for q in range(tlk.QUADRANTS):
             enables[first_low + low_cycles + tlk.RESET_DEPTH + q] = q
+
+    # A table write of cycle f + 1 still reaches the SRAM, so each reset gets one.
+    tails = {first_low + 1 for first_low in resets}
     recent = collections.deque(maxlen=24)
     phase = None
     for cycle in range(n, length - 40):
@@ -1305,9 +1355,9 @@ def case_random():
         # configuration
         if cycle in enables:
             case.enable(cycle, enables[cycle])
-        elif rng.random() < 0.05:
+        elif cycle in tails or rng.random() < 0.05:
             q = rng.randrange(tlk.QUADRANTS)
-            choice = rng.random()
+            choice = 0 if cycle in tails else rng.random()
             if choice < 0.6:
                 address = rng.choice(sorted(tables[q]))
                 target = rng.choice((tlk.TARGET_WINDOW, tlk.TARGET_OFFSET))
@@ -1317,6 +1367,8 @@ def case_random():
                 else:
                     values = [rng.randint(-128, 127) for o in range(tlk.OUTER)]
                 case.table(cycle, q, target, address, values)
+                if rng.random() < 0.5 and case.free_slots(cycle, tlk.SEED_SUPERLAYER):
+                    recent.append(case.seed_at(cycle, q, address))
             elif choice < 0.75:
                 case.weights(cycle, q, [rng.randint(0, 15) for sl in range(5)])
             elif choice < 0.9:
@@ -1328,7 +1380,7 @@ def case_random():
         if rng.random() < 0.04 and cycle + tlk.HIST + 1 < length - 40:
             q = rng.randrange(tlk.QUADRANTS)
             boundary = (q + 1) * tlk.QSECT % tlk.SECTORS
-            drift = 3 * BIN_SIZE + rng.randrange(BIN_SIZE)
+            drift = BOUNDARY_BIN * BIN_SIZE + rng.randrange(BIN_SIZE)
             later = cycle + rng.choice((0, 0, 0, 1, 5, tlk.HIST - 8, tlk.HIST, tlk.HIST + 1))
             pair = [(cycle, q, tlk.QSECT - 1), (later, (q + 1) % 4, 0)]
             rng.shuffle(pair)
@@ -1377,7 +1429,7 @@ def case_random():
     case.run()
 
     require(len(case.model.emitted) >= 1500, "random: few tracks")
-    require_events(case, drop_history=1, queue_drop=1, cut_drop=20, forward=1, table_write_in_reset=0,
+    require_events(case, drop_history=1, queue_drop=1, cut_drop=20, forward=1, table_write_in_reset=2,
                    seed_ignored=1, residual_tie=1, **{"link_delta_-16": 1, "link_delta_3": 1})
     require(case.drops() >= 5, "random: few duplicates")
     return case

@@ -21,13 +21,14 @@ def test_weighted_mean_rounds_half_up():
 
 
 def test_sector_conversions():
-    assert tlk.table_address(13, 1, 700) == 365
-    assert tlk.local_index(127, 0) == 7
-    assert tlk.local_index(127, 3) == 39
-    assert tlk.local_index(0, 3) == 40
-    assert tlk.local_index(40, 0) == 48
-    assert tlk.global_sector(41, 0) == 33
-    assert tlk.global_sector(9, 1) == 33
+    # bin 700 >> 6 = 10, so the address is 10 << 5 | 1 << 4 | 13
+    assert tlk.table_address(13, 1, 700) == 349
+    assert tlk.local_index(63, 0) == 7
+    assert tlk.local_index(63, 3) == 23
+    assert tlk.local_index(0, 3) == 24
+    assert tlk.local_index(24, 0) == 32
+    assert tlk.global_sector(25, 0) == 17
+    assert tlk.global_sector(9, 1) == 17
 
 
 def test_relative_arrival_window():
@@ -45,7 +46,7 @@ def test_config_words_round_trip():
 
 
 def test_package_values():
-    assert (tlk.SECTORS, tlk.QSECT, tlk.STORE, tlk.LW, tlk.WS, tlk.BINW) == (128, 32, 48, 6, 5, 3)
+    assert (tlk.SECTORS, tlk.QSECT, tlk.STORE, tlk.LW, tlk.WS, tlk.BINW) == (64, 16, 32, 5, 4, 4)
 
 
 # one seed at the pins
@@ -110,13 +111,14 @@ def test_queue_drops_newest_slot():
 def test_same_cycle_copy_at_the_wrap():
     case = Case("wrap", 3)
     n = case.start()
+    # Drift 200 is in bin 3. Sector 0 has index 8 in quadrant 0 and 24 in quadrant 3.
     for q in (0, 3):
-        address = address_of(0 if q == 0 else 31, 0, 1)
-        window = 4 if q == 0 else 36
+        address = address_of(0 if q == 0 else 15, 0, 3)
+        window = 4 if q == 0 else 20
         n = case.load(n, q, {address: ([window] * 4, [0] * 4)}, [2] * 5, [255] * 4)
         case.enable(n, q)
         n += 1
-    right = case.seed(n + 1, 3, 31, 0, 200)
+    right = case.seed(n + 1, 3, 15, 0, 200)
     left = case.seed(n + 1, 0, 0, 0, 200)
     case.hit(n + 1, 1, 0, 1, 210)
     case.line(n + 40)
@@ -169,7 +171,7 @@ def test_unwritten_table_is_refused():
 def test_entry_of_arrival_0_is_cleared_at_64():
     case = Case("clear", 7)
     n = case.start()
-    address = address_of(5, 0, 1)
+    address = address_of(5, 0, 2)
     case.hit(n, 1, 10, 0, 150)
     n = case.load(n, 0, {address: ([12] * 4, [0] * 4)}, [2] * 5, [255] * 4)
     case.enable(n, 0)

@@ -2,7 +2,7 @@
 package tlk_pkg;
 
   // size
-  localparam int SECTORS = 128;
+  localparam int SECTORS = 64;
   localparam int QSECT = SECTORS / 4;
   localparam int STORE = QSECT + 16;
   localparam int LW = $clog2(STORE);
@@ -33,8 +33,8 @@ package tlk_pkg;
   localparam int CW = LW + 12;
 
   // scan chains, set from the first synthesis
-  localparam int SCAN_TOP = 10;
-  localparam int SCAN_LINKER = 6;
+  localparam int SCAN_TOP = 9;
+  localparam int SCAN_LINKER = 7;
   localparam int NSCAN = SCAN_TOP + 4 * SCAN_LINKER;
 
   // configuration targets

@@ -1,0 +1,188 @@
+# Bidarka-TLK build: synthesis, layout stages and the checks that CI runs
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+BUILD ?= build
+RTL_DIR ?= rtl
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+# kit views
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_SLOW := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LIB_TYPICAL := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+CELL_LIB_FAST := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEF := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_LIB_KIT := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+
+# The SRAM's address and mask pins carry a 0.04 ns slew limit that no cell
+# meets. Synthesis and layout read this copy without it; the SDC holds
+# those pins to the design limit instead.
+SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+
+# sources, as the design descriptions list them
+LINKER_RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 scripts/design_files.py designs/tlk_linker.json))
+TOP_RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 scripts/design_files.py designs/tlk_top.json))
+
+LINKER := $(BUILD)/tlk_linker
+TOP := $(BUILD)/tlk_top
+
+.PHONY: all ci cases synth synth-linker synth-top place-linker abstract-linker place-top \
+        early early-linker early-top check-floorplan signoff-quick scan-chains clean-front FORCE
+
+all: synth
+
+ci: cases synth-linker synth-top scan-chains place-linker abstract-linker place-top early check-floorplan signoff-quick
+
+# test cases from the reference model
+cases: $(BUILD)/cases/done
+
+$(BUILD)/cases/inputs.sha: FORCE
+	@scripts/stamp $@ $(wildcard model/*.py) rtl/tlk_pkg.sv
+
+$(BUILD)/cases/done: $(BUILD)/cases/inputs.sha
+	python3 model/gen_cases.py
+	touch $@
+
+# run-time SRAM view
+$(SRAM_LIB): $(SRAM_LIB_KIT)
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	! grep -q 'max_transition *: *0\.04' $@
+	test $$(grep -c 'pin *(' $@) -eq $$(grep -c 'pin *(' $<)
+
+# synthesis
+SYNTH_STAMP_VALUES = -- "$(SYNTH_VERSION)" "$(SYNTH_DONT_USE)" "$(SYNTH_KEEP_LINKER)" "$(SYNTH_KEEP_TOP)"
+
+synth: synth-linker synth-top
+synth-linker: $(LINKER)/synth/tlk_linker.v
+synth-top: $(TOP)/synth/tlk_top.v
+
+$(LINKER)/synth/inputs.sha: FORCE
+	@scripts/stamp $@ $(LINKER_RTL) tools/synth.tcl constraints/tlk_linker.sdc constraints/tlk_linker_func.sdc \
+	  $(SIGNOFF_SDC) $(CELL_LIB_SLOW) $(TECH_LEF) $(CELL_LEF) $(SYNTH_STAMP_VALUES)
+
+$(LINKER)/synth/tlk_linker.v: $(LINKER)/synth/inputs.sha
+	SYNTH_TOP=tlk_linker SYNTH_OUT=$(@D) SYNTH_FILES="$(LINKER_RTL)" SYNTH_BLACKBOX= \
+	SYNTH_LIBS="$(CELL_LIB_SLOW)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP="$(SYNTH_KEEP_LINKER)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_SDC=constraints/tlk_linker_func.sdc \
+	$(SYNTH_RUN) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	awk -v level=tlk_linker -f scripts/cell_counts.awk $(@D)/cells.txt > $(@D)/counts.txt
+	cat $(@D)/counts.txt
+
+# The top is built with the partition as a black box from its RTL ports,
+# and with the SRAM's Liberty read last.
+$(TOP)/synth/inputs.sha: FORCE
+	@scripts/stamp $@ $(TOP_RTL) tools/synth.tcl constraints/tlk_top.sdc constraints/tlk_top_func.sdc \
+	  $(SIGNOFF_SDC) $(CELL_LIB_SLOW) $(SRAM_LIB_KIT) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(SYNTH_STAMP_VALUES)
+
+$(TOP)/synth/tlk_top.v: $(TOP)/synth/inputs.sha $(SRAM_LIB)
+	SYNTH_TOP=tlk_top SYNTH_OUT=$(@D) SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOX=tlk_linker \
+	SYNTH_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP="$(SYNTH_KEEP_TOP)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_SDC=constraints/tlk_top_func.sdc \
+	$(SYNTH_RUN) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	awk -v level=tlk_top -f scripts/cell_counts.awk $(@D)/cells.txt > $(@D)/counts.txt
+	cat $(@D)/counts.txt
+
+# scan chains from the flop counts: at most 1,000 flops a chain
+scan-chains: $(LINKER)/synth/tlk_linker.v $(TOP)/synth/tlk_top.v
+	scripts/scan_chains.sh $(LINKER)/synth/counts.txt $(RTL_DIR)/tlk_pkg.sv SCAN_LINKER
+	scripts/scan_chains.sh $(TOP)/synth/counts.txt $(RTL_DIR)/tlk_pkg.sv SCAN_TOP
+
+# layout stages: each script runs in a session of its own, with its inputs
+# and output folder in the environment, and writes a database, a DEF,
+# a netlist, an SDC and reports
+FLOW_COMMON := $(wildcard flow/lib/*.tcl flow/scan/*.tcl)
+LINKER_FLOW := flow/tlk_linker/setup.tcl $(FLOW_COMMON) constraints/tlk_linker.sdc constraints/tlk_linker_flow.sdc $(SIGNOFF_SDC)
+TOP_FLOW := flow/tlk_top/setup.tcl $(FLOW_COMMON) constraints/tlk_top.sdc constraints/tlk_top_flow.sdc $(SIGNOFF_SDC)
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) FLOW_THREADS=$(PNR_THREADS) FLOW_OUT=$(@D)
+LAYOUT_LOG = > $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
+
+place-linker: $(LINKER)/place/tlk_linker.def
+abstract-linker: $(LINKER)/abstract/tlk_linker.lef
+place-top: $(TOP)/place/tlk_top.def
+
+$(LINKER)/floorplan/inputs.sha: $(LINKER)/synth/tlk_linker.v FORCE
+	@scripts/stamp $@ $< flow/tlk_linker/floorplan.tcl $(LINKER_FLOW) -- "$(PNR_VERSION)"
+
+$(LINKER)/floorplan/tlk_linker.def: $(LINKER)/floorplan/inputs.sha
+	$(FLOW_ENV) FLOW_NETLIST=$(LINKER)/synth/tlk_linker.v FLOW_SDC=constraints/tlk_linker_flow.sdc \
+	$(PNR_RUN) flow/tlk_linker/floorplan.tcl $(LAYOUT_LOG)
+
+$(LINKER)/place/inputs.sha: $(LINKER)/floorplan/tlk_linker.def FORCE
+	@scripts/stamp $@ $(LINKER)/floorplan/tlk_linker.odb flow/tlk_linker/place.tcl $(LINKER_FLOW) -- "$(PNR_VERSION)"
+
+$(LINKER)/place/tlk_linker.def: $(LINKER)/place/inputs.sha
+	$(FLOW_ENV) FLOW_IN=$(LINKER)/floorplan/tlk_linker.odb FLOW_SDC=constraints/tlk_linker_flow.sdc \
+	$(PNR_RUN) flow/tlk_linker/place.tcl $(LAYOUT_LOG)
+
+# one session a corner, so that each view has its own corner's delays
+$(LINKER)/abstract/inputs.sha: $(LINKER)/place/tlk_linker.def FORCE
+	@scripts/stamp $@ $(LINKER)/place/tlk_linker.odb flow/tlk_linker/abstract.tcl constraints/tlk_linker_views.sdc \
+	  $(LINKER_FLOW) -- "$(PNR_VERSION)"
+
+$(LINKER)/abstract/tlk_linker.lef: $(LINKER)/abstract/inputs.sha
+	for corner in slow typical fast; do \
+	  $(FLOW_ENV) FLOW_IN=$(LINKER)/place/tlk_linker.odb FLOW_SOURCE_STAGE=place FLOW_CORNER=$$corner \
+	  FLOW_VIEWS_SDC=constraints/tlk_linker_views.sdc \
+	  $(PNR_RUN) flow/tlk_linker/abstract.tcl > $(@D)/log_$$corner.txt 2>&1 || { tail -30 $(@D)/log_$$corner.txt; exit 1; }; \
+	done
+
+$(TOP)/floorplan/inputs.sha: $(TOP)/synth/tlk_top.v $(LINKER)/abstract/tlk_linker.lef $(SRAM_LIB) FORCE
+	@scripts/stamp $@ $(TOP)/synth/tlk_top.v $(LINKER)/abstract/tlk_linker.lef \
+	  $(foreach corner,slow typical fast,$(LINKER)/abstract/tlk_linker_$(corner).lib) $(SRAM_LIB) \
+	  flow/tlk_top/floorplan.tcl $(TOP_FLOW) -- "$(PNR_VERSION)"
+
+$(TOP)/floorplan/tlk_top.def: $(TOP)/floorplan/inputs.sha
+	$(FLOW_ENV) FLOW_NETLIST=$(TOP)/synth/tlk_top.v FLOW_SDC=constraints/tlk_top_flow.sdc \
+	FLOW_LINKER_VIEWS=$(LINKER)/abstract FLOW_VIEWS=$(TOP)/views FLOW_SRAM_LIB=$(SRAM_LIB) \
+	$(PNR_RUN) flow/tlk_top/floorplan.tcl $(LAYOUT_LOG)
+
+$(TOP)/place/inputs.sha: $(TOP)/floorplan/tlk_top.def FORCE
+	@scripts/stamp $@ $(TOP)/floorplan/tlk_top.odb flow/tlk_top/place.tcl $(TOP_FLOW) -- "$(PNR_VERSION)"
+
+$(TOP)/place/tlk_top.def: $(TOP)/place/inputs.sha
+	$(FLOW_ENV) FLOW_IN=$(TOP)/floorplan/tlk_top.odb FLOW_SDC=constraints/tlk_top_flow.sdc \
+	FLOW_LINKER_VIEWS=$(LINKER)/abstract FLOW_VIEWS=$(TOP)/views FLOW_SRAM_LIB=$(SRAM_LIB) \
+	$(PNR_RUN) flow/tlk_top/place.tcl $(LAYOUT_LOG)
+
+# sign-off checks of the constraints on each level's placed DEF
+early: early-linker early-top
+
+early-linker: $(LINKER)/place/tlk_linker.def
+	signoff run signoff/tlk_linker.toml --early $< --out $(BUILD)/signoff/tlk_linker.early
+
+early-top: $(TOP)/place/tlk_top.def
+	signoff run signoff/tlk_top.toml --early $< --out $(BUILD)/signoff/tlk_top.early
+
+# floorplan and scan targets of the placed levels
+FLOORPLAN_CHECK := flow/check/floorplan.tcl
+
+check-floorplan: $(LINKER)/place/tlk_linker.def $(TOP)/place/tlk_top.def
+	@test -f $(FLOORPLAN_CHECK) || { echo "check-floorplan: $(FLOORPLAN_CHECK) is missing"; exit 1; }
+	mkdir -p $(BUILD)/check
+	$(FLOW_ENV) FLOW_OUT=$(BUILD)/check FLOW_LINKER_IN=$(LINKER)/place/tlk_linker.odb FLOW_TOP_IN=$(TOP)/place/tlk_top.odb \
+	$(PNR_RUN) $(FLOORPLAN_CHECK) > $(BUILD)/check/log.txt 2>&1 || { tail -30 $(BUILD)/check/log.txt; exit 1; }
+
+# design descriptions and benches of both levels
+signoff-quick:
+	signoff run signoff/tlk_linker.toml --only lock,design,bench --out $(BUILD)/signoff/tlk_linker.quick
+	signoff run signoff/tlk_top.toml --only lock,design,bench --out $(BUILD)/signoff/tlk_top.quick
+
+clean-front:
+	rm -rf $(LINKER)/synth $(TOP)/synth $(BUILD)/views
+
+FORCE:

@@ -1,0 +1,3 @@
+# Bidarka-TLK linker partition, functional mode
+set tlk_mode func
+source [file join [file dirname [info script]] tlk_linker.sdc]

@@ -1,0 +1,3 @@
+# Bidarka-TLK top level, scan shift
+set tlk_mode shift
+source [file join [file dirname [info script]] tlk_top.sdc]

@@ -1,0 +1,7 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
+synth-s128,d0334ee,tlk_linker,synthesis,0.008,0,,,,342937.6,32795,"SECTORS 128, the package of that commit; slack by the synthesis estimate"
+synth-s128,d0334ee,tlk_top,synthesis,0.10,0,,,,296949.8,25642,"SECTORS 128, the package of that commit; partition as black box"
+synth-s64,640b995,tlk_linker,synthesis,0.03,0,,,,288705.6,27041,"SECTORS 64 as the package now sets it"
+synth-s64,640b995,tlk_top,synthesis,0.07,0,,,,282698.6,24287,"SECTORS 64 as the package now sets it; partition as black box"
+place-s64,640b995,tlk_linker,placement,0.425,0,0.412,,,370826.9,36001,"flow mode SDC; cells include 6,621 taps and 2,103 repair buffers"
+place-s64,640b995,tlk_top,placement,-3.665,-460.74,0.471,,,504543.9,60050,"flow mode SDC; worst paths from the partitions' trk_ pins through the merge; 19,337 repair buffers and inverters"

@@ -1,0 +1,64 @@
+# Bidarka-TLK top level: limits from the statement of work
+kind = "block"
+kit = "sky130hd"
+cells = 44000                      # ceiling: twice the estimate of 22,000 cells of the top's own logic
+
+[limits]
+ir_drop_pct = 2.0                  # the top's share of 3% per rail; the partition holds the other 1%
+
+[routing]
+top_layer = "met5"
+top_supply_layer = "met5"
+
+[power]
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0   # per SRAM, for static IR drop
+
+# clock: 104 MHz in functional and at-speed BIST, 25 MHz scan shift
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 9.615
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+# segments from the abutting finders, north edge
+[[timing.port]]
+name = ["seg_data*"]
+modes = ["func", "shift", "bist"]
+input_ns = [0.2, 3.8]                # minimum: the finders launch from registers on the same balanced clock
+
+# tracks to the decision block, south edge
+[[timing.port]]
+name = ["trk_data*"]
+modes = ["func", "shift", "bist"]
+output_ns = [0.0, 4.3]
+
+# scan, BIST and reset pins on the west edge: half the period of the mode's clock
+[[timing.port]]
+name = ["scan_*", "test_mode", "bist_*", "rst_n"]
+modes = ["func", "shift", "bist"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+# throughput, latency and BIST length, from the bench's FIGURE lines
+[[goal]]
+figure = "bench_seeds_per_quadrant_clock"
+min = 1.0
+
+[[goal]]
+figure = "bench_seed_latency_cycles"
+max = 20
+
+[[goal]]
+figure = "bench_bist_cycles"
+max = 24999

@@ -36,14 +36,15 @@ LINKER_RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 scripts/design_files
 TOP_RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 scripts/design_files.py designs/tlk_top.json))
 
 LINKER := $(BUILD)/tlk_linker
+SIGNOFF_JOBS ?= 4
 TOP := $(BUILD)/tlk_top
 
 .PHONY: all ci cases synth synth-linker synth-top place-linker abstract-linker place-top \
-        early early-linker early-top check-floorplan signoff-quick scan-chains clean-front FORCE
+        early early-linker early-top check-floorplan signoff-quick check-cases scan-chains clean-front FORCE
 
 all: synth
 
-ci: cases synth-linker synth-top scan-chains place-linker abstract-linker place-top early check-floorplan signoff-quick
+ci: check-cases synth-linker synth-top scan-chains place-linker abstract-linker place-top early check-floorplan signoff-quick
 
 # test cases from the reference model
 cases: $(BUILD)/cases/done
@@ -169,18 +170,25 @@ early-top: $(TOP)/place/tlk_top.def
 	signoff run signoff/tlk_top.toml --early $< --out $(BUILD)/signoff/tlk_top.early
 
 # floorplan and scan targets of the placed levels
-FLOORPLAN_CHECK := flow/check/floorplan.tcl
+FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
 check-floorplan: $(LINKER)/place/tlk_linker.def $(TOP)/place/tlk_top.def
-	@test -f $(FLOORPLAN_CHECK) || { echo "check-floorplan: $(FLOORPLAN_CHECK) is missing"; exit 1; }
 	mkdir -p $(BUILD)/check
-	$(FLOW_ENV) FLOW_OUT=$(BUILD)/check FLOW_LINKER_IN=$(LINKER)/place/tlk_linker.odb FLOW_TOP_IN=$(TOP)/place/tlk_top.odb \
-	$(PNR_RUN) $(FLOORPLAN_CHECK) > $(BUILD)/check/log.txt 2>&1 || { tail -30 $(BUILD)/check/log.txt; exit 1; }
+	for block in tlk_linker tlk_top; do \
+	  CHECK_BLOCK=$$block CHECK_DEF=$(BUILD)/$$block/place/$$block.def CHECK_NETLIST=$(BUILD)/$$block/synth/$$block.v \
+	  $(PNR_RUN) $(FLOORPLAN_CHECK) > $(BUILD)/check/$$block.log 2>&1 || { tail -30 $(BUILD)/check/$$block.log; exit 1; }; \
+	  grep -c '^ok ' $(BUILD)/check/$$block.log | sed "s/^/check-floorplan: $$block checks passed: /"; \
+	done
 
-# design descriptions and benches of both levels
 signoff-quick:
-	signoff run signoff/tlk_linker.toml --only lock,design,bench --out $(BUILD)/signoff/tlk_linker.quick
-	signoff run signoff/tlk_top.toml --only lock,design,bench --out $(BUILD)/signoff/tlk_top.quick
+	signoff run signoff/tlk_linker.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tlk_linker.quick
+	signoff run signoff/tlk_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tlk_top.quick
+
+# The committed cases must be what the model writes, and the model's own tests must pass.
+check-cases: cases
+	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
+	python3 -m pytest -q model
 
 clean-front:
 	rm -rf $(LINKER)/synth $(TOP)/synth $(BUILD)/views

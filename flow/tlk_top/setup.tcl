@@ -1,0 +1,117 @@
+# Layout settings of the top level, by stage
+
+set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
+source $flow_lib/common.tcl
+source $flow_lib/pins.tcl
+source [file join $flow_lib .. scan swap.tcl]
+source [file join $flow_lib .. scan stitch.tcl]
+
+set block tlk_top
+
+# inputs
+set netlist [flow_env FLOW_NETLIST build/tlk_top/synth/tlk_top.v]
+set sdc [flow_env FLOW_SDC constraints/tlk_top_flow.sdc]
+set linker_views [flow_env FLOW_LINKER_VIEWS build/tlk_linker/abstract]
+set views [flow_env FLOW_VIEWS build/tlk_top/views]
+
+# kit
+set platform [flow_env FLOW_HOME /opt/orfs/flow]/platforms/sky130hd
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# macros, both with antenna values added at run time
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_lib [flow_env FLOW_SRAM_LIB build/views/${sram}_TT_1p8V_25C.lib]
+set linker tlk_linker
+set macro_lefs [list \
+  [flow_antenna_lef $sram_kit/lef/$sram.lef $views/$sram.lef] \
+  [flow_antenna_lef $linker_views/$linker.lef $views/$linker.lef]]
+
+# The SRAM has a typical view only, which serves every corner.
+set corner_libs [dict create \
+  slow [list $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib $sram_lib $linker_views/${linker}_slow.lib] \
+  typical [list $lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib $sram_lib $linker_views/${linker}_typical.lib] \
+  fast [list $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib $sram_lib $linker_views/${linker}_fast.lib]]
+
+set dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_*
+  sky130_fd_sc_hd__macro_sparecell
+  sky130_fd_sc_hd__df* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+}
+
+# floorplan, west to east: | west | S0 | P0 | P1 | S1 | S2 | P2 | P3 | S3 | east |
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set west_zone 100.0
+set east_zone 60.0
+set channel 40.0
+set south_band 120.0
+set north_band 150.0
+set core_margin_x 10.12
+set core_margin_y 10.88
+
+# The two SRAMs of a stack stand 38.86 um apart, so that both top edges lie
+# 1 um above a line of the 6.9 um global routing grid, the offset that the
+# sign-off command's notes on closing (sky130hd) give as one that routes.
+set stack_gap 38.86
+set grid_line 6.9
+set edge_above_line 1.0
+
+# West edges on that grid. The SRAM is a whole number of grid cells wide, so
+# both of its sides stand half a cell in. The partition is 1.84 um over a
+# whole number, so its west edge stands 0.92 um short of a line and its east
+# edge 0.92 um past one.
+set sram_phase 3.68
+set linker_phase 5.98
+
+# The merge, about half of the top's cell area, is kept in the south band
+# beside the track pins and the partitions' trk_ pins. With the band at 80 um
+# its wiring overflowed into the blocks above it, and 120 um cut the global
+# route overflow by a third.
+set merge_pattern u_merge.*
+set capture_strip 24.48
+set capture_margin 10.0
+
+# north band: station rows above the stacks, a strip of input registers
+# under the segment pins, and the bus in between
+set station_rows 50.0
+set input_strip 13.6
+set macro_halo 4.0
+set tap_row_min 14.0
+
+# layers
+set signal_layers met1-met5
+set clock_layers met3-met5
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+
+# pins
+set segment_span 0.5
+set west_pin_pitch 4.08
+
+# power grid: met1 rails, met4 straps in the rows and channels, sparse met5
+# straps across the whole strip that join the partitions and SRAMs
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 27.6
+set strap4_offset 13.8
+set strap5_width 3.2
+set strap5_pitch 173.4
+set strap5_offset 40.0
+
+# taps
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# clock tree and hold
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set hold_margin 0.05
+
+# placement
+set place_density 0.60
+set place_seed [flow_env FLOW_SEED 1]

@@ -5,3 +5,5 @@ synth-s64,640b995,tlk_linker,synthesis,0.03,0,,,,288705.6,27041,"SECTORS 64 as t
 synth-s64,640b995,tlk_top,synthesis,0.07,0,,,,282698.6,24287,"SECTORS 64 as the package now sets it; partition as black box"
 place-s64,640b995,tlk_linker,placement,0.425,0,0.412,,,370826.9,36001,"flow mode SDC; cells include 6,621 taps and 2,103 repair buffers"
 place-s64,640b995,tlk_top,placement,-3.665,-460.74,0.471,,,504543.9,60050,"flow mode SDC; worst paths from the partitions' trk_ pins through the merge; 19,337 repair buffers and inverters"
+place-fp2,6887260,tlk_linker,placement,0.475,0,0.414,,,,,"func SDC at ss with estimated wires; 73.8% placed utilization; 7 chains of 945 to 946 flops"
+place-fp2,6887260,tlk_top,placement,0.404,0,0.470,26298,,,,"func SDC at ss with estimated wires and the partition's placed abstract; overflow from a first global route"

@@ -33,6 +33,6 @@ PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 PNR_THREADS := 4
 PNR_RUN = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 
-# simulation and equivalence, not yet called by make
+# simulation and equivalence, for the checks of verify.mk
 SIM := poppy
 EQUIV := eqcheck

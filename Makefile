@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/verify.mk
 
 BUILD ?= build
 RTL_DIR ?= rtl
@@ -21,6 +22,7 @@ CELL_LIB_TYPICAL := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 CELL_LIB_FAST := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LEF := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_LIB_KIT := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
@@ -37,14 +39,17 @@ TOP_RTL := $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 scripts/design_files.py
 
 LINKER := $(BUILD)/tlk_linker
 SIGNOFF_JOBS ?= 4
+KLAYOUT ?= klayout
 TOP := $(BUILD)/tlk_top
 
 .PHONY: all ci cases synth synth-linker synth-top place-linker abstract-linker place-top \
+        clock-linker route-linker final-linker abstract-linker-final signoff-linker \
         early early-linker early-top check-floorplan signoff-quick check-cases scan-chains clean-front FORCE
 
 all: synth
 
-ci: check-cases synth-linker synth-top scan-chains place-linker abstract-linker place-top early check-floorplan signoff-quick
+ci: check-cases synth-linker synth-top scan-chains place-linker abstract-linker place-top early check-floorplan \
+    equiv sim-fourstate sim-scan sim-bist-gates signoff-quick
 
 # test cases from the reference model
 cases: $(BUILD)/cases/done
@@ -142,6 +147,55 @@ $(LINKER)/abstract/tlk_linker.lef: $(LINKER)/abstract/inputs.sha
 	  $(PNR_RUN) flow/tlk_linker/abstract.tcl > $(@D)/log_$$corner.txt 2>&1 || { tail -30 $(@D)/log_$$corner.txt; exit 1; }; \
 	done
 
+# Partition back end: tree, route and final views. These layout runs take
+# six threads, pinned here and kept from the stages that they depend on.
+clock-linker: $(LINKER)/clock/tlk_linker.def
+route-linker: $(LINKER)/route/tlk_linker.def
+final-linker: $(LINKER)/final/tlk_linker.gds
+abstract-linker-final: $(LINKER)/abstract_final/tlk_linker.lef
+
+LINKER_BACK := $(LINKER)/clock/tlk_linker.def $(LINKER)/route/tlk_linker.def \
+  $(LINKER)/final/tlk_linker.def $(LINKER)/abstract_final/tlk_linker.lef
+$(LINKER_BACK): private PNR_THREADS := 6
+
+$(LINKER)/clock/inputs.sha: $(LINKER)/place/tlk_linker.def FORCE
+	@scripts/stamp $@ $(LINKER)/place/tlk_linker.odb flow/tlk_linker/clock.tcl $(LINKER_FLOW) -- "$(PNR_VERSION)"
+
+$(LINKER)/clock/tlk_linker.def: $(LINKER)/clock/inputs.sha
+	$(FLOW_ENV) FLOW_IN=$(LINKER)/place/tlk_linker.odb FLOW_SDC=constraints/tlk_linker_flow.sdc \
+	$(PNR_RUN) flow/tlk_linker/clock.tcl $(LAYOUT_LOG)
+
+$(LINKER)/route/inputs.sha: $(LINKER)/clock/tlk_linker.def FORCE
+	@scripts/stamp $@ $(LINKER)/clock/tlk_linker.odb flow/tlk_linker/route.tcl $(LINKER_FLOW) -- "$(PNR_VERSION)"
+
+$(LINKER)/route/tlk_linker.def: $(LINKER)/route/inputs.sha
+	$(FLOW_ENV) FLOW_IN=$(LINKER)/clock/tlk_linker.odb FLOW_SDC=constraints/tlk_linker_flow.sdc \
+	$(PNR_RUN) flow/tlk_linker/route.tcl $(LAYOUT_LOG)
+
+$(LINKER)/final/inputs.sha: $(LINKER)/route/tlk_linker.def FORCE
+	@scripts/stamp $@ $(LINKER)/route/tlk_linker.odb flow/tlk_linker/final.tcl $(LINKER_FLOW) -- "$(PNR_VERSION)"
+
+$(LINKER)/final/tlk_linker.def: $(LINKER)/final/inputs.sha
+	$(FLOW_ENV) FLOW_IN=$(LINKER)/route/tlk_linker.odb FLOW_SDC=constraints/tlk_linker_flow.sdc \
+	$(PNR_RUN) flow/tlk_linker/final.tcl $(LAYOUT_LOG)
+
+# GDS from the final DEF and the kit's cells, with the pins drawn on their metal
+$(LINKER)/final/tlk_linker.gds: $(LINKER)/final/tlk_linker.def flow/lib/stream_gds.py
+	$(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd def=$< -rd out=$@ -rd lyt=$(PLATFORM)/sky130hd.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF)" -rd cells="$(CELL_GDS)"
+
+# views of the routed partition, one session a corner as for the placed ones
+$(LINKER)/abstract_final/inputs.sha: $(LINKER)/final/tlk_linker.def FORCE
+	@scripts/stamp $@ $(LINKER)/final/tlk_linker.odb flow/tlk_linker/abstract.tcl constraints/tlk_linker_views.sdc \
+	  $(LINKER_FLOW) -- "$(PNR_VERSION)"
+
+$(LINKER)/abstract_final/tlk_linker.lef: $(LINKER)/abstract_final/inputs.sha
+	for corner in slow typical fast; do \
+	  $(FLOW_ENV) FLOW_IN=$(LINKER)/final/tlk_linker.odb FLOW_SOURCE_STAGE=final FLOW_CORNER=$$corner \
+	  FLOW_VIEWS_SDC=constraints/tlk_linker_views.sdc \
+	  $(PNR_RUN) flow/tlk_linker/abstract.tcl > $(@D)/log_$$corner.txt 2>&1 || { tail -30 $(@D)/log_$$corner.txt; exit 1; }; \
+	done
+
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/tlk_top.v $(LINKER)/abstract/tlk_linker.lef $(SRAM_LIB) FORCE
 	@scripts/stamp $@ $(TOP)/synth/tlk_top.v $(LINKER)/abstract/tlk_linker.lef \
 	  $(foreach corner,slow typical fast,$(LINKER)/abstract/tlk_linker_$(corner).lib) $(SRAM_LIB) \
@@ -169,6 +223,10 @@ early-linker: $(LINKER)/place/tlk_linker.def
 early-top: $(TOP)/place/tlk_top.def
 	signoff run signoff/tlk_top.toml --early $< --out $(BUILD)/signoff/tlk_top.early
 
+# full sign-off of the routed partition
+signoff-linker: $(LINKER)/final/tlk_linker.gds
+	signoff run signoff/tlk_linker.toml -j 6 --out $(BUILD)/signoff/tlk_linker
+
 # floorplan and scan targets of the placed levels
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
@@ -189,6 +247,47 @@ check-cases: cases
 	git diff --exit-code --stat -- tests/cases
 	test -z "$$(git status --porcelain -- tests/cases)"
 	python3 -m pytest -q model
+
+# Checks beside sign-off: equivalence of each level's netlist with its RTL,
+# the bench in four states on RTL and gates, a shift through every scan
+# chain, and the BIST runs on gates. The netlists can be overridden, for
+# example with the routed ones.
+.PHONY: equiv sim-fourstate sim-scan sim-bist-gates
+
+VERIFY := $(BUILD)/verify
+EQUIV_LINKER_NETLIST ?= $(LINKER)/synth/tlk_linker.v
+EQUIV_TOP_NETLIST ?= $(TOP)/synth/tlk_top.v
+GATES_LINKER_NETLIST ?= $(LINKER)/synth/tlk_linker.v
+GATES_TOP_NETLIST ?= $(TOP)/synth/tlk_top.v
+SCAN_LINKER_NETLIST ?= $(LINKER)/place/tlk_linker.v
+SCAN_TOP_NETLIST ?= $(TOP)/place/tlk_top.v
+SRAM_MODEL := tb/models/$(SRAM).sv
+BENCH_RTL := $(TOP_RTL) $(SRAM_MODEL) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/tlk_tb.sv
+BENCH_GATES = $(RTL_DIR)/tlk_pkg.sv $(GATES_LINKER_NETLIST) $(GATES_TOP_NETLIST) $(SRAM_MODEL) tb/tlk_tb.sv
+
+$(LINKER)/place/tlk_linker.v: $(LINKER)/place/tlk_linker.def ;
+$(TOP)/place/tlk_top.v: $(TOP)/place/tlk_top.def ;
+
+equiv: $(EQUIV_LINKER_NETLIST) $(EQUIV_TOP_NETLIST)
+	$(VERIFY_ENV) EQUIV_RTL="$(LINKER_RTL)" EQUIV_LIBS="$(CELL_LIB_SLOW)" EQUIV_BLACKBOX= EQUIV_MODE=$(EQUIV_MODE_LINKER) \
+	  $(EQUIV_RUN) tlk_linker $(EQUIV_LINKER_NETLIST) $(VERIFY)/equiv/tlk_linker
+	$(VERIFY_ENV) EQUIV_RTL="$(TOP_RTL)" EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIB_KIT)" EQUIV_BLACKBOX=tlk_linker \
+	  EQUIV_MODE=$(EQUIV_MODE_TOP) $(EQUIV_RUN) tlk_top $(EQUIV_TOP_NETLIST) $(VERIFY)/equiv/tlk_top
+
+sim-fourstate: $(GATES_LINKER_NETLIST) $(GATES_TOP_NETLIST)
+	$(VERIFY_ENV) SIM_FILES="$(BENCH_RTL) tools/sim/tlk_xwatch.sv" SIM_REQUIRE='^XWATCH start_unknown_bits' \
+	  $(SIM_BENCH_RUN) $(VERIFY)/fourstate/rtl rtl reset=+test=reset workload=+test=workload
+	$(VERIFY_ENV) SIM_FILES="$(BENCH_GATES) tools/sim/tlk_xwatch.sv" SIM_REQUIRE='^XWATCH start_unknown_bits' \
+	  $(SIM_BENCH_RUN) $(VERIFY)/fourstate/gates gates reset=+test=reset workload=+test=workload
+
+sim-scan: $(SCAN_LINKER_NETLIST) $(SCAN_TOP_NETLIST)
+	$(VERIFY_ENV) RTL_DIR=$(RTL_DIR) $(SIM_SCAN_RUN) tlk_linker $(SCAN_LINKER_NETLIST) $(VERIFY)/scan/tlk_linker
+	$(VERIFY_ENV) RTL_DIR=$(RTL_DIR) $(SIM_SCAN_RUN) tlk_top $(SCAN_TOP_NETLIST) $(VERIFY)/scan/tlk_top $(SCAN_LINKER_NETLIST)
+
+# the bench's BIST runs as the design description lists them, faults included
+sim-bist-gates: $(GATES_LINKER_NETLIST) $(GATES_TOP_NETLIST)
+	$(VERIFY_ENV) SIM_FILES="$(BENCH_GATES) tools/sim/tlk_bistwatch.sv" SIM_REQUIRE='^BISTWATCH PASS$$' \
+	  $(SIM_BENCH_RUN) $(VERIFY)/bist gates $(shell python3 scripts/bench_runs.py designs/tlk_top.json bist)
 
 clean-front:
 	rm -rf $(LINKER)/synth $(TOP)/synth $(BUILD)/views

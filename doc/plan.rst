@@ -171,36 +171,49 @@ own SRAM stack and the partitions of a pair are one channel apart.
 Outline
 ~~~~~~~
 
+The plan started from a partition of 480 um. The first synthesis gave
+288,706 um2 of cells per partition at 64 sectors, and 58% of the rows for
+those cells needs 0.50 mm2. With the height held to the SRAM stack, the
+partition becomes 581.44 x 878.56 um (run record *Floorplan and placement
+runs*). The merge, about 154,000 um2, did not fit a 60 um south band, so the
+band is 120 um. Block edges snap to the 6.9 um routing grid, which makes the
+channels 41 to 46.5 um.
+
 ==========================  =======================================  ==========
 item                        derivation                               um
 ==========================  =======================================  ==========
 west zone                   clock entry, scan and BIST pins, BIST    100
                             controller, S0's port-0 logic
 SRAM stacks                 4 x 683.1                                2,732.4
-partitions                  4 x 480                                  1,920
-channels                    7 x 40                                   280
+partitions                  4 x 581.44                               2,325.8
+channels                    7 x 41 to 46.5, on the routing grid      about 300
 east zone                   S3's port-0 logic                        60
-width                                                                5,092.4
-south band                  merge and output registers               60
+width                       with core margins                        5,528.3
+south band                  merge, output and capture registers      120
 SRAM stack                  2 x 416.5 + 40                           873
 north band                  input stage, stations, segment bus       150
-height                      with core margins                        about 1,110
+height                      with core margins                        1,169.6
 ==========================  =======================================  ==========
 
-The die is therefore about 5.7 mm2, above the statement's estimate of
-4.5 mm2 because the macro is 0.285 mm2 rather than 0.25 and the segment bus
-needs its band. Every channel between hard blocks is at most 50 um wide.
+The die is therefore about 6.5 mm2, above the statement's estimate of
+4.5 mm2 because the macro is 0.285 mm2 rather than 0.25, the partition is
+larger than estimated, and the segment bus and the merge need their bands.
+Every channel between hard blocks is at most 50 um wide.
 
 SRAM orientation
 ~~~~~~~~~~~~~~~~
 
 In R0 the macro has its port-1 read data and most port-1 address pins on its
 north edge, ``csb1`` on its east edge, and port 0 on its south and west edges.
-The lower macro of a stack is placed in R0 and the upper one in MX, so both
-read-data buses face the 40 um channel between them, where the capture
-registers sit, and port 0 faces the north and south bands. S0 and S2 keep this
-orientation; S1 and S3 are mirrored about the vertical axis (MY and R180), so
-the east-edge pins of every stack face its own partition.
+In each stack the window table sits below in MX and the offset table above in
+R0, so port 0 of both faces the 40 um channel between them. The two tables
+share their write data, and with port 0 facing outward those nets ran
+straight across the stack; facing the channel, they stay in it, which cut
+the first global route's overflow from 34,426 to 25,618 tracks. The read data
+then face the north and south bands, where the capture registers sit in
+strips under ``dout1``. S0 and S2 keep this orientation; S1 and S3 are
+mirrored about the vertical axis (R180 and MY), so the east-edge pins of every
+stack face its own partition.
 
 Segment bus
 ~~~~~~~~~~~
@@ -223,8 +236,10 @@ Utilization
 
 At RTL freeze the partition's utilization is 58% and the top's 54%, the top's
 counted over the rows its cells may use, with the bus blockage excluded. The
-partition's outline of 480 x 880 um holds 0.42 mm2, so 58% is about
-0.245 mm2 of cells.
+partition's outline is derived from its synthesized cell area at 58%, so it
+will be set again from the frozen RTL. The top's rows are larger than its
+cells need (22% at synthesis), because their extent follows the blocks; the
+outline at RTL freeze shrinks the bands to what 54% gives.
 
 Power
 -----
@@ -247,6 +262,23 @@ interface                  budget                reason
 ``trk_data``               4.3 ns max, 0 min     decision logic sits deeper
 scan, BIST, ``rst_n``      half the period       pins on the west edge
 =========================  ====================  ========================================
+
+The partition registers every port within about 50 um of its pin, so its own
+share of a boundary path is small: about 0.5 ns for an input and 0.9 ns for
+an output. The top carries the long wires and the merge, so it gets 70% of
+the period at every partition port.
+
+=================================  =====================  ======================
+partition ports                    max delay              min delay
+=================================  =====================  ======================
+``cand_``, ``seed_``, ``cfg_``,    6.73 ns (func),        0.15 ns
+``rst_n``, scan inputs             28 ns (shift)
+``trk_``, scan outputs             6.73 ns (func),        0 ns
+                                   28 ns (shift)
+=================================  =====================  ======================
+
+The minimum of 0.15 ns is the fastest top flip-flop's clock-to-output at the
+fast corner (0.176 ns) less the early derate, with no credit for wire.
 
 All budgets count from the mean clock arrival at the registers. The minimum
 input delay of 0.2 ns on the segments keeps the hold fixes there to at most one

@@ -7,3 +7,7 @@ place-s64,640b995,tlk_linker,placement,0.425,0,0.412,,,370826.9,36001,"flow mode
 place-s64,640b995,tlk_top,placement,-3.665,-460.74,0.471,,,504543.9,60050,"flow mode SDC; worst paths from the partitions' trk_ pins through the merge; 19,337 repair buffers and inverters"
 place-fp2,6887260,tlk_linker,placement,0.475,0,0.414,,,,,"func SDC at ss with estimated wires; 73.8% placed utilization; 7 chains of 945 to 946 flops"
 place-fp2,6887260,tlk_top,placement,0.404,0,0.470,26298,,,,"func SDC at ss with estimated wires and the partition's placed abstract; overflow from a first global route"
+route-b1,c0ddfad,tlk_linker,clock tree,0.128,0,0.069,,,382389.2,36965,"flow SDC, setup at ss and hold at ff on estimated wires; 722 clock buffers, no hold buffer; cells include taps"
+route-b1,c0ddfad,tlk_linker,global route,0.015,0,0.097,586,,383596.7,37489,"after repair on the global routes; 240 hold buffers (0.24% of cell area); overflow with adjustments 0.4/0.25/0.15/0.1"
+route-b1,c0ddfad,tlk_linker,detailed route,0.003,0,0.098,,0,383596.7,37489,"flow's own extraction; 0 antenna violations; 76.2% utilization"
+route-b1,c0ddfad,tlk_linker,sign-off,0.086,0,0.071,,0,375312.5,30868,"func mode, sign-off's extraction; cells without taps and fill; drc, lvs, timing pass; structure, gatesim, mutants, record failed"

@@ -15,7 +15,11 @@ if {$source_stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
 flow_wire_rc
-estimate_parasitics -placement
+if {$source_stage eq "final"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${block}_$corner $out/${block}_$corner.lib
 
 # Before routing only the rails and straps stand on met1 and met4. The top

@@ -3,6 +3,7 @@
 set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
 source $flow_lib/common.tcl
 source $flow_lib/pins.tcl
+source $flow_lib/finish.tcl
 source [file join $flow_lib .. scan swap.tcl]
 source [file join $flow_lib .. scan stitch.tcl]
 
@@ -72,7 +73,25 @@ set tap_distance 14
 # clock tree and hold
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.15
+set repair_corners {slow fast}
 set hold_margin 0.05
+
+# The slew aim is at the slow corner. 0.25 ns left 166 ps at the typical
+# corner after routing, over the 150 ps that sign-off allows, and 0.2 ns
+# left 144 ps.
+set clock_max_slew 0.18
+
+# Global route keeps back most capacity on met1, under the cells' pins and
+# rails. The heavier set of 0.6, 0.45, 0.2 and 0.15 overflows by some 12,000
+# tracks here, while detailed routing closes with either, so the lighter set
+# keeps the global routes near what the router really builds.
+set layer_adjustments {met1 0.4 met2 0.25 met3 0.15 met4 0.1}
+
+# antennas and fill
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # placement
 set output_buffer sky130_fd_sc_hd__buf_4

@@ -43,13 +43,13 @@ KLAYOUT ?= klayout
 TOP := $(BUILD)/tlk_top
 
 .PHONY: all ci cases synth synth-linker synth-top place-linker abstract-linker place-top \
-        clock-linker route-linker final-linker abstract-linker-final signoff-linker \
+        clock-linker route-linker final-linker abstract-linker-final signoff-linker layout-linker \
         early early-linker early-top check-floorplan signoff-quick check-cases scan-chains clean-front FORCE
 
 all: synth
 
 ci: check-cases synth-linker synth-top scan-chains place-linker abstract-linker place-top early check-floorplan \
-    equiv sim-fourstate sim-scan sim-bist-gates signoff-quick
+    final-linker layout-linker equiv sim-fourstate sim-scan sim-bist-gates signoff-quick
 
 # test cases from the reference model
 cases: $(BUILD)/cases/done
@@ -223,6 +223,14 @@ early-linker: $(LINKER)/place/tlk_linker.def
 early-top: $(TOP)/place/tlk_top.def
 	signoff run signoff/tlk_top.toml --early $< --out $(BUILD)/signoff/tlk_top.early
 
+# Sign-off's layout and timing groups on the routed partition, which CI runs:
+# a router violation, an open, an illegal cell or macro, an unconnected
+# supply, an unmatched constraint or negative slack fails unless
+# signoff/pending lists it.
+layout-linker: $(LINKER)/final/tlk_linker.gds
+	signoff run signoff/tlk_linker.toml --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tlk_linker.layout
+
 # full sign-off of the routed partition
 signoff-linker: $(LINKER)/final/tlk_linker.gds
 	signoff run signoff/tlk_linker.toml -j 6 --out $(BUILD)/signoff/tlk_linker
@@ -255,7 +263,7 @@ check-cases: cases
 .PHONY: equiv sim-fourstate sim-scan sim-bist-gates
 
 VERIFY := $(BUILD)/verify
-EQUIV_LINKER_NETLIST ?= $(LINKER)/synth/tlk_linker.v
+EQUIV_LINKER_NETLIST ?= $(LINKER)/final/tlk_linker.v
 EQUIV_TOP_NETLIST ?= $(TOP)/synth/tlk_top.v
 GATES_LINKER_NETLIST ?= $(LINKER)/synth/tlk_linker.v
 GATES_TOP_NETLIST ?= $(TOP)/synth/tlk_top.v
@@ -266,6 +274,7 @@ BENCH_RTL := $(TOP_RTL) $(SRAM_MODEL) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/
 BENCH_GATES = $(RTL_DIR)/tlk_pkg.sv $(GATES_LINKER_NETLIST) $(GATES_TOP_NETLIST) $(SRAM_MODEL) tb/tlk_tb.sv
 
 $(LINKER)/place/tlk_linker.v: $(LINKER)/place/tlk_linker.def ;
+$(LINKER)/final/tlk_linker.v: $(LINKER)/final/tlk_linker.def ;
 $(TOP)/place/tlk_top.v: $(TOP)/place/tlk_top.def ;
 
 equiv: $(EQUIV_LINKER_NETLIST) $(EQUIV_TOP_NETLIST)

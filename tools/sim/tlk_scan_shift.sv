@@ -32,6 +32,19 @@ module tlk_scan_shift #(
     failures++;
   endtask
 
+  // The SDC's two-cycle path from scan_en to scan_out rests on this tester
+  // rule: scan_out is strobed only from the second rising edge after scan_en rose.
+  int cycles_in_shift = 0;
+
+  always @(posedge clk) begin
+    cycles_in_shift <= scan_en ? cycles_in_shift + 1 : 0;
+  end
+
+  task automatic strobe_allowed();
+    assert (cycles_in_shift >= 2)
+      else fail($sformatf("scan_out strobed %0d cycles after scan_en rose", cycles_in_shift));
+  endtask
+
   initial begin
     logic sampled;
     logic expected;
@@ -76,6 +89,7 @@ module tlk_scan_shift #(
     repeat (longest + 8) @(negedge clk);
     for (int t = 0; t < SHIFT; t++) begin
       @(negedge clk);
+      strobe_allowed();
       for (int c = 0; c < CHAINS; c++) begin
         sampled = scan_out[exit_port[c]];
         expected = ((t >= length[c]) ? pattern[c][t - length[c]] : 1'b0) ^ inverted[c];

@@ -103,6 +103,7 @@ set_output_delay {*}$outside -min 0.0 $scan_outputs
 # output at 0 outside shift, and the two port budgets add up to more than
 # a period. The tester raises scan_en one cycle before its first strobe of
 # scan_out, so this path has two cycles and its hold check stays at the launch edge.
+# The scan shift simulation asserts that rule at every strobe.
 set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports scan_out*]
 set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports scan_out*]
 

@@ -211,3 +211,14 @@ Not checked
 * The bench's own X check on ``scan_out`` compares with ``!=``, which is
   false for an unknown value, so an unknown ``scan_out`` passes the bench. The
   watch module covers it.
+
+Scan-enable exception
+---------------------
+
+Both levels' SDC give the port-to-port path from ``scan_en`` to ``scan_out``
+two cycles, because the tester strobes ``scan_out`` only from the second
+rising edge after ``scan_en`` rose. The scan shift simulation asserts that
+rule at every strobe. A scratch copy of its driver that raised ``scan_en`` one
+cycle before the first strobe failed with::
+
+    SCAN FAIL scan_out strobed 1 cycles after scan_en rose

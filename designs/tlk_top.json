@@ -58,7 +58,7 @@
       "+test=window",
       "+test=overflow",
       "+test=bist",
-      "+test=bist_fault +sram_fault=5",
+      "+test=bist_fault +sram_fault=0,3,5,6 +sram_fault_port1=3,6",
       "+test=random",
       "+test=scanmode"
     ]

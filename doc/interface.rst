@@ -380,8 +380,10 @@ any compare of SRAM ``m`` fails and stays 1 until reset; it is valid once
 ``bist_done`` is 1. Outside BIST mode ``bist_done`` and ``bist_fail`` are 0. A
 run takes fewer than 25,000 cycles from ``bist_start`` to ``bist_done``.
 
-BIST overwrites the tables. After a run, reset the design with ``bist_en`` = 0
-and reload tables, weights, cuts and enables.
+A reset during a run abandons it; with ``bist_en`` held at 1 through the
+reset, a new run can start from cycle ``r + 4``. BIST overwrites the tables.
+After a run, reset the design with ``bist_en`` = 0 and reload tables,
+weights, cuts and enables.
 
 Scan
 ----

@@ -111,10 +111,10 @@ class SeedPlan:
 
 
 class Case:
-    def __init__(self, name, seed, sram_fault=None):
+    def __init__(self, name, seed, sram_faults=()):
         self.name = name
         self.random = random.Random(seed)
-        self.sram_fault = sram_fault
+        self.sram_faults = tuple(sram_faults)
         self.lines = []
         self.window_plan = [{} for q in range(tlk.QUADRANTS)]
         self.offset_plan = [{} for q in range(tlk.QUADRANTS)]
@@ -253,7 +253,7 @@ class Case:
 
     # model run
     def run(self):
-        model = tlk.TopModel(self.sram_fault)
+        model = tlk.TopModel(self.sram_faults)
         self.expect = []
         for n, line in enumerate(self.lines):
             try:
@@ -333,12 +333,12 @@ def linked_cells(seed):
     return cells
 
 
-def random_tables(rng, quadrant, count, sectors, window_shift=2, own_region=True, offset_range=48):
+def random_tables(rng, quadrant, count, sectors, window_shift=2, own_region=True, offset_range=48, avoid=()):
     tables = {}
     while len(tables) < count:
         quadrant_sector = rng.choice(sectors)
         address = address_of(quadrant_sector, rng.randint(0, 1), rng.randrange(BINS))
-        if address in tables:
+        if address in tables or address in avoid:
             continue
         window = []
         for o in range(tlk.OUTER):
@@ -594,6 +594,10 @@ def case_config():
 BOUNDARY_BIN = bin_of(3)
 BOUNDARY_DRIFT = BOUNDARY_BIN * BIN_SIZE + 60
 BOUNDARY_OFFSET = [10, -6, 4, -12]
+SWEEP_BIN = bin_of(5)
+SWEEP_DRIFT = SWEEP_BIN * BIN_SIZE + 60
+SWEEP_SPACING = 19
+SWEEP_GROUPS = (((0, 1), (2, 3)), ((1, 2), (3, 0)), ((1, 0), (3, 2)), ((2, 1), (0, 3)))
 
 
 def case_boundary():
@@ -604,6 +608,11 @@ def case_boundary():
     low = address_of(0, 0, BOUNDARY_BIN)
     low_narrow = address_of(0, 1, BOUNDARY_BIN)
     filler = address_of(sector_of(16), 0, BOUNDARY_BIN)
+
+    # The second pair of windows sits 7 entries higher, so that every bit of the
+    # window start takes both values in the key indices that the merge compares.
+    high_shifted = address_of(tlk.QSECT - 1, 0, SWEEP_BIN)
+    low_shifted = address_of(0, 0, SWEEP_BIN)
     weights = [6, 5, 8, 4, 7]
     for q in range(tlk.QUADRANTS):
         tables = {
@@ -611,6 +620,8 @@ def case_boundary():
             low: ([4] * tlk.OUTER, BOUNDARY_OFFSET),
             low_narrow: ([4, 4, 4, 4 + 2 * tlk.WINDOW], BOUNDARY_OFFSET),
             filler: (EMPTY_WINDOW, BOUNDARY_OFFSET),
+            high_shifted: ([tlk.QSECT + 11] * tlk.OUTER, BOUNDARY_OFFSET),
+            low_shifted: ([11] * tlk.OUTER, BOUNDARY_OFFSET),
         }
         n = case.load(n, q, tables, weights, [255] * tlk.OUTER)
     for q in range(tlk.QUADRANTS):
@@ -689,7 +700,39 @@ def case_boundary():
     edge_hits(t, 2 * tlk.QSECT, 0, 0)
     edge_hits(t + 5, 2 * tlk.QSECT, 0, 1)
     tags_second = edge_seed(t + 6, 2, "low")
-    case.line(t + 50)
+
+    # History sweep over every ordered pair of neighbours. The earlier quadrant's
+    # track is copied 8 cycles later (dropped) and 17 cycles later (kept), with no
+    # track of the earlier quadrant in between, so a history entry that loses its
+    # key or keeps its valid bit too long shows. Instances 19 cycles apart put the
+    # earlier track in every history slot, and odd instances use the shifted windows.
+    def sweep_instance(hits_cycle, early, late, shifted):
+        lower = early if late == (early + 1) % tlk.QUADRANTS else late
+        boundary = (lower + 1) * tlk.QSECT % tlk.SECTORS
+        drift = SWEEP_DRIFT if shifted else BOUNDARY_DRIFT
+        first = boundary + 3 if shifted else boundary - 2
+
+        def sweep_seed(cycle, quadrant):
+            if quadrant == lower:
+                return case.seed(cycle, quadrant, tlk.QSECT - 1, 0, drift)
+            return case.seed(cycle, quadrant, 0, 0, drift)
+
+        plans = (sweep_seed(hits_cycle - 2, early), sweep_seed(hits_cycle + 6, late),
+                 sweep_seed(hits_cycle + 15, late))
+        for o in range(tlk.OUTER):
+            residual = rng.randint(-8, 8)
+            hit_drift = residual - BOUNDARY_OFFSET[o] + drift + 32 * 6
+            case.hit(hits_cycle, o, (first + o) % tlk.SECTORS, rng.randint(0, 1), hit_drift)
+        return plans
+
+    t += 60
+    sweeps = collections.defaultdict(list)
+    for group in SWEEP_GROUPS:
+        for instance in range(tlk.HIST):
+            for early, late in group:
+                sweeps[(early, late)].append(sweep_instance(t + SWEEP_SPACING * instance, early, late, instance % 2))
+        t += SWEEP_SPACING * tlk.HIST + 30
+    case.line(t + 20)
     case.highlights = ('drop_history', 'kept_past_history', 'kept_other_tags')
     case.run()
 
@@ -712,6 +755,26 @@ def case_boundary():
     for q in range(tlk.QUADRANTS):
         require_events(case, **{f"drop_same_cycle_{q}": 1})
     require_events(case, drop_history=5, kept_past_history=2, kept_other_tags=1)
+
+    # history sweep
+    starts = collections.defaultdict(set)
+    for (early, late), instances in sweeps.items():
+        slots = set()
+        for plans in instances:
+            first, dropped, kept = (case.record(plan) for plan in plans)
+            require(first.status == "track" and dropped.status == "merged_history" and kept.status == "track",
+                    f"boundary: sweep pair ({early}, {late}) from cycle {plans[0].cycle}")
+            require(first.fit.key == dropped.fit.key == kept.fit.key and first.fit.mask == 0b1111,
+                    f"boundary: sweep copies of cycle {plans[0].cycle} differ")
+            slots.add(first.output_cycle % tlk.HIST)
+            for seed in (first, kept):
+                for o in range(tlk.OUTER):
+                    starts[(seed.quadrant, o)].add(tlk.byte(seed.window_word, o))
+        require(len(slots) == tlk.HIST, f"boundary: sweep pair ({early}, {late}) missed a history slot")
+    for (q, o), values in starts.items():
+        for position in range(tlk.LW):
+            require({value >> position & 1 for value in values} == {0, 1},
+                    f"boundary: bit {position} of the window start of quadrant {q}, superlayer {o} is constant")
 
     # candidates linked in two quadrants
     owners = collections.defaultdict(set)
@@ -1245,11 +1308,18 @@ def case_overflow():
 
 
 # cases: bist and bist_fault
-def bist_case(name, seed, fault):
-    case = Case(name, seed, sram_fault=fault)
+# The interrupting reset falls this many cycles after the start, inside the first
+# port-1 pass, so that a command held in a BIST stage through the reset reads a word
+# that the next command would have rewritten.
+BIST_INTERRUPT = 10500
+SRAM_FAULTS = (0, 3, 5, 6)
+
+
+def bist_case(name, seed, faults, interrupt):
+    case = Case(name, seed, sram_faults=faults)
     rng = case.random
-    quadrants = [q for q in range(tlk.QUADRANTS) if fault is None or q != fault // 2]
-    tables = {q: random_tables(rng, q, 6, range(4, tlk.QSECT - 3)) for q in range(tlk.QUADRANTS)}
+    tables = {q: random_tables(rng, q, 6, range(4, tlk.QSECT - 3), avoid={tlk.FAULT_WORD})
+              for q in range(tlk.QUADRANTS)}
     weights = {q: [rng.randint(2, 12) for sl in range(5)] for q in range(tlk.QUADRANTS)}
 
     def configure(n):
@@ -1263,7 +1333,7 @@ def bist_case(name, seed, fault):
     def traffic(first, last):
         plans = []
         for cycle in range(first, last):
-            for q in rng.sample(quadrants, 2):
+            for q in rng.sample(range(tlk.QUADRANTS), 2):
                 plan = case.seed_at(cycle, q, rng.choice(sorted(tables[q])))
                 case.anchors(plan)
                 plans.append(plan)
@@ -1275,21 +1345,27 @@ def bist_case(name, seed, fault):
     # reset into BIST mode with tracks in flight
     f = n + 40
     r = case.reset(f, 8)
-    case.mode(f + 2, r + 12, bist_en=1)
     case.config(r + 4, tlk.TARGET_WINDOW, 0, sorted(tables[0])[0], rng.getrandbits(32))
     case.enable(r + 5, 0)
     for slot in range(2):
         case.seed_at(r + 6, 0, sorted(tables[0])[0])
-    case.mode(r + 8, r + 8, bist_start=1, wait_bist=1)
-    case.mode(r + 9, r + 9, bist_check=1)
+
+    # a run cut short by a reset in BIST mode, then a whole run
+    start = r + 8
+    if interrupt:
+        case.mode(start, start, bist_start=1)
+        start = case.reset(start + BIST_INTERRUPT) + tlk.RESET_DEPTH
+    case.mode(f + 2, start + 4, bist_en=1)
+    case.mode(start, start, bist_start=1, wait_bist=1)
+    case.mode(start + 1, start + 1, bist_check=1)
 
     # reset out of BIST mode and reload
-    f2 = r + 12
+    f2 = start + 4
     r2 = case.reset(f2)
     n = configure(r2 + tlk.RESET_DEPTH)
     after = traffic(n + 4, n + 80)
     case.line(n + 120)
-    case.highlights = ('bist_run', 'table_write_in_bist', 'enable_write_ignored')
+    case.highlights = ('bist_run', 'bist_interrupted', 'table_write_in_bist', 'enable_write_ignored')
     case.run()
 
     in_flight = [plan for plan in before if case.tracked(plan)]
@@ -1299,17 +1375,21 @@ def bist_case(name, seed, fault):
                 for plan in before if plan.cycle < f), f"{name}: traffic before BIST")
     require(not any(case.record(plan) for plan in before if plan.cycle >= f), f"{name}: seed taken in reset")
     require(sum(1 for plan in after if case.tracked(plan)) >= len(after) * 9 // 10, f"{name}: traffic after BIST")
+    require({plan.quadrant for plan in after if case.tracked(plan)} == set(range(tlk.QUADRANTS)),
+            f"{name}: a quadrant without tracks after BIST")
     require_events(case, bist_run=1, table_write_in_bist=1, enable_write_ignored=1, seed_disabled=2,
                    track_lost_in_reset=1)
+    if interrupt:
+        require_events(case, bist_interrupted=1, bist_start=2)
     return case
 
 
 def case_bist():
-    return bist_case("bist", 109, None)
+    return bist_case("bist", 109, (), interrupt=True)
 
 
 def case_bist_fault():
-    return bist_case("bist_fault", 110, 5)
+    return bist_case("bist_fault", 110, SRAM_FAULTS, interrupt=False)
 
 
 # case: random

@@ -1,5 +1,8 @@
 """Directed checks of the reference model against numbers worked by hand."""
 
+import json
+import pathlib
+
 import pytest
 
 import gen_cases
@@ -205,3 +208,66 @@ def test_boundary_checks_catch_a_merge_without_history(monkeypatch):
     monkeypatch.setattr(tlk.TopModel, "merge", forgetful)
     with pytest.raises(gen_cases.CaseError, match="history"):
         gen_cases.case_boundary()
+
+
+# BIST
+def bist_only_case(faults, interrupt_at=None):
+    case = Case("bist_only", 8, sram_faults=faults)
+    f = case.start() + 4
+    r = case.reset(f)
+    start = r + tlk.RESET_DEPTH
+    if interrupt_at is not None:
+        case.mode(start, start, bist_start=1)
+        start = case.reset(start + interrupt_at) + tlk.RESET_DEPTH
+    case.mode(f + 1, start + 3, bist_en=1)
+    case.mode(start, start, bist_start=1, wait_bist=1)
+    case.mode(start + 1, start + 1, bist_check=1)
+    case.line(start + 3)
+    return case, start + 1
+
+
+def test_bist_fail_names_every_faulty_macro():
+    case, check = bist_only_case((0, 3, 5, 6))
+    case.run()
+    assert case.expect[check] >> 132 == 0x69 << 1 | 1
+
+
+def test_interrupted_bist_run_is_started_again():
+    case, check = bist_only_case((), interrupt_at=100)
+    case.run()
+    assert case.event("bist_interrupted") == 1 and case.event("bist_start") == 2
+    assert case.expect[check] >> 132 == 1
+
+
+def test_wait_after_a_started_run_is_refused():
+    case = Case("restart", 10)
+    f = case.start() + 4
+    start = case.reset(f) + tlk.RESET_DEPTH
+    case.mode(f + 1, start + 6, bist_en=1)
+    case.mode(start, start, bist_start=1)
+    case.mode(start + 2, start + 2, bist_start=1, wait_bist=1)
+    with pytest.raises(gen_cases.CaseError, match="no run started since the reset"):
+        case.run()
+
+
+def test_read_of_a_faulty_word_is_refused():
+    case = Case("faulty_word", 9, sram_faults=(3,))
+    n = case.start()
+    quadrant_sector, lr, drift_bin = gen_cases.address_fields(tlk.FAULT_WORD)
+    n = case.load(n, 1, {tlk.FAULT_WORD: ([9] * 4, [0] * 4)}, [2] * 5, [255] * 4)
+    case.enable(n, 1)
+    plan = case.seed_at(n + 1, 1, tlk.FAULT_WORD)
+    case.link(plan, 0, 2, residual=0)
+    case.line(n + 40)
+    with pytest.raises(gen_cases.CaseError, match="stuck bit"):
+        case.run()
+
+
+def test_fault_run_plusargs_match_the_case():
+    root = pathlib.Path(__file__).resolve().parents[1]
+    for design in ("tlk_top", "tlk_linker"):
+        plusargs = json.loads((root / "designs" / f"{design}.json").read_text())["bench"]["plusargs"]
+        runs = [entry.split() for entry in plusargs if entry.split()[0] == "+test=bist_fault"]
+        assert len(runs) == 1
+        faults = [word.split("=", 1)[1] for word in runs[0] if word.startswith("+sram_fault=")]
+        assert faults == [",".join(str(macro) for macro in gen_cases.SRAM_FAULTS)]

@@ -48,6 +48,7 @@ OUTER = len(OUTER_SUPERLAYERS)
 WINDOW = 8
 TABLE_WORDS = 512
 LATENCY = 19
+FAULT_WORD = 300
 EMPTY_FROM = RESET_DEPTH + 1
 
 TARGET_WINDOW = 0
@@ -296,8 +297,9 @@ def empty_store():
 
 # top level
 class TopModel:
-    def __init__(self, sram_fault=None):
-        self.sram_fault = sram_fault
+    def __init__(self, sram_faults=()):
+        # macros with a stuck bit in FAULT_WORD, as the bench's SRAM model gives them
+        self.sram_faults = tuple(sram_faults)
         self.cycle = 0
         self.previous = None
         self.reset_seen = False
@@ -325,6 +327,7 @@ class TopModel:
 
         self.bist_done = 0
         self.bist_fail = 0
+        self.bist_started = False
 
         self.events = collections.Counter()
         self.seeds = []
@@ -354,6 +357,9 @@ class TopModel:
         self.top_bit = None
         self.arrival = None
         self.arrival_unknown = False
+        if self.bist_started and not self.bist_done:
+            self.events["bist_interrupted"] += 1
+        self.bist_started = False
         self.bist_done = 0
         self.bist_fail = 0
         self.evaluated_last = []
@@ -387,8 +393,11 @@ class TopModel:
         if previous is not None and pins.bist_en != previous.bist_en:
             if pins.rst_n or previous.rst_n:
                 raise ModelError(f"bist_en changes outside a reset in cycle {n}")
+        starts = bool(pins.bist_en and pins.bist_start and accepted and not self.bist_started)
         if pins.wait_bist:
-            self.run_bist(n, pins, accepted)
+            self.run_bist(n, pins, starts)
+        elif starts:
+            self.begin_bist()
         if pins.test_mode:
             self.poison_reads(n)
             self.enables = [0] * QUADRANTS
@@ -524,6 +533,8 @@ class TopModel:
         seed.cuts = self.cuts[q]
         if seed.window_word is None or seed.offset_word is None:
             seed.poison = f"unwritten table address {seed.address} of quadrant {q}"
+        elif seed.address == FAULT_WORD and {2 * q, 2 * q + 1} & set(self.sram_faults):
+            seed.poison = f"the stuck bit of word {FAULT_WORD} in an SRAM of quadrant {q}"
         elif seed.weights is None or seed.cuts is None:
             seed.poison = f"unwritten weights or cuts of quadrant {q}"
         if (q, seed.address) in table_writes:
@@ -544,19 +555,26 @@ class TopModel:
                 if seed.cycle + seed.wait <= n + 2 and not seed.poison:
                     seed.poison = f"table read near test mode in cycle {n}"
 
-    def run_bist(self, n, pins, accepted):
-        if not (pins.bist_en and accepted and pins.bist_start):
-            raise ModelError(f"BIST wait in cycle {n} needs bist_en and bist_start from cycle r + 4 on")
-        if any(self.queues) or self.reading or self.outputs:
-            raise ModelError(f"tracks still due at the BIST wait in cycle {n}")
-        if any(pins.segments):
-            raise ModelError(f"segments on the BIST wait line in cycle {n}")
-        self.bist_done = 1
-        self.bist_fail = 0 if self.sram_fault is None else 1 << self.sram_fault
+    def begin_bist(self):
+        # BIST overwrites the tables, and the cases reload weights and cuts with them.
+        self.bist_started = True
         self.window_table = [[None] * TABLE_WORDS for q in range(QUADRANTS)]
         self.offset_table = [[None] * TABLE_WORDS for q in range(QUADRANTS)]
         self.weights = [None] * QUADRANTS
         self.cuts = [None] * QUADRANTS
+        self.events["bist_start"] += 1
+
+    def run_bist(self, n, pins, starts):
+        if not starts:
+            raise ModelError(f"BIST wait in cycle {n} needs bist_en and bist_start from cycle r + 4 on, "
+                             "with no run started since the reset")
+        if any(self.queues) or self.reading or self.outputs:
+            raise ModelError(f"tracks still due at the BIST wait in cycle {n}")
+        if any(pins.segments):
+            raise ModelError(f"segments on the BIST wait line in cycle {n}")
+        self.begin_bist()
+        self.bist_done = 1
+        self.bist_fail = sum(1 << macro for macro in set(self.sram_faults))
         self.arrival_unknown = True
         self.events["bist_run"] += 1
 

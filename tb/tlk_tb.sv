@@ -179,6 +179,10 @@ module tlk_tb;
       end
       accept_from = NEVER;
       enables = 4'b0;
+      // A reset abandons a run that has not finished, so the next start is measured afresh.
+      if (bist_done_cycle == NEVER) begin
+        bist_start_cycle = NEVER;
+      end
     end else if (!rst_n_before) begin
       accept_from = cycle + RESET_DEPTH;
     end

@@ -15,7 +15,6 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   localparam int WORDS = 512;
   localparam int FAULT_WORD = 300;
-  localparam int FAULT_BIT = 7;
 
   logic [31:0] memory [0:WORDS-1];
 
@@ -27,7 +26,11 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   logic        csb1_q;
   logic [8:0]  addr1_q;
 
-  logic [31:0] fault_mask;
+  // stuck bits of the fault word, as stored and as port 1 reads them
+  logic [31:0] stuck_one;
+  logic [31:0] stuck_zero;
+  logic [31:0] port1_stuck_one;
+  logic [31:0] port1_stuck_zero;
 
   // table number from the instance path, -1 for any other path
   // A flattened netlist may spell the generate index as g_quadrant_2_ instead of g_quadrant[2].
@@ -64,23 +67,70 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     return 2 * quadrant + table_index;
   endfunction
 
+  // true when the comma-separated list of macro numbers names this macro
+  function automatic bit listed(input string numbers, input int macro);
+    int value;
+    bit digits;
+    value = 0;
+    digits = 1'b0;
+    for (int i = 0; i <= numbers.len(); i++) begin
+      if (i < numbers.len() && numbers[i] >= "0" && numbers[i] <= "9") begin
+        value = 10 * value + (numbers[i] - "0");
+        digits = 1'b1;
+      end else begin
+        if (digits && value == macro) begin
+          return 1'b1;
+        end
+        value = 0;
+        digits = 1'b0;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // power-up contents and fault selection
+  // A macro listed in +sram_fault (for example 0,3,5,6) gets one stuck bit in FAULT_WORD. When
+  // +sram_fault_port1 lists it too, the word is stored correctly and only port 1 reads it wrong.
   initial begin
-    int faulty;
+    string faulty;
+    string port1_only;
+    int macro;
+    logic [31:0] bit_mask;
     for (int i = 0; i < WORDS; i++) begin
       memory[i] = $urandom;
     end
-    fault_mask = '0;
-    if ($value$plusargs("sram_fault=%d", faulty)) begin
-      if (faulty >= 0 && macro_number($sformatf("%m")) == faulty) begin
-        fault_mask[FAULT_BIT] = 1'b1;
+    stuck_one = '0;
+    stuck_zero = '0;
+    port1_stuck_one = '0;
+    port1_stuck_zero = '0;
+    macro = macro_number($sformatf("%m"));
+    if (macro >= 0 && $value$plusargs("sram_fault=%s", faulty) && listed(faulty, macro)) begin
+      bit_mask = 32'd1 << ((7 + 9 * macro) % 32);
+      if (!$value$plusargs("sram_fault_port1=%s", port1_only)) begin
+        port1_only = "";
+      end
+      if (macro % 2 == 0) begin
+        port1_stuck_one = bit_mask;
+      end else begin
+        port1_stuck_zero = bit_mask;
+      end
+      if (!listed(port1_only, macro)) begin
+        stuck_one = port1_stuck_one;
+        stuck_zero = port1_stuck_zero;
       end
     end
   end
 
   function automatic logic [31:0] stored(input logic [8:0] address);
     if (int'(address) == FAULT_WORD) begin
-      return memory[address] | fault_mask;
+      return (memory[address] | stuck_one) & ~stuck_zero;
+    end
+    return memory[address];
+  endfunction
+
+  function automatic logic [31:0] stored_port1(input logic [8:0] address);
+    if (int'(address) == FAULT_WORD) begin
+      return (memory[address] | port1_stuck_one) & ~port1_stuck_zero;
     end
     return memory[address];
   endfunction
@@ -124,7 +174,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       if (!csb0_q && !web0_q && addr0_q == addr1_q) begin
         dout1 <= $urandom;
       end else begin
-        dout1 <= stored(addr1_q);
+        dout1 <= stored_port1(addr1_q);
       end
     end
   end

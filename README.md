@@ -25,7 +25,7 @@ routing, GDS and the full sign-off run are the next work (see
 | seed latency | at most 20 cycles | 19 cycles | bench `workload`, 6887260 |
 | throughput | one seed per quadrant per clock | 1.0000 | bench `workload`, 6887260 |
 | memory BIST | under 25,000 cycles, all eight macros, both ports | 12,303 cycles | bench `bist`, 6887260 |
-| BIST fail flag | per macro | `bist_fail[5]` alone rises with a fault in SRAM 5 | bench `bist_fault`, 6887260 |
+| BIST fail flag | per macro | flags 8'h69 with faults in SRAMs 0, 3, 5 and 6, two of them seen only through port 1 | bench `bist_fault` |
 | scan chains | at most 1,000 flops, balanced within 10% | partition 7 x 945 to 946, top 9 x 877 to 878 | `runs/floorplan.rst`, 6887260 |
 | channels | at most 50 um | 41 to 46.5 um | floorplan check, 6887260 |
 | utilization at RTL freeze | 58% partition, 54% top rows | 57.4% and 22.1% at synthesis; 73.8% and 37.8% placed | `runs/floorplan.rst`, 6887260 |

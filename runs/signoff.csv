@@ -1,0 +1,18 @@
+name,figure,value
+tlk_linker,bench_bist_cycles,12303
+tlk_linker,bench_cycles,1751
+tlk_linker,bench_seed_latency_cycles,19
+tlk_linker,bench_seeds_per_quadrant_clock,1
+tlk_linker,cell_area_um2,375312
+tlk_linker,core_area_um2,502847
+tlk_linker,die_area_um2,510830
+tlk_linker,excepted_endpoints,14
+tlk_linker,exceptions,5
+tlk_linker,hold_slack_ns,0.070738
+tlk_linker,multicycles,3
+tlk_linker,period_ns,9.615
+tlk_linker,power_mw,54.7413
+tlk_linker,setup_slack_ns,0.085964
+tlk_linker,synth_cells,27041
+tlk_linker,timed_endpoints,33513
+tlk_linker,wire_length_um,1.44754e+06

@@ -202,3 +202,50 @@ Not checked
   on this database to see that it works. Nothing failed, so its result is
   not used: it padded 326 endpoints for hold that sign-off passes, and kept
   0 router violations.
+
+Sign-off of commit c99fdb8
+----------------------------
+
+The whole sign-off run (``make signoff-linker``, 8 minutes at six jobs) on
+the routed partition of commit c99fdb8 ended::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 8 s
+    N/A   macros       the layout holds no macro
+    PASS  structure    7 of 7 items passed, 26 s
+    PASS  grid         7 of 7 items passed, 31 s
+    PASS  placement    4 of 4 items passed, 31 s
+    PASS  antenna      1 of 1 items passed, 52 s
+    PASS  equiv        5 of 5 items passed, 64 s
+    PASS  crossings    4 of 4 items passed, 65 s
+    PASS  parasitics   3 of 3 items passed, 94 s
+    PASS  corners      12 of 12 items passed, 94 s
+    PASS  electrical   13 of 13 items passed, 95 s
+    PASS  slack        30 of 30 items passed, 95 s
+    PASS  coverage     3 of 3 items passed, 146 s
+    PASS  rtl          5 of 5 items passed, 149 s
+    PASS  bench        15 of 15 items passed, 164 s
+    PASS  exceptions   3 of 3 items passed, 232 s
+    PASS  constrained  19 of 19 items passed, 232 s
+    PASS  clocks       10 of 10 items passed, 232 s
+    PASS  sdc          20 of 20 items passed, 233 s
+    PASS  lvs          9 of 9 items passed, 290 s
+    PASS  routing      6 of 6 items passed, 295 s
+    PASS  power        3 of 3 items passed, 325 s
+    PASS  ir           2 of 2 items passed, 344 s
+    PASS  gatesim      24 of 24 items passed, 350 s
+    PASS  drc          3 of 3 items passed, 417 s
+    PASS  mutants      2 of 2 items passed, 462 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_cycles=1751 bench_seeds_per_quadrant_clock=1 bench_seed_latency_cycles=19 bench_bist_cycles=12303 synth_cells=27041 die_area_um2=5.1083e+05 core_area_um2=5.0285e+05 cell_area_um2=3.7531e+05 wire_length_um=1.4475e+06 power_mw=54.741 period_ns=9.615 setup_slack_ns=0.085964 hold_slack_ns=0.070738 timed_endpoints=33513 exceptions=5 excepted_endpoints=14 multicycles=3
+    SIGNOFF PASS tlk_linker: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The run before it, with ``--record``, wrote ``runs/signoff.csv``; its only
+failing item was the record itself, which such a run writes and does not
+compare.

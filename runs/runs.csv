@@ -11,3 +11,4 @@ route-b1,c0ddfad,tlk_linker,clock tree,0.128,0,0.069,,,382389.2,36965,"flow SDC,
 route-b1,c0ddfad,tlk_linker,global route,0.015,0,0.097,586,,383596.7,37489,"after repair on the global routes; 240 hold buffers (0.24% of cell area); overflow with adjustments 0.4/0.25/0.15/0.1"
 route-b1,c0ddfad,tlk_linker,detailed route,0.003,0,0.098,,0,383596.7,37489,"flow's own extraction; 0 antenna violations; 76.2% utilization"
 route-b1,c0ddfad,tlk_linker,sign-off,0.086,0,0.071,,0,375312.5,30868,"func mode, sign-off's extraction; cells without taps and fill; drc, lvs, timing pass; structure, gatesim, mutants, record failed"
+signoff-pass,c99fdb8,tlk_linker,signoff,0.086,0,0.071,,0,375312,,"whole sign-off run: SIGNOFF PASS; setup at ss_100C_1v60, hold at ff_n40C_1v95, extracted"

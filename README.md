@@ -13,15 +13,17 @@ removal, memory BIST and scan.
 
 ![Placed top level](runs/tlk_top_place.png)
 
-The design is **not signed off**. Both levels are placed; clock trees,
-routing, GDS and the full sign-off run are the next work (see
-`signoff/pending`).
+The design is **not signed off**. The partition `tlk_linker` is routed and
+gives SIGNOFF PASS on its own (commit c99fdb8, `runs/linker_route.rst`). The top
+level is placed but not yet routed; its open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, functional | 9.615 ns at ss_100C_1v60, 0.3 ns setup uncertainty, 5% OCV | partition WNS +0.475 ns, top +0.404 ns, placed, estimated wires | `runs/floorplan.rst`, 6887260 |
+| clock, functional | 9.615 ns at ss_100C_1v60, 0.3 ns setup uncertainty, 5% OCV | partition routed, extracted: setup +0.086 ns at ss, hold +0.071 ns at ff | sign-off, c99fdb8 |
+| clock, top level | as above | placed, estimated wires: WNS +0.404 ns | `runs/floorplan.rst`, 6887260 |
 | seed latency | at most 20 cycles | 19 cycles | bench `workload`, 6887260 |
 | throughput | one seed per quadrant per clock | 1.0000 | bench `workload`, 6887260 |
 | memory BIST | under 25,000 cycles, all eight macros, both ports | 12,303 cycles | bench `bist`, 6887260 |
@@ -30,9 +32,9 @@ routing, GDS and the full sign-off run are the next work (see
 | channels | at most 50 um | 41 to 46.5 um | floorplan check, 6887260 |
 | utilization at RTL freeze | 58% partition, 54% top rows | 57.4% and 22.1% at synthesis; 73.8% and 37.8% placed | `runs/floorplan.rst`, 6887260 |
 | cells | about 21,000 per partition, 22,000 top | 27,041 and 24,287 at SECTORS = 64 | `runs/synthesis.rst`, 640b995 |
-| hold buffers | under 2% of cell area | not measured yet | |
+| hold buffers | under 2% of cell area | partition 0.24% (240 cells); top not measured yet | `runs/linker_route.rst`, c99fdb8 |
 | functional SRAM paths | 0.5 ns setup slack | not measured yet | |
-| static IR drop | 3% per rail (2% top, 1% partition) | not run yet | |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.016%, fed over its met4 pins; top not run yet | sign-off, c99fdb8 |
 
 Every timing figure so far rests on estimated parasitics and on the SRAM's
 typical-only Liberty view, so it is an estimate.

@@ -42,7 +42,7 @@ SIGNOFF_JOBS ?= 4
 KLAYOUT ?= klayout
 TOP := $(BUILD)/tlk_top
 
-.PHONY: all ci cases synth synth-linker synth-top place-linker abstract-linker place-top \
+.PHONY: all ci cases synth synth-linker synth-top place-linker abstract-linker place-top clock-top \
         clock-linker route-linker final-linker abstract-linker-final signoff-linker layout-linker \
         early early-linker early-top check-floorplan signoff-quick check-cases scan-chains clean-front FORCE
 
@@ -113,7 +113,7 @@ scan-chains: $(LINKER)/synth/tlk_linker.v $(TOP)/synth/tlk_top.v
 # a netlist, an SDC and reports
 FLOW_COMMON := $(wildcard flow/lib/*.tcl flow/scan/*.tcl)
 LINKER_FLOW := flow/tlk_linker/setup.tcl $(FLOW_COMMON) constraints/tlk_linker.sdc constraints/tlk_linker_flow.sdc $(SIGNOFF_SDC)
-TOP_FLOW := flow/tlk_top/setup.tcl $(FLOW_COMMON) constraints/tlk_top.sdc constraints/tlk_top_flow.sdc $(SIGNOFF_SDC)
+TOP_FLOW := flow/tlk_top/setup.tcl flow/tlk_top/scan_order.tcl flow/tlk_top/long_nets.tcl $(FLOW_COMMON) constraints/tlk_top.sdc constraints/tlk_top_flow.sdc $(SIGNOFF_SDC)
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) FLOW_THREADS=$(PNR_THREADS) FLOW_OUT=$(@D)
 LAYOUT_LOG = > $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
 
@@ -206,13 +206,27 @@ $(TOP)/floorplan/tlk_top.def: $(TOP)/floorplan/inputs.sha
 	FLOW_LINKER_VIEWS=$(LINKER)/abstract FLOW_VIEWS=$(TOP)/views FLOW_SRAM_LIB=$(SRAM_LIB) \
 	$(PNR_RUN) flow/tlk_top/floorplan.tcl $(LAYOUT_LOG)
 
+# The top's global route overflow spreads from about 200 to 3,000 tracks
+# over placement seeds 1 to 5, and seed 3 gave the least.
+TOP_SEED ?= 3
+
 $(TOP)/place/inputs.sha: $(TOP)/floorplan/tlk_top.def FORCE
-	@scripts/stamp $@ $(TOP)/floorplan/tlk_top.odb flow/tlk_top/place.tcl $(TOP_FLOW) -- "$(PNR_VERSION)"
+	@scripts/stamp $@ $(TOP)/floorplan/tlk_top.odb flow/tlk_top/place.tcl $(TOP_FLOW) -- "$(PNR_VERSION)" "$(TOP_SEED)"
 
 $(TOP)/place/tlk_top.def: $(TOP)/place/inputs.sha
-	$(FLOW_ENV) FLOW_IN=$(TOP)/floorplan/tlk_top.odb FLOW_SDC=constraints/tlk_top_flow.sdc \
+	$(FLOW_ENV) FLOW_IN=$(TOP)/floorplan/tlk_top.odb FLOW_SDC=constraints/tlk_top_flow.sdc FLOW_SEED=$(TOP_SEED) \
 	FLOW_LINKER_VIEWS=$(LINKER)/abstract FLOW_VIEWS=$(TOP)/views FLOW_SRAM_LIB=$(SRAM_LIB) \
 	$(PNR_RUN) flow/tlk_top/place.tcl $(LAYOUT_LOG)
+
+clock-top: $(TOP)/clock/tlk_top.def
+
+$(TOP)/clock/inputs.sha: $(TOP)/place/tlk_top.def FORCE
+	@scripts/stamp $@ $(TOP)/place/tlk_top.odb flow/tlk_top/clock.tcl $(TOP_FLOW) -- "$(PNR_VERSION)"
+
+$(TOP)/clock/tlk_top.def: $(TOP)/clock/inputs.sha
+	$(FLOW_ENV) FLOW_IN=$(TOP)/place/tlk_top.odb FLOW_SDC=constraints/tlk_top_flow.sdc \
+	FLOW_LINKER_VIEWS=$(LINKER)/abstract FLOW_VIEWS=$(TOP)/views FLOW_SRAM_LIB=$(SRAM_LIB) \
+	$(PNR_RUN) flow/tlk_top/clock.tcl $(LAYOUT_LOG)
 
 # sign-off checks of the constraints on each level's placed DEF
 early: early-linker early-top

@@ -242,9 +242,18 @@ for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
 set south_region [odb::dbRegion_create [ord::get_db_block] south]
 odb::dbBox_create $south_region [flow_dbu $core_margin_x] [flow_dbu $core_margin_y] \
   [flow_dbu $core_right] [flow_dbu $strip_bottom]
+
+# The strip under each partition stays out of the region. The partitions'
+# trk_ pins stand on it, and repair puts their first buffers there, which
+# legalising would otherwise push out of the band into the nearest channel,
+# up to 400 um from the pin.
+set cuts [lmap span $spans {lrange $span 1 2}]
+for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
+  lappend cuts [list [snap $left(P$quadrant) $site_width] [snap $right(P$quadrant) $site_width]]
+}
 set x $core_margin_x
-foreach span $spans {
-  lassign $span quadrant from to
+foreach cut [lsort -real -index 0 $cuts] {
+  lassign $cut from to
   odb::dbBox_create $south_region [flow_dbu $x] [flow_dbu $strip_bottom] [flow_dbu $from] [flow_dbu $band_top]
   set x $to
 }
@@ -300,6 +309,41 @@ foreach span $spans {
   }
 }
 puts "south band: $merged merge cells, $captured capture registers under the window tables"
+
+# Seed queue and read side of each table: the station rows over the half of
+# the stack next to its partition, and the top of the channel between them.
+# There the queue is beside port 1's address pins of the upper SRAM and
+# above the partition's seed pins. Left free, the queues of quadrants 0 and
+# 3 drift to the input stage in the middle and push those of quadrants 1 and
+# 2 into the stack channels, whose nets then cross the SRAMs.
+set read_side {^g_quadrant\[([0-3])\]\.(u_queue\.|u_table\.(read_|seed_|u_read_gate\.|u_seed_gate\.))}
+for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
+  if {$quadrant % 2} {
+    set from [expr {$right(P$quadrant) + $macro_halo}]
+    set to [expr {$left(S$quadrant) - $macro_halo}]
+    set north_from $from
+    set north_to [expr {$left(S$quadrant) + $queue_reach}]
+  } else {
+    set from [expr {$right(S$quadrant) + $macro_halo}]
+    set to [expr {$left(P$quadrant) - $macro_halo}]
+    set north_from [expr {$right(S$quadrant) - $queue_reach}]
+    set north_to $to
+  }
+  set region [odb::dbRegion_create [ord::get_db_block] queue$quadrant]
+  odb::dbBox_create $region [flow_dbu [snap $north_from $site_width]] [flow_dbu [expr {$stack_top + $macro_halo}]] \
+    [flow_dbu [snap $north_to $site_width]] [flow_dbu $bus_bottom]
+  odb::dbBox_create $region [flow_dbu [snap $from $site_width]] [flow_dbu [expr {$stack_top - $queue_drop}]] \
+    [flow_dbu [snap $to $site_width]] [flow_dbu [expr {$stack_top + $macro_halo}]]
+  set queue_group($quadrant) [odb::dbGroup_create $region queue$quadrant]
+}
+set queued 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp $read_side [string map {\\ ""} [$inst getName]] -> quadrant]} {
+    $queue_group($quadrant) addInst $inst
+    incr queued
+  }
+}
+puts "queue regions: $queued cells"
 
 # Taps, with rows cut back by the halo around the blocks. Row pieces under
 # 14 um, as beside the blocks, would get no tap and are dropped.

@@ -6,6 +6,11 @@ source $flow_lib/pins.tcl
 source [file join $flow_lib .. scan swap.tcl]
 source [file join $flow_lib .. scan stitch.tcl]
 
+# The top's chains follow the free space around the blocks, so this takes
+# the place of the shared scan_order.
+source [file join [file dirname [info script]] scan_order.tcl]
+source [file join [file dirname [info script]] long_nets.tcl]
+
 set block tlk_top
 
 # inputs
@@ -50,7 +55,7 @@ set west_zone 100.0
 set east_zone 60.0
 set channel 40.0
 set south_band 120.0
-set north_band 150.0
+set north_band 180.0
 set core_margin_x 10.12
 set core_margin_y 10.88
 
@@ -77,17 +82,30 @@ set capture_strip 24.48
 set capture_margin 10.0
 
 # north band: station rows above the stacks, a strip of input registers
-# under the segment pins, and the bus in between
-set station_rows 50.0
+# under the segment pins, and the bus in between. With 50 um of station
+# rows the middle of the band held the input stage, two stations and two
+# queues at over 80% and spilled them into the channels. 80 um cut the
+# global route overflow about tenfold.
+set station_rows 80.0
 set input_strip 13.6
 set macro_halo 4.0
 set tap_row_min 14.0
+
+# each seed queue: over this much of its stack's station rows, and this far
+# down the channel beside the partition
+set queue_reach 340.0
+set queue_drop 150.0
 
 # layers
 set signal_layers met1-met5
 set clock_layers met3-met5
 set pin_layer_vertical met2
 set pin_layer_horizontal met3
+
+# Nets longer than this keep off met1 and met2, which are slow and which the
+# cells' own wiring needs.
+set long_net_length 200.0
+set long_net_layers met3-met5
 
 # pins
 set segment_span 0.5
@@ -108,9 +126,28 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
 # clock tree and hold
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.3
+set clock_max_slew 0.5
 set hold_margin 0.05
+
+# trunk: the spine's first buffer this far (um) into the core from the
+# clock pin, its layers, and the buffers that even out the quarters
+set clock_spine_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_spine_start 20.0
+set clock_trunk_layers met4-met5
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_balance_step 0.15
+
+# The partition's own clock tree, mean arrival at its registers (ns), which
+# its placed timing views leave out. 1.7 is the middle of the 0.86 to 2.64
+# ns of its first tree, until views from its clock stage give it. A block
+# clock pin is hung on the tree buffer that best trades arrival against
+# distance, at this many ns per mm. A partition's comes from the trunk
+# through a buffer of its own at the pin, whose delay is the last figure.
+set linker_insertion 1.7
+set clock_tap_ns_per_mm 3.0
+set clock_block_buffer_delay 0.4
 
 # placement
 set place_density 0.60

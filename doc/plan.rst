@@ -191,11 +191,11 @@ east zone                   S3's port-0 logic                        60
 width                       with core margins                        5,528.3
 south band                  merge, output and capture registers      120
 SRAM stack                  2 x 416.5 + 40                           873
-north band                  input stage, stations, segment bus       150
-height                      with core margins                        1,169.6
+north band                  input stage, stations, segment bus       180
+height                      with core margins                        1,199.5
 ==========================  =======================================  ==========
 
-The die is therefore about 6.5 mm2, above the statement's estimate of
+The die is therefore about 6.6 mm2, above the statement's estimate of
 4.5 mm2 because the macro is 0.285 mm2 rather than 0.25, the partition is
 larger than estimated, and the segment bus and the merge need their bands.
 Every channel between hard blocks is at most 50 um wide.
@@ -220,11 +220,16 @@ Segment bus
 
 Any candidate can belong to any quadrant, so the 400-bit bus crosses every
 vertical cut of the strip, with about 100 other long nets beside it
-(configuration, reset, BIST stations and the partitions' scan chains). Over the
-blocks only met5 is free: 873 um / 3.4 um gives 256 tracks, about 200 of them
-usable while the top's met5 straps over the blocks stay sparse. The remaining
-300 wires run on met1 and met3 in the north band at about 2 usable tracks per
-micrometre, which sets the band at 150 um. The top's cells use the rows of the
+(configuration, reset, BIST stations and the partitions' scan chains). The
+plan first counted met5 over the blocks as room for about 200 of them
+(873 um / 3.4 um gives 256 tracks). The first global routes showed that this
+room cannot be reached: met5 runs horizontally and the blocks leave no
+vertical track above them, so a net gets onto met5 over a block only through
+a channel, which is the scarce resource. The bus therefore runs on met1 and
+met3 in the north band. In its middle the band's upper 87 um carry 109 to
+191 nets on met1 and 125 to 144 on met3, against 255 and 127 tracks, and the
+lower 80 um of rows hold the input stage, decoder and stations, which set the
+band at 180 um (run record *Top congestion at global route*). The top's cells use the rows of the
 stations, the queue and collar channels, the west and east zones and the south
 band; the upper part of the north band is a placement blockage kept for the
 bus. Segment pins are grouped by superlayer over the middle half of the north

@@ -12,3 +12,5 @@ route-b1,c0ddfad,tlk_linker,global route,0.015,0,0.097,586,,383596.7,37489,"afte
 route-b1,c0ddfad,tlk_linker,detailed route,0.003,0,0.098,,0,383596.7,37489,"flow's own extraction; 0 antenna violations; 76.2% utilization"
 route-b1,c0ddfad,tlk_linker,sign-off,0.086,0,0.071,,0,375312.5,30868,"func mode, sign-off's extraction; cells without taps and fill; drc, lvs, timing pass; structure, gatesim, mutants, record failed"
 signoff-pass,c99fdb8,tlk_linker,signoff,0.086,0,0.071,,0,375312,,"whole sign-off run: SIGNOFF PASS; setup at ss_100C_1v60, hold at ff_n40C_1v95, extracted"
+top-cong,ff9852c,tlk_top,placement,0.736,0,0.474,184,,443884,37995,"func SDC at ss with estimated wires; placement seed 3; func WNS -1.96 ns on global-route wires; 1,711 tracks of overflow with tracks kept; seeds 1 to 5 give 184 to 3,132"
+top-cong,ff9852c,tlk_top,clock,-0.799,-5.302,0.007,343,,464533,40379,"func SDC, first spine and H tree; registers 7.15 to 7.87 ns; failing ends are scan_in shift paths into u_linker3, register to register +0.03 ns; overflow with the clock nets routed"

@@ -11,7 +11,7 @@ top level `tlk_top` holds eight 512x32 table SRAMs, the seed queues, the
 candidate crossbar, in-band configuration, the track merge with duplicate
 removal, memory BIST and scan.
 
-![Placed top level](runs/tlk_top_place.png)
+![Placed top level: SRAM stacks in grey, partitions in green, the top's cells by unit](runs/top_congestion_cells.png)
 
 The design is **not signed off**. The partition `tlk_linker` is routed and
 gives SIGNOFF PASS on its own (commit c99fdb8, `runs/linker_route.rst`). The top
@@ -23,14 +23,15 @@ level is placed but not yet routed; its open items stand in
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock, functional | 9.615 ns at ss_100C_1v60, 0.3 ns setup uncertainty, 5% OCV | partition routed, extracted: setup +0.086 ns at ss, hold +0.071 ns at ff | sign-off, c99fdb8 |
-| clock, top level | as above | placed, estimated wires: WNS +0.404 ns | `runs/floorplan.rst`, 6887260 |
+| clock, top level | as above | placed, estimated wires: WNS +0.736 ns; on global-route wires -1.96 ns in the merge | `runs/top_congestion.rst`, 058eb06 |
+| top routability | no overflow at global route | 184 tracks of overflow (26,298 before) | `runs/top_congestion.rst`, 058eb06 |
 | seed latency | at most 20 cycles | 19 cycles | bench `workload`, 6887260 |
 | throughput | one seed per quadrant per clock | 1.0000 | bench `workload`, 6887260 |
 | memory BIST | under 25,000 cycles, all eight macros, both ports | 12,303 cycles | bench `bist`, 6887260 |
 | BIST fail flag | per macro | flags 8'h69 with faults in SRAMs 0, 3, 5 and 6, two of them seen only through port 1 | bench `bist_fault` |
 | scan chains | at most 1,000 flops, balanced within 10% | partition 7 x 945 to 946, top 9 x 877 to 878 | `runs/floorplan.rst`, 6887260 |
 | channels | at most 50 um | 41 to 46.5 um | floorplan check, 6887260 |
-| utilization at RTL freeze | 58% partition, 54% top rows | 57.4% and 22.1% at synthesis; 73.8% and 37.8% placed | `runs/floorplan.rst`, 6887260 |
+| utilization at RTL freeze | 58% partition, 54% top rows | 57.4% and 22.1% at synthesis; partition 76.3% routed | `runs/floorplan.rst`, `runs/linker_route.rst` |
 | cells | about 21,000 per partition, 22,000 top | 27,041 and 24,287 at SECTORS = 64 | `runs/synthesis.rst`, 640b995 |
 | hold buffers | under 2% of cell area | partition 0.24% (240 cells); top not measured yet | `runs/linker_route.rst`, c99fdb8 |
 | functional SRAM paths | 0.5 ns setup slack | not measured yet | |

@@ -19,6 +19,7 @@
     "rtl/tlk_seed_queue.sv",
     "rtl/tlk_table_access.sv",
     "rtl/tlk_config_decoder.sv",
+    "rtl/tlk_merge_slice.sv",
     "rtl/tlk_merge.sv",
     "rtl/tlk_bist_pipe.sv",
     "rtl/tlk_bist_collar.sv",

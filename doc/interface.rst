@@ -33,7 +33,7 @@ name               value                                    at 64
 ``TAGW``           time-tag width                           6
 ``ARRW``           seed arrival count width                 9
 ``QDEPTH``         seed-queue entries behind the head       8
-``HIST``           merge history, cycles                    16
+``HIST``           merge history, cycles                    27
 ``LINK_EARLY``     oldest linkable candidate, cycles        16
 ``LINK_LATE``      newest linkable candidate, cycles        3
 ``RESET_DEPTH``    reset tree depth (D), cycles             4
@@ -306,8 +306,11 @@ Latency
 ~~~~~~~
 
 A seed of cycle ``a`` that waits ``w`` cycles gives its track (unless the merge
-drops it) in cycle ``a + w + 19``. With an empty queue the latency is 19 cycles,
-against the limit of 20.
+drops it) in cycle ``a + w + 20``. With an empty queue the latency is 20 cycles,
+which is the limit. Latency is counted in cycles, from the cycle in which the
+seed is on ``seg_data`` to the cycle in which its track is on ``trk_data``.
+The input and output budgets share the periods at both ends with the
+neighbouring blocks.
 
 Duplicate key and merge
 -----------------------
@@ -329,9 +332,13 @@ The merge drops the track of quadrant ``q`` in cycle ``t`` when its key matches
   in one of the cycles ``t-1`` to ``t-HIST``, so the earlier copy survives.
 
 Only tracks that were sent out enter the history. A dropped slot is all zeros.
-Tags repeat every ``2**TAGW`` = 64 cycles, more than the widest spread between
-two candidates that can meet in this comparison (43 cycles), so a tag never
-aliases.
+``HIST`` is ``QDEPTH + LINK_EARLY + LINK_LATE``, the most by which the output
+cycles of two copies of one track can differ, so no copy comes too late for the
+history. An equal key more than ``HIST`` cycles later can only come from the
+same sectors a tag period on, at least ``2**TAGW - HIST`` = 37 cycles later,
+and it is kept. Tags repeat every ``2**TAGW`` = 64 cycles, more than the
+widest spread between two candidates that can meet in this comparison
+(54 cycles), so a tag never aliases.
 
 Reset
 -----
@@ -498,5 +505,7 @@ Partition timing contract:
 At the top, a seed of cycle ``a`` with wait ``w`` is presented on ``seed_`` in
 cycle ``a + w + 5``, its candidates of cycle ``a_c`` on ``cand_`` in cycle
 ``a_c + 3`` with ``cand_tag = A(a_c) mod 2**TAGW``, a weight or cut write of
-configuration cycle ``c`` on ``cfg_`` in cycle ``c + 4``, and the merge
-registers the partition's output into ``trk_data`` in one cycle.
+configuration cycle ``c`` on ``cfg_`` in cycle ``c + 4``. A track on the
+partition's ``trk_`` ports in cycle ``k`` is on ``trk_data`` in cycle
+``k + 2``, because the merge compares keys in one cycle and decides in the
+next.

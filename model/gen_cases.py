@@ -388,7 +388,7 @@ def case_workload():
 
     seed = case.record(isolated)
     require(seed.status == "track" and seed.output_cycle == isolated_cycle + tlk.LATENCY,
-            "workload: isolated seed has no track at latency 19")
+            f"workload: isolated seed has no track at latency {tlk.LATENCY}")
     per_cycle = collections.Counter(cycle for cycle, q, word, record in case.model.emitted)
     require(min(per_cycle) == isolated_cycle + tlk.LATENCY, "workload: a track before the isolated one")
     require(not any(per_cycle[cycle] for cycle in range(isolated_cycle + tlk.LATENCY + 1, start + tlk.LATENCY)),
@@ -596,8 +596,17 @@ BOUNDARY_DRIFT = BOUNDARY_BIN * BIN_SIZE + 60
 BOUNDARY_OFFSET = [10, -6, 4, -12]
 SWEEP_BIN = bin_of(5)
 SWEEP_DRIFT = SWEEP_BIN * BIN_SIZE + 60
-SWEEP_SPACING = 19
+SWEEP_SPACING = 34
+SWEEP_STAGGER = 3
 SWEEP_GROUPS = (((0, 1), (2, 3)), ((1, 2), (3, 0)), ((1, 0), (3, 2)), ((2, 1), (0, 3)))
+LINK_SPAN = tlk.LINK_EARLY + tlk.LINK_LATE
+TAG_PERIOD = 1 << tlk.TAGW
+
+# two seeds that find one candidate at residual 0, three cycles after the first
+# and 16 cycles before the second
+PAIR_DRIFT = 600
+PAIR_FIRST_DRIFT = PAIR_DRIFT + 32 * tlk.LINK_LATE
+PAIR_SECOND_DRIFT = PAIR_DRIFT - 32 * tlk.LINK_EARLY
 
 
 def case_boundary():
@@ -608,6 +617,8 @@ def case_boundary():
     low = address_of(0, 0, BOUNDARY_BIN)
     low_narrow = address_of(0, 1, BOUNDARY_BIN)
     filler = address_of(sector_of(16), 0, BOUNDARY_BIN)
+    pair_high = address_of(tlk.QSECT - 1, 1, PAIR_FIRST_DRIFT // BIN_SIZE)
+    pair_low = address_of(0, 1, PAIR_SECOND_DRIFT // BIN_SIZE)
 
     # The second pair of windows sits 7 entries higher, so that every bit of the
     # window start takes both values in the key indices that the merge compares.
@@ -622,6 +633,8 @@ def case_boundary():
             filler: (EMPTY_WINDOW, BOUNDARY_OFFSET),
             high_shifted: ([tlk.QSECT + 11] * tlk.OUTER, BOUNDARY_OFFSET),
             low_shifted: ([11] * tlk.OUTER, BOUNDARY_OFFSET),
+            pair_high: ([tlk.QSECT + 7] * tlk.OUTER, [0] * tlk.OUTER),
+            pair_low: ([0] * tlk.OUTER, [0] * tlk.OUTER),
         }
         n = case.load(n, q, tables, weights, [255] * tlk.OUTER)
     for q in range(tlk.QUADRANTS):
@@ -640,9 +653,24 @@ def case_boundary():
             drift = residual + rng.randint(-8, 8) - BOUNDARY_OFFSET[o] + BOUNDARY_DRIFT + 32 * delta
             case.hit(cycle, o, sector, rng.randint(0, 1), drift)
 
+    def shared_boundary(first, second):
+        if {first.sector, second.sector} == {0, tlk.SECTORS - 1}:
+            return 0
+        return max(first.sector, second.sector) // tlk.QSECT * tlk.QSECT
+
     def fillers(cycle, quadrant, count):
         for slot in range(count):
             case.seed_at(cycle, quadrant, filler)
+
+    def queue_ahead(cycle, quadrant, wait):
+        # Fillers into an empty queue, full lines in the cycles before, so that
+        # a seed placed after them in this cycle waits wait cycles.
+        if wait == 0:
+            return
+        full = (wait - 1) // (tlk.SLOTS - 1)
+        for before in range(full, 0, -1):
+            fillers(cycle - before, quadrant, tlk.SLOTS)
+        fillers(cycle, quadrant, wait - (tlk.SLOTS - 1) * full)
 
     # same-cycle copies of every neighbouring pair
     t = n + 5
@@ -661,31 +689,52 @@ def case_boundary():
     wrap_narrow = edge_seed(t, 0, "narrow")
     edge_hits(t, 0, 0, 0)
 
-    # copies HIST and HIST + 1 apart, the later one from a queue
-    def history_pair(cycle, early_quadrant, early_side, late_quadrant, late_side, gap, hits_at):
+    # Copies as far apart as one key can spread: the later seed comes LINK_SPAN
+    # cycles after the first and waits behind a full queue, and the candidates
+    # come LINK_LATE cycles after the first seed.
+    def history_pair(cycle, early_quadrant, early_side, late_quadrant, late_side):
         early = edge_seed(cycle, early_quadrant, early_side)
-        late_cycle = cycle + gap - 6
-        fillers(late_cycle - 1, late_quadrant, 4)
-        fillers(late_cycle, late_quadrant, 3)
+        late_cycle = cycle + LINK_SPAN
+        queue_ahead(late_cycle, late_quadrant, tlk.QDEPTH)
         late = edge_seed(late_cycle, late_quadrant, late_side)
-        boundary = max(early.sector, late.sector) // tlk.QSECT * tlk.QSECT
-        if {early.sector, late.sector} == {0, tlk.SECTORS - 1}:
-            boundary = 0
-        edge_hits(cycle + hits_at, boundary, 150, -hits_at)
+        edge_hits(cycle + tlk.LINK_LATE, shared_boundary(early, late), 300, -tlk.LINK_LATE)
         return early, late
 
     t += 40
-    history_dropped = [history_pair(t, 0, "high", 1, "low", tlk.HIST, -2)]
-    history_kept = [history_pair(t + 30, 1, "high", 2, "low", tlk.HIST + 1, -1)]
-    history_dropped.append(history_pair(t + 60, 3, "low", 2, "high", tlk.HIST, -2))
-    history_dropped.append(history_pair(t + 90, 0, "low", 3, "high", tlk.HIST, -2))
+    history_dropped = [history_pair(t, 0, "high", 1, "low"),
+                       history_pair(t + 40, 3, "low", 2, "high"),
+                       history_pair(t + 80, 0, "low", 3, "high")]
 
-    # copies HIST and HIST + 1 apart without a queue, across the wrap
-    t += 150
-    direct_dropped = (edge_seed(t, 3, "high"), edge_seed(t + tlk.HIST, 0, "low"))
-    edge_hits(t + 1, 0, 0, -1)
-    direct_kept = (edge_seed(t + 50, 3, "high"), edge_seed(t + 50 + tlk.HIST + 1, 0, "low"))
-    edge_hits(t + 52, 0, 0, -2)
+    # Later than that an equal key comes only from the same sectors a tag period
+    # on. The first seed links candidates LINK_EARLY cycles older, the second
+    # their repeat LINK_LATE cycles newer, so with a full queue ahead of the first
+    # seed the copies are 2**TAGW - HIST cycles apart, the closest possible.
+    def repeat_pair(cycle, early_quadrant, early_side, late_quadrant, late_side, wait):
+        queue_ahead(cycle, early_quadrant, wait)
+        early = edge_seed(cycle, early_quadrant, early_side)
+        repeat = cycle - tlk.LINK_EARLY + TAG_PERIOD
+        late = edge_seed(repeat - tlk.LINK_LATE, late_quadrant, late_side)
+        boundary = shared_boundary(early, late)
+        edge_hits(cycle - tlk.LINK_EARLY, boundary, 0, tlk.LINK_EARLY)
+        edge_hits(repeat, boundary, 0, -tlk.LINK_LATE)
+        return early, late
+
+    t += 130
+    repeat_queued = repeat_pair(t, 1, "high", 2, "low", tlk.QDEPTH)
+    repeat_direct = repeat_pair(t + 30, 3, "high", 0, "low", 0)
+
+    # copies LINK_SPAN cycles apart without a queue, across the wrap
+    t += 130
+    direct_dropped = (edge_seed(t, 3, "high"), edge_seed(t + LINK_SPAN, 0, "low"))
+    edge_hits(t + tlk.LINK_LATE, 0, 300, -tlk.LINK_LATE)
+
+    # The same at quadrants 0 and 1 with one candidate of superlayer 1, sector 15
+    # at drift 600, seen by seeds of sectors 15 (drift 696) and 16 (drift 88)
+    # through windows 23 to 30 and 0 to 7, at residual 0.
+    t += 40
+    pair_first = case.seed(t, 0, tlk.QSECT - 1, 1, PAIR_FIRST_DRIFT)
+    pair_second = case.seed(t + LINK_SPAN, 1, 0, 1, PAIR_SECOND_DRIFT)
+    case.hit(t + tlk.LINK_LATE, 1, tlk.QSECT - 1, 0, PAIR_DRIFT)
 
     # a copy dropped by history still removes its neighbour's copy of the same cycle
     t += 100
@@ -702,11 +751,14 @@ def case_boundary():
     tags_second = edge_seed(t + 6, 2, "low")
 
     # History sweep over every ordered pair of neighbours. The earlier quadrant's
-    # track is copied 8 cycles later (dropped) and 17 cycles later (kept), with no
-    # track of the earlier quadrant in between, so a history entry that loses its
-    # key or keeps its valid bit too long shows. Instances 19 cycles apart put the
-    # earlier track in every history slot, and odd instances use the shifted windows.
-    def sweep_instance(hits_cycle, early, late, shifted):
+    # track is copied HIST cycles later, as in the pairs above (dropped), and a
+    # tag period later from the same segments sent again (kept). The earlier
+    # quadrant sends no track when its slot comes round in between, so a slot
+    # that loses its key or keeps its valid bit shows. Instances 34 cycles apart
+    # (coprime with HIST) put the earlier track in every history slot, and odd
+    # instances use the shifted windows. The second pair of a group runs 3 cycles
+    # behind the first, so that the fillers of both fit the seed slots.
+    def sweep_instance(cycle, early, late, shifted):
         lower = early if late == (early + 1) % tlk.QUADRANTS else late
         boundary = (lower + 1) * tlk.QSECT % tlk.SECTORS
         drift = SWEEP_DRIFT if shifted else BOUNDARY_DRIFT
@@ -717,25 +769,40 @@ def case_boundary():
                 return case.seed(cycle, quadrant, tlk.QSECT - 1, 0, drift)
             return case.seed(cycle, quadrant, 0, 0, drift)
 
-        plans = (sweep_seed(hits_cycle - 2, early), sweep_seed(hits_cycle + 6, late),
-                 sweep_seed(hits_cycle + 15, late))
+        plans = [sweep_seed(cycle, early)]
+        queue_ahead(cycle + LINK_SPAN, late, tlk.QDEPTH)
+        plans.append(sweep_seed(cycle + LINK_SPAN, late))
+        plans.append(sweep_seed(cycle + TAG_PERIOD, late))
+
+        # residuals about +290 for the first and last seed, -320 for the middle one
         for o in range(tlk.OUTER):
-            residual = rng.randint(-8, 8)
-            hit_drift = residual - BOUNDARY_OFFSET[o] + drift + 32 * 6
-            case.hit(hits_cycle, o, (first + o) % tlk.SECTORS, rng.randint(0, 1), hit_drift)
+            sector = (first + o) % tlk.SECTORS
+            lr = rng.randint(0, 1)
+            hit_drift = rng.randint(-8, 8) - BOUNDARY_OFFSET[o] + drift + 32 * 6
+            for hits_cycle in (cycle + tlk.LINK_LATE, cycle + TAG_PERIOD + tlk.LINK_LATE):
+                case.hit(hits_cycle, o, sector, lr, hit_drift)
         return plans
 
     t += 60
     sweeps = collections.defaultdict(list)
     for group in SWEEP_GROUPS:
         for instance in range(tlk.HIST):
-            for early, late in group:
-                sweeps[(early, late)].append(sweep_instance(t + SWEEP_SPACING * instance, early, late, instance % 2))
-        t += SWEEP_SPACING * tlk.HIST + 30
+            cycle = t + SWEEP_SPACING * instance
+            for position, (early, late) in enumerate(group):
+                plans = sweep_instance(cycle + SWEEP_STAGGER * position, early, late, instance % 2)
+                sweeps[(early, late)].append(plans)
+        t = cycle + TAG_PERIOD + 30
     case.line(t + 20)
     case.highlights = ('drop_history', 'kept_past_history', 'kept_other_tags')
     case.run()
 
+    first, second = case.record(pair_first), case.record(pair_second)
+    require(first.status == "track" and second.status == "merged_history",
+            f"boundary: copy {LINK_SPAN} cycles later passed the history")
+    require(first.wait == second.wait == 0 and second.output_cycle - first.output_cycle == LINK_SPAN
+            and first.fit.key == second.fit.key and first.fit.mask == 0b0010
+            and first.fit.links[1].residual == second.fit.links[1].residual == 0,
+            f"boundary: pair of cycle {pair_first.cycle} is not one track {LINK_SPAN} cycles apart")
     for q, (kept, dropped) in enumerate(same_cycle):
         require(case.tracked(kept) and case.record(dropped).status == "merged_same_cycle",
                 f"boundary: same-cycle pair ({q}, {(q + 1) % 4})")
@@ -743,9 +810,15 @@ def case_boundary():
     for early, late in history_dropped:
         require(case.tracked(early) and case.record(late).status == "merged_history",
                 f"boundary: history pair of cycle {early.cycle}")
-        require(case.record(late).wait == 6, "boundary: late copy did not wait")
-    for early, late in history_kept + [direct_kept]:
-        require(case.tracked(early) and case.tracked(late), f"boundary: pair of cycle {early.cycle} past the history")
+        require(case.record(late).wait == tlk.QDEPTH
+                and case.record(late).output_cycle - case.record(early).output_cycle == tlk.HIST,
+                f"boundary: late copy of cycle {early.cycle} is not HIST cycles later")
+    for (early, late), gap in ((repeat_queued, TAG_PERIOD - tlk.HIST), (repeat_direct, TAG_PERIOD - LINK_SPAN)):
+        first, second = case.record(early), case.record(late)
+        require(first.status == "track" and second.status == "track",
+                f"boundary: pair of cycle {early.cycle} past the history")
+        require(first.fit.key == second.fit.key and second.output_cycle - first.output_cycle == gap,
+                f"boundary: copy of cycle {early.cycle} is not an equal key {gap} cycles later")
     require(case.tracked(direct_dropped[0]) and case.record(direct_dropped[1]).status == "merged_history",
             "boundary: direct history pair")
     require(case.tracked(chain_first) and case.record(chain_left).status == "merged_history"
@@ -754,9 +827,12 @@ def case_boundary():
     require(case.record(tags_first).fit.key != case.record(tags_second).fit.key, "boundary: tags equal")
     for q in range(tlk.QUADRANTS):
         require_events(case, **{f"drop_same_cycle_{q}": 1})
-    require_events(case, drop_history=5, kept_past_history=2, kept_other_tags=1)
+    sweep_count = sum(len(instances) for instances in sweeps.values())
+    require_events(case, drop_history=6 + sweep_count, kept_past_history=2 + sweep_count, kept_other_tags=1)
 
     # history sweep
+    partition_tracks = {(seed.quadrant, seed.output_cycle) for seed in case.model.seeds
+                        if seed.fit is not None and seed.fit.word}
     starts = collections.defaultdict(set)
     for (early, late), instances in sweeps.items():
         slots = set()
@@ -766,6 +842,12 @@ def case_boundary():
                     f"boundary: sweep pair ({early}, {late}) from cycle {plans[0].cycle}")
             require(first.fit.key == dropped.fit.key == kept.fit.key and first.fit.mask == 0b1111,
                     f"boundary: sweep copies of cycle {plans[0].cycle} differ")
+            require(dropped.wait == tlk.QDEPTH and dropped.output_cycle - first.output_cycle == tlk.HIST
+                    and kept.output_cycle - first.output_cycle == TAG_PERIOD,
+                    f"boundary: sweep copies of cycle {plans[0].cycle} are not HIST and 2**TAGW cycles later")
+            turns = range(first.output_cycle + tlk.HIST, kept.output_cycle, tlk.HIST)
+            require(not any((early, cycle) in partition_tracks for cycle in turns),
+                    f"boundary: sweep slot of cycle {first.output_cycle} rewritten with a track")
             slots.add(first.output_cycle % tlk.HIST)
             for seed in (first, kept):
                 for o in range(tlk.OUTER):
@@ -1457,11 +1539,11 @@ def case_random():
                 case.enable(cycle, q, int(rng.random() < 0.75))
 
         # copies of one track at a quadrant boundary
-        if rng.random() < 0.04 and cycle + tlk.HIST + 1 < length - 40:
+        if rng.random() < 0.04 and cycle + tlk.LINK_EARLY + 1 < length - 40:
             q = rng.randrange(tlk.QUADRANTS)
             boundary = (q + 1) * tlk.QSECT % tlk.SECTORS
             drift = BOUNDARY_BIN * BIN_SIZE + rng.randrange(BIN_SIZE)
-            later = cycle + rng.choice((0, 0, 0, 1, 5, tlk.HIST - 8, tlk.HIST, tlk.HIST + 1))
+            later = cycle + rng.choice((0, 0, 0, 1, 5, 8, tlk.LINK_EARLY, tlk.LINK_EARLY + 1))
             pair = [(cycle, q, tlk.QSECT - 1), (later, (q + 1) % 4, 0)]
             rng.shuffle(pair)
             if all(case.free_slots(when, tlk.SEED_SUPERLAYER) for when, quadrant, sector in pair):

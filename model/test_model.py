@@ -52,6 +52,14 @@ def test_package_values():
     assert (tlk.SECTORS, tlk.QSECT, tlk.STORE, tlk.LW, tlk.WS, tlk.BINW) == (64, 16, 32, 5, 4, 4)
 
 
+def test_history_and_tag_bounds():
+    # Waits differ by up to QDEPTH, and two seeds that link one candidate arrive
+    # up to LINK_EARLY + LINK_LATE apart.
+    assert tlk.HIST == tlk.QDEPTH + tlk.LINK_EARLY + tlk.LINK_LATE == 27
+    # A key HIST cycles old against a new one: their candidates are at most 54 cycles apart.
+    assert tlk.HIST + tlk.QDEPTH + tlk.LINK_EARLY + tlk.LINK_LATE == 54 < 1 << tlk.TAGW
+
+
 # one seed at the pins
 def single_track_case():
     # Seed weight 4, weights 4 and 8 in superlayers 0 and 1, residuals 100 and -20:
@@ -82,7 +90,7 @@ def test_single_track_word():
     assert seed.fit.dropped == 0 and seed.fit.second == -13
     expected = 447 << 18 | 0b0010 << 14 | 1 << 13 | 0b0010 << 9 | 5 << 1 | 1
     output = seed.output_cycle
-    assert output == plan.cycle + 19
+    assert output == plan.cycle + tlk.LATENCY
     assert case.expect[output] == 0xF << 128 | expected
     assert all(case.expect[cycle] & ((1 << 128) - 1) == 0 for cycle in range(len(case.expect)) if cycle != output)
     assert [case.expect[cycle] >> 128 for cycle in (0, 4, 5)] == [0, 0, 0xF]
@@ -130,6 +138,31 @@ def test_same_cycle_copy_at_the_wrap():
     assert case.record(left).status == "merged_same_cycle"
 
 
+def test_copy_19_cycles_later_is_dropped():
+    # One candidate of superlayer 1 (sector 15, drift 600, cycle a + 3) is seen at
+    # residual 0 by a seed of sector 15 (drift 696, cycle a, window 23 to 30) and
+    # one of sector 16 (drift 88, cycle a + 19, window 0 to 7).
+    case = Case("spread", 11)
+    n = case.start()
+    for q, quadrant_sector, drift, start in ((0, 15, 696, 23), (1, 0, 88, 0)):
+        address = tlk.table_address(quadrant_sector, 0, drift)
+        n = case.load(n, q, {address: ([start] * 4, [0] * 4)}, [1] * 5, [255] * 4)
+        case.enable(n, q)
+        n += 1
+    a = n + 1
+    first = case.seed(a, 0, 15, 0, 696)
+    second = case.seed(a + 19, 1, 0, 0, 88)
+    case.hit(a + 3, 1, 15, 1, 600)
+    case.line(a + 60)
+    case.run()
+    key = (0b0010, (None, (15, (a + 3 - tlk.RESET_MIN - tlk.RESET_DEPTH) % 64), None, None))
+    assert case.record(first).fit.key == case.record(second).fit.key == key
+    assert case.record(second).status == "merged_history"
+    tracks = [(cycle, q) for cycle, q, word, seed in case.model.emitted]
+    assert tracks == [(a + 20, 0)]
+    assert case.expect[a + 39] & ((1 << 128) - 1) == 0
+
+
 def test_reset_keeps_tracks_to_f_plus_4():
     case = Case("reset", 4)
     n = case.start()
@@ -147,7 +180,7 @@ def test_reset_keeps_tracks_to_f_plus_4():
     case.run()
     emitted = sorted(cycle for cycle, q, word, seed in case.model.emitted)
     assert emitted[-1] == f + 4
-    assert emitted == list(range(n + 20, f + 5))
+    assert emitted == list(range(n + 1 + tlk.LATENCY, f + 5))
 
 
 def test_short_reset_is_refused():
@@ -207,6 +240,12 @@ def test_boundary_checks_catch_a_merge_without_history(monkeypatch):
     original = tlk.TopModel.merge
     monkeypatch.setattr(tlk.TopModel, "merge", forgetful)
     with pytest.raises(gen_cases.CaseError, match="history"):
+        gen_cases.case_boundary()
+
+
+def test_boundary_checks_catch_a_short_history(monkeypatch):
+    monkeypatch.setattr(tlk, "HIST", 16)
+    with pytest.raises(gen_cases.CaseError, match="19 cycles later passed the history"):
         gen_cases.case_boundary()
 
 

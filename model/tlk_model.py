@@ -47,7 +47,7 @@ OUTER_SUPERLAYERS = (0, 1, 3, 4)
 OUTER = len(OUTER_SUPERLAYERS)
 WINDOW = 8
 TABLE_WORDS = 512
-LATENCY = 19
+LATENCY = 20
 FAULT_WORD = 300
 EMPTY_FROM = RESET_DEPTH + 1
 
@@ -671,7 +671,9 @@ class TopModel:
                 seed.status = "none"
 
         # duplicate removal
-        while self.history and self.history[0][0] < n - HIST - 1:
+        # Sent tracks stay here two tag periods, well past the history, so that
+        # an equal key that comes too late to be dropped is still counted.
+        while self.history and self.history[0][0] < n - (2 << TAGW):
             self.history.popleft()
         sent = []
         for q in range(QUADRANTS):
@@ -690,7 +692,7 @@ class TopModel:
                 seed.status = "merged_history"
                 self.events["drop_history"] += 1
                 continue
-            if any(item[2] == key and item[0] == n - HIST - 1 for item in earlier):
+            if any(item[2] == key and item[0] < n - HIST for item in earlier):
                 self.events["kept_past_history"] += 1
             if any(same_sectors(item[2], key) and item[2] != key and item[0] >= n - HIST for item in earlier):
                 self.events["kept_other_tags"] += 1

@@ -79,6 +79,11 @@ module tlk_input_stage
   assign config_cycle = accept & segment[0][0] & (segment[0][19:12] == 8'(CONFIG_SECTOR));
   assign config_words = segment[SLOTS-1:0];
 
+  // The stations keep only the low LW bits of a local index. Where 2**LW
+  // divides SECTORS, those depend on the low LW sector bits alone, so the
+  // bits above are not stored and read as 0.
+  localparam int SECTOR_BITS = (SECTORS % (1 << LW) == 0) ? LW : 8;
+
   // candidates, j = 4*o + k
   logic [CANDS-1:0][SEGW-1:0] cand_word;
   logic [CANDS-1:0][3:0]      cand_mask;
@@ -113,13 +118,15 @@ module tlk_input_stage
       .gated_clk  (gated_clk)
     );
 
-    logic [18:0] stored;
+    logic [SECTOR_BITS+10:0] stored;
 
     always_ff @(posedge gated_clk) begin
-      stored <= {cand_word[j][19:12], cand_word[j][11], cand_word[j][10:1]};
+      stored <= {cand_word[j][12 +: SECTOR_BITS], cand_word[j][11], cand_word[j][10:1]};
     end
 
-    assign {cand_sector[j], cand_lr[j], cand_drift[j]} = stored;
+    assign cand_sector[j] = 8'(stored[SECTOR_BITS+10:11]);
+    assign cand_lr[j] = stored[10];
+    assign cand_drift[j] = stored[9:0];
   end
 
   always_ff @(posedge clk) begin

@@ -23,7 +23,7 @@ package tlk_pkg;
   localparam int ARRW = 9;
   localparam int TIMEW = 14;
   localparam int QDEPTH = 8;
-  localparam int HIST = 16;
+  localparam int HIST = 27;
   localparam int LINK_EARLY = 16;
   localparam int LINK_LATE = 3;
   localparam int RESET_DEPTH = 4;
@@ -33,7 +33,7 @@ package tlk_pkg;
   localparam int CW = LW + 12;
 
   // scan chains, set from the first synthesis
-  localparam int SCAN_TOP = 9;
+  localparam int SCAN_TOP = 11;
   localparam int SCAN_LINKER = 7;
   localparam int NSCAN = SCAN_TOP + 4 * SCAN_LINKER;
 

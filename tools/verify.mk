@@ -5,12 +5,9 @@ SIM_BENCH_RUN = tools/sim_bench.sh
 SIM_SCAN_RUN = tools/sim_scan.sh
 VERIFY_THREADS := 4
 
-# The partition pairs every register by name. The top runs with registers
-# free, because synthesis removed 48 stored sector bits of the input stage
-# (sector[7:5] of each candidate, which the 5-bit local index never reads),
-# and a paired proof stops at their missing partners.
+# Both levels pair every register by name.
 EQUIV_MODE_LINKER := strict
-EQUIV_MODE_TOP := replace
+EQUIV_MODE_TOP := strict
 EQUIV_WALL_S := 1800
 
 # A run is stopped after this many seconds, though each takes a few.

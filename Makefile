@@ -42,14 +42,14 @@ SIGNOFF_JOBS ?= 4
 KLAYOUT ?= klayout
 TOP := $(BUILD)/tlk_top
 
-.PHONY: all ci cases synth synth-linker synth-top place-linker abstract-linker place-top clock-top \
+.PHONY: all ci cases synth synth-linker synth-top place-linker abstract-linker place-top clock-top groute-top route-top eco-top final-top \
         clock-linker route-linker final-linker abstract-linker-final signoff-linker layout-linker \
-        early early-linker early-top check-floorplan signoff-quick check-cases scan-chains clean-front FORCE
+        early early-linker early-top check-floorplan layout-top signoff-quick check-cases scan-chains clean-front FORCE
 
 all: synth
 
-ci: check-cases synth-linker synth-top scan-chains place-linker abstract-linker place-top early check-floorplan \
-    final-linker layout-linker equiv sim-fourstate sim-scan sim-bist-gates signoff-quick
+ci: check-cases synth-linker synth-top scan-chains place-linker final-linker abstract-linker-final place-top early \
+    check-floorplan final-top layout-linker layout-top equiv sim-fourstate sim-scan sim-bist-gates signoff-quick
 
 # test cases from the reference model
 cases: $(BUILD)/cases/done
@@ -113,7 +113,7 @@ scan-chains: $(LINKER)/synth/tlk_linker.v $(TOP)/synth/tlk_top.v
 # a netlist, an SDC and reports
 FLOW_COMMON := $(wildcard flow/lib/*.tcl flow/scan/*.tcl)
 LINKER_FLOW := flow/tlk_linker/setup.tcl $(FLOW_COMMON) constraints/tlk_linker.sdc constraints/tlk_linker_flow.sdc $(SIGNOFF_SDC)
-TOP_FLOW := flow/tlk_top/setup.tcl flow/tlk_top/scan_order.tcl flow/tlk_top/long_nets.tcl $(FLOW_COMMON) constraints/tlk_top.sdc constraints/tlk_top_flow.sdc $(SIGNOFF_SDC)
+TOP_FLOW := flow/tlk_top/setup.tcl flow/tlk_top/scan_order.tcl $(FLOW_COMMON) constraints/tlk_top.sdc constraints/tlk_top_flow.sdc $(SIGNOFF_SDC)
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) FLOW_THREADS=$(PNR_THREADS) FLOW_OUT=$(@D)
 LAYOUT_LOG = > $(@D)/log.txt 2>&1 || { tail -30 $(@D)/log.txt; exit 1; }
 
@@ -196,14 +196,19 @@ $(LINKER)/abstract_final/tlk_linker.lef: $(LINKER)/abstract_final/inputs.sha
 	  $(PNR_RUN) flow/tlk_linker/abstract.tcl > $(@D)/log_$$corner.txt 2>&1 || { tail -30 $(@D)/log_$$corner.txt; exit 1; }; \
 	done
 
-$(TOP)/floorplan/inputs.sha: $(TOP)/synth/tlk_top.v $(LINKER)/abstract/tlk_linker.lef $(SRAM_LIB) FORCE
-	@scripts/stamp $@ $(TOP)/synth/tlk_top.v $(LINKER)/abstract/tlk_linker.lef \
-	  $(foreach corner,slow typical fast,$(LINKER)/abstract/tlk_linker_$(corner).lib) $(SRAM_LIB) \
+# The top reads the routed partition's views, whose clock-to-output and
+# setup arcs hold the partition's own clock tree.
+LINKER_VIEWS := $(LINKER)/abstract_final
+TOP_VIEWS_ENV = FLOW_LINKER_VIEWS=$(LINKER_VIEWS) FLOW_VIEWS=$(TOP)/views FLOW_SRAM_LIB=$(SRAM_LIB)
+
+$(TOP)/floorplan/inputs.sha: $(TOP)/synth/tlk_top.v $(LINKER_VIEWS)/tlk_linker.lef $(SRAM_LIB) FORCE
+	@scripts/stamp $@ $(TOP)/synth/tlk_top.v $(LINKER_VIEWS)/tlk_linker.lef \
+	  $(foreach corner,slow typical fast,$(LINKER_VIEWS)/tlk_linker_$(corner).lib) $(SRAM_LIB) \
 	  flow/tlk_top/floorplan.tcl $(TOP_FLOW) -- "$(PNR_VERSION)"
 
 $(TOP)/floorplan/tlk_top.def: $(TOP)/floorplan/inputs.sha
 	$(FLOW_ENV) FLOW_NETLIST=$(TOP)/synth/tlk_top.v FLOW_SDC=constraints/tlk_top_flow.sdc \
-	FLOW_LINKER_VIEWS=$(LINKER)/abstract FLOW_VIEWS=$(TOP)/views FLOW_SRAM_LIB=$(SRAM_LIB) \
+	$(TOP_VIEWS_ENV) \
 	$(PNR_RUN) flow/tlk_top/floorplan.tcl $(LAYOUT_LOG)
 
 # The top's global route overflow spreads from about 200 to 3,000 tracks
@@ -215,7 +220,7 @@ $(TOP)/place/inputs.sha: $(TOP)/floorplan/tlk_top.def FORCE
 
 $(TOP)/place/tlk_top.def: $(TOP)/place/inputs.sha
 	$(FLOW_ENV) FLOW_IN=$(TOP)/floorplan/tlk_top.odb FLOW_SDC=constraints/tlk_top_flow.sdc FLOW_SEED=$(TOP_SEED) \
-	FLOW_LINKER_VIEWS=$(LINKER)/abstract FLOW_VIEWS=$(TOP)/views FLOW_SRAM_LIB=$(SRAM_LIB) \
+	$(TOP_VIEWS_ENV) \
 	$(PNR_RUN) flow/tlk_top/place.tcl $(LAYOUT_LOG)
 
 clock-top: $(TOP)/clock/tlk_top.def
@@ -225,8 +230,54 @@ $(TOP)/clock/inputs.sha: $(TOP)/place/tlk_top.def FORCE
 
 $(TOP)/clock/tlk_top.def: $(TOP)/clock/inputs.sha
 	$(FLOW_ENV) FLOW_IN=$(TOP)/place/tlk_top.odb FLOW_SDC=constraints/tlk_top_flow.sdc \
-	FLOW_LINKER_VIEWS=$(LINKER)/abstract FLOW_VIEWS=$(TOP)/views FLOW_SRAM_LIB=$(SRAM_LIB) \
+	$(TOP_VIEWS_ENV) \
 	$(PNR_RUN) flow/tlk_top/clock.tcl $(LAYOUT_LOG)
+
+groute-top: $(TOP)/groute/tlk_top.def
+route-top: $(TOP)/route/tlk_top.def
+eco-top: $(TOP)/eco/tlk_top.def
+final-top: $(TOP)/final/tlk_top.gds
+
+$(TOP)/groute/inputs.sha: $(TOP)/clock/tlk_top.def FORCE
+	@scripts/stamp $@ $(TOP)/clock/tlk_top.odb flow/tlk_top/groute.tcl $(TOP_FLOW) -- "$(PNR_VERSION)"
+
+$(TOP)/groute/tlk_top.def: $(TOP)/groute/inputs.sha
+	$(FLOW_ENV) FLOW_IN=$(TOP)/clock/tlk_top.odb FLOW_SDC=constraints/tlk_top_flow.sdc $(TOP_VIEWS_ENV) \
+	$(PNR_RUN) flow/tlk_top/groute.tcl $(LAYOUT_LOG)
+
+$(TOP)/route/inputs.sha: $(TOP)/groute/tlk_top.def FORCE
+	@scripts/stamp $@ $(TOP)/groute/tlk_top.odb flow/tlk_top/route.tcl $(TOP_FLOW) -- "$(PNR_VERSION)"
+
+$(TOP)/route/tlk_top.def: $(TOP)/route/inputs.sha
+	$(FLOW_ENV) FLOW_IN=$(TOP)/groute/tlk_top.odb FLOW_SDC=constraints/tlk_top_flow.sdc $(TOP_VIEWS_ENV) \
+	$(PNR_RUN) flow/tlk_top/route.tcl $(LAYOUT_LOG)
+
+# Repair on the routed database: timing on extracted wires, antennas and
+# the router's last markers
+$(TOP)/eco/inputs.sha: $(TOP)/route/tlk_top.def FORCE
+	@scripts/stamp $@ $(TOP)/route/tlk_top.odb flow/tlk_top/eco.tcl $(TOP_FLOW) -- "$(PNR_VERSION)"
+
+$(TOP)/eco/tlk_top.def: $(TOP)/eco/inputs.sha
+	$(FLOW_ENV) FLOW_IN=$(TOP)/route/tlk_top.odb FLOW_SDC=constraints/tlk_top_flow.sdc $(TOP_VIEWS_ENV) \
+	$(PNR_RUN) flow/tlk_top/eco.tcl $(LAYOUT_LOG)
+
+$(TOP)/final/inputs.sha: $(TOP)/eco/tlk_top.def FORCE
+	@scripts/stamp $@ $(TOP)/eco/tlk_top.odb flow/tlk_top/final.tcl $(TOP_FLOW) -- "$(PNR_VERSION)"
+
+$(TOP)/final/tlk_top.def: $(TOP)/final/inputs.sha
+	$(FLOW_ENV) FLOW_IN=$(TOP)/eco/tlk_top.odb FLOW_SDC=constraints/tlk_top_flow.sdc $(TOP_VIEWS_ENV) \
+	$(PNR_RUN) flow/tlk_top/final.tcl $(LAYOUT_LOG)
+
+TOP_BACK := $(TOP)/groute/tlk_top.def $(TOP)/route/tlk_top.def $(TOP)/eco/tlk_top.def $(TOP)/final/tlk_top.def
+$(TOP_BACK): private PNR_THREADS := 8
+
+# The top's GDS takes the SRAM's and the routed partition's layouts in. The
+# reader takes LEF paths from the DEF's folder, so the macros' are absolute.
+SRAM_GDS := $(KIT)/sky130_sram_macros/gds/$(SRAM).gds
+$(TOP)/final/tlk_top.gds: $(TOP)/final/tlk_top.def $(LINKER)/final/tlk_linker.gds flow/lib/stream_gds.py
+	$(KLAYOUT) -zz -r flow/lib/stream_gds.py -rd def=$< -rd out=$@ -rd lyt=$(PLATFORM)/sky130hd.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(abspath $(TOP)/views/$(SRAM).lef $(TOP)/views/tlk_linker.lef)" \
+	  -rd cells="$(CELL_GDS) $(SRAM_GDS) $(LINKER)/final/tlk_linker.gds"
 
 # sign-off checks of the constraints on each level's placed DEF
 early: early-linker early-top
@@ -245,6 +296,10 @@ layout-linker: $(LINKER)/final/tlk_linker.gds
 	signoff run signoff/tlk_linker.toml --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack \
 	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tlk_linker.layout
 
+layout-top: $(TOP)/final/tlk_top.gds
+	signoff run signoff/tlk_top.toml --only placement,macros,grid,routing,antenna,sdc,constrained,exceptions,slack \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tlk_top.layout
+
 # full sign-off of the routed partition
 signoff-linker: $(LINKER)/final/tlk_linker.gds
 	signoff run signoff/tlk_linker.toml -j 6 --out $(BUILD)/signoff/tlk_linker
@@ -256,13 +311,13 @@ check-floorplan: $(LINKER)/place/tlk_linker.def $(TOP)/place/tlk_top.def
 	mkdir -p $(BUILD)/check
 	for block in tlk_linker tlk_top; do \
 	  CHECK_BLOCK=$$block CHECK_DEF=$(BUILD)/$$block/place/$$block.def CHECK_NETLIST=$(BUILD)/$$block/synth/$$block.v \
-	  $(PNR_RUN) $(FLOORPLAN_CHECK) > $(BUILD)/check/$$block.log 2>&1 || { tail -30 $(BUILD)/check/$$block.log; exit 1; }; \
+	  $(TOP_VIEWS_ENV) $(PNR_RUN) $(FLOORPLAN_CHECK) > $(BUILD)/check/$$block.log 2>&1 || { tail -30 $(BUILD)/check/$$block.log; exit 1; }; \
 	  grep -c '^ok ' $(BUILD)/check/$$block.log | sed "s/^/check-floorplan: $$block checks passed: /"; \
 	done
 
 signoff-quick:
-	signoff run signoff/tlk_linker.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tlk_linker.quick
-	signoff run signoff/tlk_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tlk_top.quick
+	signoff run signoff/tlk_linker.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tlk_linker.quick
+	signoff run signoff/tlk_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tlk_top.quick
 
 # The committed cases must be what the model writes, and the model's own tests must pass.
 check-cases: cases
@@ -278,7 +333,7 @@ check-cases: cases
 
 VERIFY := $(BUILD)/verify
 EQUIV_LINKER_NETLIST ?= $(LINKER)/final/tlk_linker.v
-EQUIV_TOP_NETLIST ?= $(TOP)/synth/tlk_top.v
+EQUIV_TOP_NETLIST ?= $(TOP)/final/tlk_top.v
 GATES_LINKER_NETLIST ?= $(LINKER)/synth/tlk_linker.v
 GATES_TOP_NETLIST ?= $(TOP)/synth/tlk_top.v
 SCAN_LINKER_NETLIST ?= $(LINKER)/place/tlk_linker.v
@@ -290,6 +345,7 @@ BENCH_GATES = $(RTL_DIR)/tlk_pkg.sv $(GATES_LINKER_NETLIST) $(GATES_TOP_NETLIST)
 $(LINKER)/place/tlk_linker.v: $(LINKER)/place/tlk_linker.def ;
 $(LINKER)/final/tlk_linker.v: $(LINKER)/final/tlk_linker.def ;
 $(TOP)/place/tlk_top.v: $(TOP)/place/tlk_top.def ;
+$(TOP)/final/tlk_top.v: $(TOP)/final/tlk_top.def ;
 
 equiv: $(EQUIV_LINKER_NETLIST) $(EQUIV_TOP_NETLIST)
 	$(VERIFY_ENV) EQUIV_RTL="$(LINKER_RTL)" EQUIV_LIBS="$(CELL_LIB_SLOW)" EQUIV_BLACKBOX= EQUIV_MODE=$(EQUIV_MODE_LINKER) \
@@ -316,3 +372,5 @@ clean-front:
 	rm -rf $(LINKER)/synth $(TOP)/synth $(BUILD)/views
 
 FORCE:
+
+include scripts/checks.mk

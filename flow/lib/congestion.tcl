@@ -22,6 +22,11 @@ foreach net $clock_nets {
   $net setSpecial
 }
 set clock_nets [llength $clock_nets]
+if {[info exists layer_adjustments]} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 puts "clock nets left out: $clock_nets"
 global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose
 report_wire_length -net * -global_route -summary > $out/reports/wire_length.rpt

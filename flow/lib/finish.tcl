@@ -34,14 +34,14 @@ proc flow_report_corners {tag corners} {
 }
 
 # Hold repair's cells are found by the name prefix that repair gives them.
-# Their area is measured against all cells but taps and fill.
+# Their area is measured against all standard cells but taps and fill.
 proc flow_hold_share {tag prefix} {
   set hold_area 0.0
   set hold_count 0
   set cell_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [$master isBlock]} {
       continue
     }
     set area [expr {[flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]

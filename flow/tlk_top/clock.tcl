@@ -282,6 +282,12 @@ foreach entry $block_pins {
     if {[[$inst getMaster] getName] eq $linker && ![string match clock_* $driver]} {
       continue
     }
+
+    # Only the free tree may clock a block. A branch behind a clock gate
+    # would stop the SRAM whenever the gate is closed.
+    if {![string match clock_* $driver] && ![string match *clock_quarter_* $driver]} {
+      continue
+    }
     set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double([flow_dbu 1000.0])}]
     set cost [expr {abs($arrival - $aim) + $distance * $clock_tap_ns_per_mm}]
     if {$cost < $best_cost} {

@@ -10,6 +10,11 @@ link_design $block
 flow_read_sdc $sdc 0
 set_dont_use $dont_use
 
+# The router's repairs buffer nets against crosstalk by default, which no
+# limit of ours asks for. The setting is kept in the database for the later
+# stages.
+set_signoff_parts -noise_cures 0
+
 # block sizes, from their LEFs
 set db [ord::get_db]
 set sram_width [flow_um [[$db findMaster $sram] getWidth]]
@@ -239,11 +244,12 @@ for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
   lappend spans [list $quadrant $from $to]
 }
 
-set south_region [odb::dbRegion_create [ord::get_db_block] south]
-odb::dbBox_create $south_region [flow_dbu $core_margin_x] [flow_dbu $core_margin_y] \
-  [flow_dbu $core_right] [flow_dbu $strip_bottom]
+# The band is cut into four slices at the middle of the channels between
+# P0 and P1, S1 and S2, and P2 and P3, and merge slice q is fenced in the
+# slice under partition q. Only keys and one-bit hits pass between slices.
+set band_boxes [list [list $core_margin_x $core_margin_y $core_right $strip_bottom]]
 
-# The strip under each partition stays out of the region. The partitions'
+# The strip under each partition stays out of the band. The partitions'
 # trk_ pins stand on it, and repair puts their first buffers there, which
 # legalising would otherwise push out of the band into the nearest channel,
 # up to 400 um from the pin.
@@ -254,20 +260,53 @@ for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
 set x $core_margin_x
 foreach cut [lsort -real -index 0 $cuts] {
   lassign $cut from to
-  odb::dbBox_create $south_region [flow_dbu $x] [flow_dbu $strip_bottom] [flow_dbu $from] [flow_dbu $band_top]
+  lappend band_boxes [list $x $strip_bottom $from $band_top]
   set x $to
 }
-odb::dbBox_create $south_region [flow_dbu $x] [flow_dbu $strip_bottom] [flow_dbu $core_right] [flow_dbu $band_top]
-set south_group [odb::dbGroup_create $south_region south]
-set merged 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match $merge_pattern [$inst getName]]} {
-    $south_group addInst $inst
-    incr merged
+lappend band_boxes [list $x $strip_bottom $core_right $band_top]
+
+set slice_edges [list $core_margin_x \
+  [snap [expr {($right(P0) + $left(P1)) / 2}] $site_width] \
+  [snap [expr {($right(S1) + $left(S2)) / 2}] $site_width] \
+  [snap [expr {($right(P2) + $left(P3)) / 2}] $site_width] \
+  $core_right]
+for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
+  set from [lindex $slice_edges $quadrant]
+  set to [lindex $slice_edges [expr {$quadrant + 1}]]
+  set region [odb::dbRegion_create [ord::get_db_block] merge$quadrant]
+  foreach box $band_boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {max($x0, $from)}]
+    set x1 [expr {min($x1, $to)}]
+    if {$x1 - $x0 > $site_width} {
+      odb::dbBox_create $region [flow_dbu $x0] [flow_dbu $y0] [flow_dbu $x1] [flow_dbu $y1]
+    }
   }
+  set merge_group($quadrant) [odb::dbGroup_create $region merge$quadrant]
+}
+
+# Merge cells join the slice that their instance name gives. Synthesis
+# leaves the inverters of keys that pass between slices, and the odd buffer
+# of a net that feeds several slices, in the merge itself. They are left
+# free to sit between the slices.
+set merged 0
+set unfenced 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match $merge_pattern [$inst getName]]} {
+    continue
+  }
+  if {![regexp $merge_slice_pattern [$inst getName] -> quadrant]} {
+    incr unfenced
+    continue
+  }
+  $merge_group($quadrant) addInst $inst
+  incr merged
 }
 if {$merged == 0} {
-  error "no instance matches $merge_pattern"
+  error "no instance matches $merge_slice_pattern"
+}
+if {$unfenced > $merged / 20} {
+  error "$unfenced merge cells outside the slices, against $merged in them"
 }
 
 set captured 0
@@ -308,7 +347,7 @@ foreach span $spans {
     }
   }
 }
-puts "south band: $merged merge cells, $captured capture registers under the window tables"
+puts "south band: $merged merge cells in slices, $unfenced between them, $captured capture registers under the window tables"
 
 # Seed queue and read side of each table: the station rows over the half of
 # the stack next to its partition, and the top of the channel between them.

@@ -31,7 +31,6 @@ repair_timing -setup
 flow_join_groups 4
 flow_legalise
 
-flow_long_net_layers $long_net_length $long_net_layers
 estimate_parasitics -placement
 flow_report_timing place
 flow_report_area place

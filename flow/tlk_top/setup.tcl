@@ -3,13 +3,13 @@
 set flow_lib [file normalize [file join [file dirname [info script]] .. lib]]
 source $flow_lib/common.tcl
 source $flow_lib/pins.tcl
+source $flow_lib/finish.tcl
 source [file join $flow_lib .. scan swap.tcl]
 source [file join $flow_lib .. scan stitch.tcl]
 
 # The top's chains follow the free space around the blocks, so this takes
 # the place of the shared scan_order.
 source [file join [file dirname [info script]] scan_order.tcl]
-source [file join [file dirname [info script]] long_nets.tcl]
 
 set block tlk_top
 
@@ -53,9 +53,9 @@ set row_height 2.72
 set site_width 0.46
 set west_zone 100.0
 set east_zone 60.0
-set channel 40.0
-set south_band 120.0
-set north_band 180.0
+set channel 43.0
+set south_band 150.0
+set north_band 240.0
 set core_margin_x 10.12
 set core_margin_y 10.88
 
@@ -73,19 +73,22 @@ set edge_above_line 1.0
 set sram_phase 3.68
 set linker_phase 5.98
 
-# The merge, about half of the top's cell area, is kept in the south band
-# beside the track pins and the partitions' trk_ pins. With the band at 80 um
-# its wiring overflowed into the blocks above it, and 120 um cut the global
-# route overflow by a third.
+# The merge, over half of the top's cell area, is kept in the south band
+# beside the track pins and the partitions' trk_ pins, one slice under each
+# partition. With the 27-cycle history a band of 120 um overflowed at the
+# channels' mouths, and 150 um took the global route's overflow from 17,100
+# to 8,000 tracks.
 set merge_pattern u_merge.*
+set merge_slice_pattern {^u_merge\.g_slice\\?\[([0-3])\\?\]\.}
 set capture_strip 24.48
 set capture_margin 10.0
 
 # north band: station rows above the stacks, a strip of input registers
 # under the segment pins, and the bus in between. With 50 um of station
 # rows the middle of the band held the input stage, two stations and two
-# queues at over 80% and spilled them into the channels. 80 um cut the
-# global route overflow about tenfold.
+# queues at over 80% and spilled them into the channels. The bus needs the
+# rest: at 180 um the band overflowed by 27,500 tracks over S1 and S2, at
+# 240 um by 2,500, and more station rows only took room from the bus.
 set station_rows 80.0
 set input_strip 13.6
 set macro_halo 4.0
@@ -101,11 +104,6 @@ set signal_layers met1-met5
 set clock_layers met3-met5
 set pin_layer_vertical met2
 set pin_layer_horizontal met3
-
-# Nets longer than this keep off met1 and met2, which are slow and which the
-# cells' own wiring needs.
-set long_net_length 200.0
-set long_net_layers met3-met5
 
 # pins
 set segment_span 0.5
@@ -130,6 +128,7 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_max_skew 0.3
 set clock_max_slew 0.5
 set hold_margin 0.05
+set repair_corners {slow fast}
 
 # trunk: the spine's first buffer this far (um) into the core from the
 # clock pin, its layers, and the buffers that even out the quarters
@@ -139,15 +138,26 @@ set clock_trunk_layers met4-met5
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_balance_step 0.15
 
-# The partition's own clock tree, mean arrival at its registers (ns), which
-# its placed timing views leave out. 1.7 is the middle of the 0.86 to 2.64
-# ns of its first tree, until views from its clock stage give it. A block
-# clock pin is hung on the tree buffer that best trades arrival against
-# distance, at this many ns per mm. A partition's comes from the trunk
-# through a buffer of its own at the pin, whose delay is the last figure.
-set linker_insertion 1.7
+# The partition's own clock tree: mean arrival at its registers (ns) at the
+# slow corner, 2.27 to 2.71 ns in the routed partition's latency report. A
+# block clock pin is hung on the tree buffer that best trades arrival
+# against distance, at this many ns per mm. A partition's comes from the
+# trunk through a buffer of its own at the pin, whose delay is the last
+# figure.
+set linker_insertion 2.5
 set clock_tap_ns_per_mm 3.0
 set clock_block_buffer_delay 0.4
+
+# Global route keeps back capacity on met1 to met4 for the cells' pins and
+# the rails, as the detailed router finds it. At the stock settings the
+# global route counted 470 tracks of overflow where the detailed router
+# left 400,000 shorts.
+set layer_adjustments {met1 0.4 met2 0.25 met3 0.15 met4 0.1}
+
+# antennas and fill
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # placement
 set place_density 0.60

@@ -1,0 +1,40 @@
+# Top level: global route, the tree evened out and repair on its wires, antennas
+
+source [file join [file dirname [info script]] setup.tcl]
+flow_start groute
+
+flow_read_corners $repair_corners
+flow_read_stage clock
+flow_read_sdc $sdc 1
+set_propagated_clock [all_clocks]
+flow_wire_rc
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route goes on past overflow, and the overflow left is judged from
+# the report. The detailed router clears small overflow, and any short it
+# cannot clear shows in its own report.
+global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+flow_report_corners groute $repair_corners
+flow_report_timing groute
+
+# repair on global routes
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+flow_join_groups 4
+flow_legalise
+global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+flow_report_corners groute_repaired $repair_corners
+
+# antennas
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+flow_legalise
+check_antennas -report_file $out/reports/antenna.groute.rpt
+flow_report_timing groute_final
+flow_write_stage

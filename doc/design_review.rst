@@ -3,7 +3,10 @@ Bidarka-TLK design review
 
 The plan was reviewed before design work by reviewers who had no part in it.
 Each worked concrete cases through the plan and reported only faults that a
-failing case shows. A second review of the plan added cases S1 to S4. The table
+failing case shows. A second review of the plan added cases S1 to S4. The
+two-cycle merge of 20 cycles of latency and its slices under the partitions
+changed the architecture, and a third review of that change added T1 to T4.
+The table
 keeps each finding with its fix and the bench run or flow run that covers it;
 bench runs are named by their ``+test`` argument.
 
@@ -22,9 +25,9 @@ bench runs are named by their ``+test`` argument.
        and both copies go out. At the phi wrap the rules "q-1" and "keep the
        lower" disagreed.
      - high
-     - The merge keeps the neighbours' keys for 16 cycles and the earlier copy
-       survives; in one cycle quadrant q survives against (q+1) mod 4, so
-       quadrant 3 survives against quadrant 0.
+     - The merge keeps the neighbours' keys for ``HIST`` cycles (27, see
+       T1) and the earlier copy survives; in one cycle quadrant q survives
+       against (q+1) mod 4, so quadrant 3 survives against quadrant 0.
      - ``boundary``
    * - R2
      - Global sector 33 is local 41 in quadrant 0 and local 9 in quadrant 1, so
@@ -125,3 +128,37 @@ bench runs are named by their ``+test`` argument.
      - The first accepted cycle is fixed at 4 cycles after ``rst_n`` rises;
        earlier segments and configuration are ignored.
      - ``reset``
+   * - T1
+     - Seed A in quadrant 0 (sector 15) and seed B 19 cycles later in
+       quadrant 1 (sector 16) link the same superlayer 1 candidate with
+       residual 0 and give equal keys. With 16 cycles of history both
+       tracks were sent, 19 cycles apart. The plan had counted 8 cycles of
+       arrival spread, where seeds that share a candidate can arrive
+       LINK_EARLY + LINK_LATE = 19 cycles apart and their queue waits add 8.
+     - medium
+     - ``HIST`` = QDEPTH + LINK_EARLY + LINK_LATE = 27. The tag bound grows
+       to 27 + 8 + 16 + 3 = 54 cycles, still under 64.
+     - ``boundary`` (the worked case, and copies exactly ``HIST`` apart)
+   * - T2
+     - Counted in time between pins, a seed that arrives 3.8 ns into cycle a
+       and whose track settles 5.3 ns into cycle a + 20 takes 193.8 ns, more
+       than 20 periods.
+     - medium
+     - None in the design. The specification counts latency in cycles, from
+       the cycle in which the seed is on ``seg_data`` to the cycle in which
+       its track is on ``trk_data``, as the port budgets already split the
+       periods at both ends with the neighbouring blocks.
+     - ``workload`` (``bench_seed_latency_cycles`` = 20)
+   * - T3
+     - Fenced to a partition's width, a slice of 38,500 um2 in a 120 um band
+       fills 55% before scan; with the longer history more.
+     - low
+     - Each slice's region runs from the middle of one channel to the middle
+       of the next, about 1,400 um wide, and the band is 150 um.
+     - top placement and global route (run record *Top routing*)
+   * - T4
+     - The plan's table of sizes had no top count at 64 sectors while its
+       text quoted one.
+     - low
+     - The plan quotes the measured counts of the run that made them.
+     - doc/plan.rst

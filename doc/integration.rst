@@ -40,8 +40,8 @@ Test
 ----
 
 The scan ports are on the west edge: ``scan_en``, ``test_mode``,
-``scan_in[36:0]`` and ``scan_out[36:0]``. Chains 0 to 8 are the top level's
-own (877 or 878 flops each); chains ``9 + 7*q`` to ``15 + 7*q`` are partition
+``scan_in[38:0]`` and ``scan_out[38:0]``. Chains 0 to 10 are the top level's
+own (949 or 950 flops each); chains ``11 + 7*q`` to ``17 + 7*q`` are partition
 ``q``'s (945 or 946 flops each). Hold ``test_mode`` at 1 for the whole scan
 test; it keeps both ports of every SRAM deselected. ``scan_out`` is 0 while
 ``scan_en`` is 0. The tester must strobe ``scan_out`` only from the second
@@ -68,7 +68,37 @@ Views
 -----
 
 The partition's routed GDS, netlist, LEF and a Liberty view per corner are
-built by ``make final-linker abstract-linker-final``. The top level is placed
-but not routed, so its GDS and final netlist do not exist yet. The SRAMs have
-only a typical Liberty view, so every timing figure through them is an
-estimate with a 10% derate.
+built by ``make final-linker abstract-linker-final``, and the top's routed
+GDS (with the partitions' and SRAMs' layouts), netlist and DEF by ``make
+final-top``. The top is not signed off: its open items, with their figures,
+stand in ``signoff/pending``, and the layout has one open net and 39 router
+markers in the south band. The SRAMs have only a typical Liberty view, so
+every timing figure through them is an estimate with a 10% derate.
+
+Checks beside sign-off
+----------------------
+
+Sign-off times each level on its own, and the top sees the partition only
+through its timing view. The figures below are measured by checks of our own
+on the routed layouts, each with a make target.
+
+========================  ======================  ============================================
+check                     target                  limit
+========================  ======================  ============================================
+flat setup and hold       ``check-flat``          no negative slack in func, shift or bist
+functional SRAM paths     ``check-flat``          0.5 ns setup slack at the slow corner
+skew at partition ports   ``check-flat``          none, the figures are reported
+hold-fix share            ``check-hold-share``    under 2% of each level's cell area
+========================  ======================  ============================================
+
+The flat runs read both levels' final netlists and the parasitics that
+sign-off extracted for each level, the partition's once for each of its four
+instances. Each mode is timed in a session of its own, for setup at the slow
+corner and for hold at the fast corner, with the SRAM at its typical view and
+the 10% derate of the constraints. Hold-fix cells are those that hold repair
+added, which it names with the prefix ``hold``, and every delay cell whatever
+its name, against all standard cells of the level with taps, fill, the SRAMs
+and the partitions left out. ``make signoff`` rebuilds both levels to GDS,
+runs sign-off on the partition and then on the top, and then these checks,
+the floorplan check on the final layouts and the scan, four-state and BIST
+simulations on the routed netlists.

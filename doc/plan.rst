@@ -34,7 +34,7 @@ merge, which converts them to global sectors, removes duplicates and drives
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-The seed latency without contention is 19 cycles against the limit of 20.
+The seed latency without contention is 20 cycles, which is the limit.
 
 =================================================  =======  ================
 step                                               edges    level
@@ -45,9 +45,33 @@ seed-queue head (port-1 address register)          1        top
 SRAM read, captured beside the SRAM                2        top
 partition input register                           1        partition
 window read, residuals, nearest, fit, cut, refit   12       partition
-merge and output register                          1        top
-spare                                              1
+merge key compare                                  1        top
+merge decision and output register                 1        top
 =================================================  =======  ================
+
+The merge takes the cycle that used to be spare. Slice ``q`` of the merge sits
+under partition ``q``, and quadrant 0 checks its tracks against quadrant 3,
+whose partition lies at the other end of the 5.5 mm strip. Done in one cycle,
+that path ran from the partition's pins through the key compare, the history
+valid bits and the decision into the output register, and missed by 1.96 ns on
+global-route wires (run record *Top congestion at global route*). The first
+stage therefore registers the key compares and the second applies the history
+valid bits and registers the decision, so that a cycle carries at most one
+wire along the strip.
+
+Each slice is a module of its own (``tlk_merge_slice``), because the layout
+can fence logic only by module instance. A slice holds its quadrant's key
+history and makes every compare that reads it: both neighbours' keys against
+the history, and the right neighbour's key against the quadrant's own key of
+the same cycle. The neighbours' keys and valid bits come in during the first
+stage, and in the second one hit bit goes back to each neighbour, so the
+history's 1,296 stored bits per quadrant (27 keys of 48 bits) stay in their
+slice. Every slice also counts its own history slot, so that no pointer runs
+along the strip. Synthesis keeps the slice's borders (``keep_hierarchy``).
+Optimised across them, the hit logic moved into the reader's slice, and the
+flags, the same-cycle flag and the history valid bits crossed to it in place
+of the hit bit. With 16 cycles of history the kept borders cost 250 of the
+top's 24,284 cells.
 
 Candidates take three edges to reach the partition and a fourth to be
 written into the hit store. The window read is two edges after the seed's
@@ -92,11 +116,16 @@ ages modulo 64 are exact.
 Merge history
 ~~~~~~~~~~~~~
 
-Two copies of one track leave their partitions at most the difference of their
-queue waits (8 cycles) plus the spread of the two seeds' arrival (up to 8
-cycles) apart, so the history covers ``HIST`` = 16 cycles. Two candidates that
-meet in a key comparison can be at most 16 + 8 + 16 + 3 = 43 cycles apart
-in arrival, below the tag period of 64, so equal tags mean the same segment.
+Two copies of one track come from seeds that link the same candidates. A seed
+links candidates from 16 cycles older to 3 cycles newer than itself, so the two
+seeds arrive up to ``LINK_EARLY + LINK_LATE`` = 19 cycles apart, and their
+queue waits differ by up to ``QDEPTH`` = 8 cycles. The copies therefore leave
+their partitions up to 27 cycles apart, and the history covers ``HIST`` = 27
+cycles. For example, seeds of cycles ``a`` and ``a + 19`` that both link a
+candidate of cycle ``a + 3``, the second behind a full queue, give their
+tracks in cycles ``a + 20`` and ``a + 47``. Two candidates that meet in a key
+comparison can be at most 27 + 8 + 16 + 3 = 54 cycles apart in arrival,
+below the tag period of 64, so equal tags mean the same segment.
 
 Clocking
 --------
@@ -175,9 +204,12 @@ The plan started from a partition of 480 um. The first synthesis gave
 288,706 um2 of cells per partition at 64 sectors, and 58% of the rows for
 those cells needs 0.50 mm2. With the height held to the SRAM stack, the
 partition becomes 581.44 x 878.56 um (run record *Floorplan and placement
-runs*). The merge, about 154,000 um2, did not fit a 60 um south band, so the
-band is 120 um. Block edges snap to the 6.9 um routing grid, which makes the
-channels 41 to 46.5 um.
+runs*). The bands and channels are set by wiring, not by cells. The first
+routes of the whole top overflowed in the north band over S1 and S2, where
+the bus, the input stage, two stations and two queues meet, and at the
+channels' mouths in the south band under the merge, whose history grew to
+27 cycles (run record *Top routing*). Block edges snap to the 6.9 um routing
+grid, which makes the channels 43 to 48.3 um.
 
 ==========================  =======================================  ==========
 item                        derivation                               um
@@ -186,16 +218,16 @@ west zone                   clock entry, scan and BIST pins, BIST    100
                             controller, S0's port-0 logic
 SRAM stacks                 4 x 683.1                                2,732.4
 partitions                  4 x 581.44                               2,325.8
-channels                    7 x 41 to 46.5, on the routing grid      about 300
+channels                    7 x 43 to 48.3, on the routing grid      about 320
 east zone                   S3's port-0 logic                        60
-width                       with core margins                        5,528.3
-south band                  merge, output and capture registers      120
-SRAM stack                  2 x 416.5 + 40                           873
-north band                  input stage, stations, segment bus       180
-height                      with core margins                        1,199.5
+width                       with core margins                        5,535.2
+south band                  merge, output and capture registers      150
+SRAM stack                  2 x 416.5 + 38.9                         872
+north band                  input stage, stations, segment bus       240
+height                      with core margins                        1,289.3
 ==========================  =======================================  ==========
 
-The die is therefore about 6.6 mm2, above the statement's estimate of
+The die is therefore about 7.1 mm2, above the statement's estimate of
 4.5 mm2 because the macro is 0.285 mm2 rather than 0.25, the partition is
 larger than estimated, and the segment bus and the merge need their bands.
 Every channel between hard blocks is at most 50 um wide.
@@ -228,8 +260,10 @@ vertical track above them, so a net gets onto met5 over a block only through
 a channel, which is the scarce resource. The bus therefore runs on met1 and
 met3 in the north band. In its middle the band's upper 87 um carry 109 to
 191 nets on met1 and 125 to 144 on met3, against 255 and 127 tracks, and the
-lower 80 um of rows hold the input stage, decoder and stations, which set the
-band at 180 um (run record *Top congestion at global route*). The top's cells use the rows of the
+lower 80 um of rows hold the input stage, decoder and stations. Measured with
+the detailed router's real capacity on met1, that band of 180 um overflowed
+by 27,500 tracks, and 240 um took it to 2,500 (run record *Top routing*). The
+top's cells use the rows of the
 stations, the queue and collar channels, the west and east zones and the south
 band; the upper part of the north band is a placement blockage kept for the
 bus. Segment pins are grouped by superlayer over the middle half of the north
@@ -239,12 +273,16 @@ edge, superlayer 2 at the centre, so that no candidate travels more than about
 Utilization
 ~~~~~~~~~~~
 
-At RTL freeze the partition's utilization is 58% and the top's 54%, the top's
-counted over the rows its cells may use, with the bus blockage excluded. The
-partition's outline is derived from its synthesized cell area at 58%, so it
-will be set again from the frozen RTL. The top's rows are larger than its
-cells need (22% at synthesis), because their extent follows the blocks; the
-outline at RTL freeze shrinks the bands to what 54% gives.
+The RTL is frozen at commit f76acf0 (``rtl/`` has not changed since). At
+synthesis the partition has 288,706 um2 of cells and the top 383,225 um2
+(33,412 cells). The partition's core of 575.92 x 873.12 um holds them at
+57.4%, so its outline stays as it is for the target of 58%. For the top, 54%
+of its rows would be 709,676 um2, but the rows that its bands and channels
+hold are 1,637,161 um2 (23.3% at synthesis, 32.7% placed). The bands are
+sized for the wiring, as the table above says, and cutting them back to what
+54% gives would bring back the overflow of the first routes. The outline that
+joins the limits at RTL freeze is therefore 5,535.18 x 1,289.28 um for the
+top and 581.44 x 878.56 um for the partition.
 
 Power
 -----
@@ -297,5 +335,8 @@ Scan uses mux-D flip-flops, swapped in after the floorplan and stitched by
 location after a first global placement. Chains hold at most 1,000 flops and
 are balanced within 10% in each level. Each partition has its own chains on its
 own scan ports; the top pins carry the top's chains and all four partitions'
-chains. ``scan_out`` is gated by ``scan_en`` at the pins, and ``test_mode``
-holds both SRAM ports deselected.
+chains. No chain passes between levels: a partition's chain runs from a top
+scan pin straight to the partition's port and back out to its own top pin,
+with no top flop on it, so the chains need no lockup latch. ``scan_out`` is
+gated by ``scan_en`` at the pins, and ``test_mode`` holds both SRAM ports
+deselected.

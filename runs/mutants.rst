@@ -255,3 +255,25 @@ Not checked
   trace, but the cut may leave the port-1 passes and stop catching top 91.
 * The fault run's name in the sign-off reports changed with its plusargs, to
   ``test=bist_fault,sram_fault=0,3,5,6,sram_fault_port1=3,6``.
+
+Top survivors after the merge change
+------------------------------------
+
+The first whole sign-off run of the routed top (run record *Top sign-off*)
+drew its own mutants of the RTL as it now stands, with the two-stage merge,
+its slices and 27 cycles of history. The mutants check passes, and four
+mutants survive. None has been given a better test yet, and none has been
+reasoned through.
+
+===========  ==========================================================================
+survivor     mutation
+===========  ==========================================================================
+15 (all)     ``tlk_bist_pipe.sv:17``: the reset inverted in ``stage[i] <= '0``, quadrant
+             3's command pipe
+92           ``tlk_merge_slice.sv:118``: the reset stuck at 1 in ``~reset_n`` of a
+             history entry's gate enable, slice 2
+93           ``tlk_table_access.sv:261``: the reset stuck at 1 in
+             ``seed_valid <= 1'b0``, quadrant 1
+107          ``tlk_bist_collar.sv:38``: ``cmd[24]`` stuck at 1 in the port-0 enable's
+             select, quadrant 3
+===========  ==========================================================================

@@ -14,3 +14,10 @@ route-b1,c0ddfad,tlk_linker,sign-off,0.086,0,0.071,,0,375312.5,30868,"func mode,
 signoff-pass,c99fdb8,tlk_linker,signoff,0.086,0,0.071,,0,375312,,"whole sign-off run: SIGNOFF PASS; setup at ss_100C_1v60, hold at ff_n40C_1v95, extracted"
 top-cong,ff9852c,tlk_top,placement,0.736,0,0.474,184,,443884,37995,"func SDC at ss with estimated wires; placement seed 3; func WNS -1.96 ns on global-route wires; 1,711 tracks of overflow with tracks kept; seeds 1 to 5 give 184 to 3,132"
 top-cong,ff9852c,tlk_top,clock,-0.799,-5.302,0.007,343,,464533,40379,"func SDC, first spine and H tree; registers 7.15 to 7.87 ns; failing ends are scan_in shift paths into u_linker3, register to register +0.03 ns; overflow with the clock nets routed"
+synth-h27,f76acf0,tlk_top,synthesis,0.05,0,,,,383225.0,33412,"HIST 27, SCAN_TOP 11, merge in four kept slices; partition as black box; slack by the synthesis estimate"
+top-b1,94788d5,tlk_top,placement,1.070,0,0.471,6537,,506064,39144,"flow SDC on estimated wires, seed 3; north band 240 um, south band 150 um, channels 43 um; overflow with the calibrated layer settings; 5,348 repair buffers; cells and area without taps"
+top-b1,5a75008,tlk_top,clock,1.007,0,-0.038,,,533265,40475,"flow SDC on estimated wires; registers 6.73 to 7.36 ns, partition clock pins 4.36 to 4.37 ns; block clock pins on the free tree only"
+top-b1,5a75008,tlk_top,global route,0.123,0,-0.070,20945,,,,"after setup and hold repair on the global route's wires (before: -1.969 ns, hold -0.488 ns); 1,769 hold buffers; overflow with the calibrated layer settings"
+top-b1,5a75008,tlk_top,detailed route,,,,,51,,,"22 rounds in 32 minutes at 8 threads; the router stopped as its count no longer fell"
+top-b1,eb0b852,tlk_top,eco,-2.808,-2.881,-0.009,,39,,,"flow's extraction; finish_route alone; 1,902 nets over the antenna ratio; the worst end is the quadrant 2 window collar's compare"
+top-b1,eb0b852,tlk_top,final,-2.820,-2.896,-0.008,,39,558035,,"flow's extraction after fill; hold cells 2.38% of standard-cell area (1,890 cells)"

@@ -11,34 +11,39 @@ top level `tlk_top` holds eight 512x32 table SRAMs, the seed queues, the
 candidate crossbar, in-band configuration, the track merge with duplicate
 removal, memory BIST and scan.
 
-![Placed top level: SRAM stacks in grey, partitions in green, the top's cells by unit](runs/top_congestion_cells.png)
+![Routed top level: SRAM stacks in grey, partitions in green, the top's cells by unit, merge slices in violet](runs/tlk_top_final.png)
 
 The design is **not signed off**. The partition `tlk_linker` is routed and
-gives SIGNOFF PASS on its own (commit c99fdb8, `runs/linker_route.rst`). The top
-level is placed but not yet routed; its open items stand in
-`signoff/pending`.
+gives SIGNOFF PASS on its own (run of commit 94e59c0, `runs/linker_route.rst`).
+The top level is routed and streamed to GDS, and its first whole sign-off run
+gives SIGNOFF FAIL (`runs/top_signoff.rst`); every miss stands in
+`signoff/pending` with its figure. The RTL is frozen at commit f76acf0.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| clock, functional | 9.615 ns at ss_100C_1v60, 0.3 ns setup uncertainty, 5% OCV | partition routed, extracted: setup +0.086 ns at ss, hold +0.071 ns at ff | sign-off, c99fdb8 |
-| clock, top level | as above | placed, estimated wires: WNS +0.736 ns; on global-route wires -1.96 ns in the merge | `runs/top_congestion.rst`, 058eb06 |
-| top routability | no overflow at global route | 184 tracks of overflow (26,298 before) | `runs/top_congestion.rst`, 058eb06 |
-| seed latency | at most 20 cycles | 19 cycles | bench `workload`, 6887260 |
-| throughput | one seed per quadrant per clock | 1.0000 | bench `workload`, 6887260 |
-| memory BIST | under 25,000 cycles, all eight macros, both ports | 12,303 cycles | bench `bist`, 6887260 |
+| clock, partition | 9.615 ns at ss_100C_1v60, 0.3 ns setup uncertainty, 5% OCV | setup +0.086 ns at ss, hold +0.071 ns at ff | sign-off, 94e59c0 |
+| clock, top level | as above | setup -2.98 ns (func, 17 ends), -3.10 ns (bist, 54 ends); hold -7.7 ps at one end | sign-off, `runs/top_signoff.rst` |
+| flat timing of both levels | extracted parasitics, three modes, slow and fast | func setup -2.973 ns, shift +5.661 ns, hold -0.007 ns | `make check-flat`, `runs/top_signoff.rst` |
+| seed latency | at most 20 cycles | 20 cycles | bench `workload`, f76acf0 |
+| throughput | one seed per quadrant per clock | 1.0000 | bench `workload`, f76acf0 |
+| memory BIST | under 25,000 cycles, all eight macros, both ports | 12,303 cycles, also on the routed netlist | bench `bist`, `make sim-bist-gates` |
 | BIST fail flag | per macro | flags 8'h69 with faults in SRAMs 0, 3, 5 and 6, two of them seen only through port 1 | bench `bist_fault` |
-| scan chains | at most 1,000 flops, balanced within 10% | partition 7 x 945 to 946, top 9 x 877 to 878 | `runs/floorplan.rst`, 6887260 |
-| channels | at most 50 um | 41 to 46.5 um | floorplan check, 6887260 |
-| utilization at RTL freeze | 58% partition, 54% top rows | 57.4% and 22.1% at synthesis; partition 76.3% routed | `runs/floorplan.rst`, `runs/linker_route.rst` |
-| cells | about 21,000 per partition, 22,000 top | 27,041 and 24,287 at SECTORS = 64 | `runs/synthesis.rst`, 640b995 |
-| hold buffers | under 2% of cell area | partition 0.24% (240 cells); top not measured yet | `runs/linker_route.rst`, c99fdb8 |
-| functional SRAM paths | 0.5 ns setup slack | not measured yet | |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.016%, fed over its met4 pins; top not run yet | sign-off, c99fdb8 |
+| scan chains | at most 1,000 flops, balanced within 10% | partition 7 x 945 to 946, top 11 x 949 to 950; all 39 shift on the routed netlists | `make scan-chains`, `make sim-scan` |
+| channels | at most 50 um | 43 to 48.3 um | floorplan check on the final layout |
+| utilization at RTL freeze | 58% partition, 54% top rows | 57.4% and 23.3% at synthesis (the top's bands are sized by wiring) | floorplan check, `doc/plan.rst` |
+| cells | about 21,000 per partition, 22,000 top | 27,041 and 33,412 at SECTORS = 64 | synthesis, f76acf0 |
+| hold buffers | under 2% of cell area | partition 0.24%, top 3.05% | `make check-hold-share` |
+| functional SRAM paths | 0.5 ns setup slack | +0.643 ns (typical-only SRAM view) | `make check-flat` |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.016%; top 2.60% VDD, 2.92% VSS | sign-off |
+| routing | no router violation | partition 0; top 39 markers, 1 open | sign-off `routing` |
+| antennas | none | partition 0; top 1,711 nets | sign-off `antenna` |
+| clock-pin slew | 150 ps at the typical corner | partition met; top 466 ps | sign-off `clocks` |
 
-Every timing figure so far rests on estimated parasitics and on the SRAM's
-typical-only Liberty view, so it is an estimate.
+Every SRAM timing figure rests on the macro's typical-only Liberty view with
+a 10% derate, so it is an estimate. The outline is 5,535.18 x 1,289.28 um
+for the top and 581.44 x 878.56 um for the partition.
 
 ## Documents
 
@@ -58,16 +63,30 @@ The test command, which CI runs, is
     make ci
 
 It regenerates the cases from the reference model and checks them against the
-committed ones, synthesizes and places both levels at full size, writes the
-partition's abstract, runs the sign-off command's early checks on each placed
-level, holds the placed levels to the floorplan and scan targets, and runs the
-sign-off groups lock, design, bench and mutants on both levels. Stages redo
-only when the content of their inputs changes.
+committed ones, synthesizes both levels at full size, takes the partition
+through routing to its GDS and its views, places, routes and repairs the top
+to its GDS, runs the sign-off command's early checks on each placed level and
+its layout and timing groups on each routed one, holds the placed levels to
+the floorplan and scan targets, proves both levels' final netlists equal to
+the RTL, runs the four-state, scan-shift and gate-level BIST simulations, and
+runs the sign-off groups lock, design, bench, coverage and mutants on both
+levels. Stages redo only when the content of their inputs changes. From a
+clean checkout it takes about an hour (62 minutes at commit e7bc12b), most of it in the top's
+detailed routing.
+
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off command on
+the partition and then on the top, and then the project's own checks:
+flat timing of both levels with each level's extracted parasitics in the
+three modes at the slow and fast corners, the functional SRAM paths, skew at
+the partition ports, the hold-fix share, the floorplan check on the final
+layouts, and the scan-shift, four-state and BIST simulations on the routed
+netlists. Every step runs whatever the others gave, and
+`build/check/signoff/summary.txt` lists them.
 
 Tools the project needs, all installed on the build machine: the sign-off
 command `signoff` (its verdict is the project's sign-off), the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`,
-OpenROAD, Verilator, Python 3 with pytest, and the sky130A PDK with
+OpenROAD, KLayout, Verilator, Python 3 with pytest, and the sky130A PDK with
 sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 
 ## Layout of the repository

@@ -56,8 +56,8 @@ for run in "$@"; do
   set -e
   seconds=$(( $(date +%s) - start ))
 
-  # The testbench ends a failed run with BENCH FAIL and $finish, which the
-  # simulator counts as a clean exit, so the log decides as much as the code.
+  # The testbench ends a failed run with BENCH FAIL and $fatal. The log is
+  # read as well, so that a run cut short before its verdict also fails.
   problem=""
   if [ $status -eq 124 ]; then
     problem="no end within $timeout_s s"

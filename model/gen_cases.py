@@ -1397,7 +1397,7 @@ BIST_INTERRUPT = 10500
 SRAM_FAULTS = (0, 3, 5, 6)
 
 
-def bist_case(name, seed, faults, interrupt):
+def bist_case(name, seed, faults, interrupt, cold, repeat):
     case = Case(name, seed, sram_faults=faults)
     rng = case.random
     tables = {q: random_tables(rng, q, 6, range(4, tlk.QSECT - 3), avoid={tlk.FAULT_WORD})
@@ -1421,7 +1421,16 @@ def bist_case(name, seed, faults, interrupt):
                 plans.append(plan)
         return plans
 
-    n = configure(case.start())
+    n = case.start()
+
+    # A run straight from the power-up reset must not see any state from before it.
+    if cold:
+        case.mode(n, n, bist_start=1, wait_bist=1)
+        case.mode(n + 1, n + 1, bist_check=1)
+        case.mode(0, n + 4, bist_en=1)
+        n = case.reset(n + 4) + tlk.RESET_DEPTH
+
+    n = configure(n)
     before = traffic(n + 4, n + 44)
 
     # reset into BIST mode with tracks in flight
@@ -1437,9 +1446,16 @@ def bist_case(name, seed, faults, interrupt):
     if interrupt:
         case.mode(start, start, bist_start=1)
         start = case.reset(start + BIST_INTERRUPT) + tlk.RESET_DEPTH
-    case.mode(f + 2, start + 4, bist_en=1)
     case.mode(start, start, bist_start=1, wait_bist=1)
     case.mode(start + 1, start + 1, bist_check=1)
+
+    # The second run starts in the first accepted cycle, when flags held through
+    # the reset would still reach bist_fail, and must report the same faults.
+    if repeat:
+        start = case.reset(start + 4) + tlk.RESET_DEPTH
+        case.mode(start, start, bist_start=1, wait_bist=1)
+        case.mode(start + 1, start + 1, bist_check=1)
+    case.mode(f + 2, start + 4, bist_en=1)
 
     # reset out of BIST mode and reload
     f2 = start + 4
@@ -1459,19 +1475,26 @@ def bist_case(name, seed, faults, interrupt):
     require(sum(1 for plan in after if case.tracked(plan)) >= len(after) * 9 // 10, f"{name}: traffic after BIST")
     require({plan.quadrant for plan in after if case.tracked(plan)} == set(range(tlk.QUADRANTS)),
             f"{name}: a quadrant without tracks after BIST")
-    require_events(case, bist_run=1, table_write_in_bist=1, enable_write_ignored=1, seed_disabled=2,
+    runs = 1 + cold + repeat
+    require_events(case, bist_run=runs, table_write_in_bist=1, enable_write_ignored=1, seed_disabled=2,
                    track_lost_in_reset=1)
     if interrupt:
-        require_events(case, bist_interrupted=1, bist_start=2)
+        require_events(case, bist_interrupted=1, bist_start=runs + 1)
+    checks = [n for n, line in enumerate(case.lines) if line.bist_check]
+    require(len(checks) == runs, f"{name}: {len(checks)} BIST checks for {runs} runs")
+    if cold:
+        require(case.lines[checks[0] - 1].wait_bist and case.lines[checks[0] - 1].bist_en
+                and all(line.bist_en for line in case.lines[:checks[0]]),
+                f"{name}: the first run does not start from the power-up reset in BIST mode")
     return case
 
 
 def case_bist():
-    return bist_case("bist", 109, (), interrupt=True)
+    return bist_case("bist", 109, (), interrupt=True, cold=True, repeat=False)
 
 
 def case_bist_fault():
-    return bist_case("bist_fault", 110, SRAM_FAULTS, interrupt=False)
+    return bist_case("bist_fault", 110, SRAM_FAULTS, interrupt=False, cold=False, repeat=True)
 
 
 # case: random

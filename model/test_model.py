@@ -278,6 +278,33 @@ def test_interrupted_bist_run_is_started_again():
     assert case.expect[check] >> 132 == 1
 
 
+def test_bist_run_from_the_power_up_reset():
+    case = Case("bist_cold", 8)
+    start = case.start()
+    case.mode(0, start + 3, bist_en=1)
+    case.mode(start, start, bist_start=1, wait_bist=1)
+    case.mode(start + 1, start + 1, bist_check=1)
+    case.line(start + 3)
+    case.run()
+    assert case.event("bist_run") == 1
+    assert case.expect[start + 1] >> 132 == 1
+
+
+def test_second_run_in_bist_mode_reports_the_same_faults():
+    case = Case("bist_again", 8, sram_faults=(0, 3, 5, 6))
+    f = case.start() + 4
+    first = case.reset(f) + tlk.RESET_DEPTH
+    second = case.reset(first + 4) + tlk.RESET_DEPTH
+    case.mode(f + 1, second + 3, bist_en=1)
+    for start in (first, second):
+        case.mode(start, start, bist_start=1, wait_bist=1)
+        case.mode(start + 1, start + 1, bist_check=1)
+    case.line(second + 3)
+    case.run()
+    assert case.event("bist_run") == 2 and case.event("bist_interrupted") == 0
+    assert [case.expect[start + 1] >> 132 for start in (first, second)] == [0x69 << 1 | 1] * 2
+
+
 def test_wait_after_a_started_run_is_refused():
     case = Case("restart", 10)
     f = case.start() + 4

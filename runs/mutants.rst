@@ -261,19 +261,219 @@ Top survivors after the merge change
 
 The first whole sign-off run of the routed top (run record *Top sign-off*)
 drew its own mutants of the RTL as it now stands, with the two-stage merge,
-its slices and 27 cycles of history. The mutants check passes, and four
-mutants survive. None has been given a better test yet, and none has been
-reasoned through.
+its slices and 27 cycles of history. Four of them survived the twelve runs.
+Two new BIST runs now catch survivor 15, and the other three change no output
+that the specification defines. The RTL was not changed.
 
-===========  ==========================================================================
-survivor     mutation
-===========  ==========================================================================
-15 (all)     ``tlk_bist_pipe.sv:17``: the reset inverted in ``stage[i] <= '0``, quadrant
-             3's command pipe
-92           ``tlk_merge_slice.sv:118``: the reset stuck at 1 in ``~reset_n`` of a
-             history entry's gate enable, slice 2
-93           ``tlk_table_access.sv:261``: the reset stuck at 1 in
+===========  =====================================================  ============================================
+survivor     mutation                                               outcome
+===========  =====================================================  ============================================
+15 (all)     ``tlk_bist_pipe.sv:17``: the reset inverted in         caught by ``bist`` (a run from the power-up
+             ``stage[i] <= '0``, quadrant 3's command pipe          reset) from an unknown start, and by
+                                                                    ``bist_fault`` (a second run) where the fail
+                                                                    pipes carry it too
+92           ``tlk_merge_slice.sv:118``: the reset stuck at 1 in    equivalent
+             ``~reset_n`` of a history entry's gate enable,
+             slice 2
+93           ``tlk_table_access.sv:261``: the reset stuck at 1 in   equivalent
              ``seed_valid <= 1'b0``, quadrant 1
-107          ``tlk_bist_collar.sv:38``: ``cmd[24]`` stuck at 1 in the port-0 enable's
-             select, quadrant 3
-===========  ==========================================================================
+107          ``tlk_bist_collar.sv:38``: ``cmd[24]`` stuck at 1 in   equivalent
+             the port-0 enable's select, quadrant 3
+===========  =====================================================  ============================================
+
+Survivor 15
+~~~~~~~~~~~
+
+The mutated stage keeps its command through a reset instead of clearing it.
+The report places it in quadrant 3's command pipe, and the earlier survivor 15
+on the same line sat in stage 2 of that pipe alone. Line 17 itself serves
+every stage of all eight pipes, four for commands and four for fail flags, so
+we built a copy for each reading.
+
+A command held from a run does no harm, which is why the mutant survived. It
+was applied before the reset, repeating it in reset writes the same word with
+the same data or reads it again, and its one compare after the reset passes on
+a good SRAM. The difference shows in two other places:
+
+* Stage 2 is never cleared, so it keeps its power-up value through the first
+  reset. With ``bist_en`` at 1 in that reset, quadrant 3's collars apply this
+  command to both SRAMs and compare it once afterwards, which can set their
+  fail flags. The specification resets all BIST state, so a run straight from
+  the power-up reset must report 8'h00 on good SRAMs. The ``bist`` case now
+  begins with such a run, with ``bist_en`` high from the first cycle and
+  ``bist_start`` in cycle ``r + 4``.
+* Where the fail pipes hold as well, a run started in the first accepted
+  cycle after a reset briefly shows the flags of the run before the reset,
+  which then fall when the cleared collar flags arrive. The specification
+  says a flag stays 1 until reset, and the bench already checks that no flag
+  falls without one. The ``bist_fault`` case now follows its run with a reset
+  in which ``bist_en`` stays at 1 and a second run from cycle ``r + 4``, which
+  must report 8'h69 again.
+
+=============================  ============================  ====================  ===========================
+copy                           four-state simulator          Verilator, zeros      Verilator, all ones
+=============================  ============================  ====================  ===========================
+stage 2 of quadrant 3's        ``bist`` fails                all twelve pass       ``bist`` fails (8'hc0)
+command pipe holds in reset    (unknown flags)
+stage 2 of every pipe holds    ``bist`` fails                all twelve pass       ``bist`` fails (8'hff)
+                               (unknown flags)
+every stage of every pipe      ``bist`` and ``bist_fault``   ``bist_fault`` fails  ``bist`` and ``bist_fault``
+holds                          fail                                                fail
+=============================  ============================  ====================  ===========================
+
+The lines that the bench printed::
+
+    stage 2 of quadrant 3, four-state, +test=bist
+    cycle 17 line 10: bist_done or bist_fail unknown
+    BENCH FAIL first error in cycle 10, 4 in all
+
+    stage 2 of quadrant 3, Verilator with +verilator+rand+reset+1, +test=bist
+    mismatch cycle 11: expected bist_done 1 bist_fail 00, actual bist_done 1 bist_fail c0
+    BENCH FAIL first error in cycle 11, 1 in all
+
+    every stage of every pipe, both simulators, +test=bist_fault ...
+    cycle 12447 line 140: bist_fail 00 cleared a bit of 69 without a reset
+    BENCH FAIL first error in cycle 140, 1 in all
+
+Note that Verilator from zeros cannot catch the stage-2 copies, because a stage
+that powers up at 0 holds exactly what its reset would give. With random
+starts (``+verilator+rand+reset+2``) the copy of quadrant 3 failed ``bist``
+for seed 1 and passed for seeds 2 to 5. The sign-off command's mutants check
+runs each run from all ones wherever the design without a mutant passes that
+start, which it now does for all twelve runs, so it should catch survivor 15
+under either reading. We have not run it.
+
+Survivor 92
+~~~~~~~~~~~
+
+The ``~reset_n`` term of the gate only adds loads of the history key during
+reset. A key is read only through ``left_flag & history_valid`` and
+``right_flag & history_valid``. ``history_valid`` is cleared by the reset and
+set only by ``sent``, one cycle after a track was written to that entry, and
+that write opened the gate through ``slot == e & trk_valid`` in both designs.
+Every key that meets a valid bit of 1 was therefore loaded outside reset. The
+specification (*Duplicate key and merge*, only tracks that were sent out enter
+the history, and *Reset*, the history is empty after a reset) leaves no way to
+see a key written in reset. From an unknown start the key stays unknown until
+its first track, and the valid bit of 0 masks it, as the four-state runs show.
+
+Survivor 93
+~~~~~~~~~~~
+
+Without its reset, ``seed_valid`` follows ``read_valid`` through the reset.
+``read_valid`` clears at the first reset edge, so the designs differ only in
+the second cycle of a reset, when the mutant's flag can still be 1 (or unknown
+after power-up). The partition takes it into ``stage_valid`` at the next edge,
+but the partition's reset (two stages of the top's tree and two behind its
+pin) is exactly as deep as the top's, so that edge is a reset edge there too
+and clears it. Under *Reset* every register of both levels enters and leaves
+reset in the same cycle and all seeds in flight are lost, so the pulse cannot
+show. We also tried the other reading, a flag set to 1 in reset. Its seed
+enters the partition in cycle ``r + 4``, when the hit store is empty and no
+candidate has been accepted, so it links nothing and gives no track.
+
+Survivor 107
+~~~~~~~~~~~~
+
+In BIST mode the collar's port-0 select no longer looks at the command's
+``p0_en``, so port 0 is selected in every cycle of BIST mode. The controller
+never sends ``p0_we`` = 1 without ``p0_en`` (its reset value, the drain, the
+last cycle of each port-1 pass and the time before the start and after
+``bist_done`` all have ``p0_we`` = 0), so every extra access is a read. A read
+changes no word, the collar compares port 0 only for a command with
+``p0_en`` = 1 (``read0_issued`` takes the unmutated bit), ``dout0`` feeds
+nothing else, and port 1 reads wrong data only when port 0 writes the same
+word. Outside BIST mode the functional enable is used as before. *Memory
+BIST* defines only ``bist_done`` and ``bist_fail`` in BIST mode and has the
+tables reloaded after a run, so the extra reads cannot show. This is the same
+change as top 105 above.
+
+=========================================================  ==============
+copy                                                       runs that fail
+=========================================================  ==============
+every history key gate of slice 2 without ``~reset_n``     none
+``seed_valid`` of every quadrant without reset             none
+``seed_valid`` of every quadrant set to 1 in reset         none
+port-0 enable of every collar forced to 1 in BIST mode     none
+=========================================================  ==============
+
+These copies reach more places than the drawn mutants (all 27 entries of
+slice 2, all four quadrants, all eight collars), and each passed all twelve
+runs in the four-state simulator and in Verilator from zeros and from all
+ones.
+
+Changes to the bench
+~~~~~~~~~~~~~~~~~~~~
+
+===============  ==========================================================================
+file             change
+===============  ==========================================================================
+``bist``         starts with a whole run from the power-up reset in BIST mode, 8'h00
+                 expected
+``bist_fault``   a reset with ``bist_en`` held at 1 after the run, and a second run from
+                 cycle ``r + 4``, 8'h69 expected again
+testbench        a failed run prints ``BENCH FAIL`` and then calls ``$fatal(1, ...)``, so
+                 the simulator exits with code 1
+testbench        every BIST run is measured from its own start, and from cycle ``f + 5``
+                 of a reset until the next start ``bist_done`` and ``bist_fail`` must be 0
+model tests      a run from the power-up reset, and a second run that reports the same
+                 faults
+===============  ==========================================================================
+
+The failed runs above exited with code 1 in both simulators, and every
+passing run exited with 0 and ended with ``BENCH PASS``. Verilator prints::
+
+    BENCH FAIL first error in cycle 140, 1 in all
+    [119758672] %Fatal: tlk_tb.sv:117: Assertion failed in tlk_tb.finish_fail: bench failed
+    %Error: tb/tlk_tb.sv:117: Verilog $stop
+
+The twelve runs on the unmodified RTL, built with Verilator and run one after
+another:
+
+==============================================================  ===========  ==========
+run                                                             old bench    new bench
+==============================================================  ===========  ==========
+``+test=workload``                                              0.4 s        0.3 s
+``+test=config``                                                0.1 s        0.1 s
+``+test=boundary``                                              0.8 s        0.8 s
+``+test=expiry``                                                0.1 s        0.2 s
+``+test=bubbles``                                               0.0 s        0.1 s
+``+test=reset``                                                 0.1 s        0.1 s
+``+test=window``                                                0.1 s        0.2 s
+``+test=overflow``                                              0.1 s        0.0 s
+``+test=bist``                                                  2.6 s        5.4 s
+``+test=bist_fault +sram_fault=0,3,5,6 +sram_fault_port1=3,6``  1.5 s        3.7 s
+``+test=random``                                                0.4 s        0.6 s
+``+test=scanmode``                                              0.1 s        0.1 s
+all                                                             6.3 s        11.6 s
+==============================================================  ===========  ==========
+
+The times are wall times of the Verilator binary with ``+period_ns=9.615``
+added, on a machine that was running other jobs, and they moved by up to a
+second between repeats. All stay well under the 40 s budget.
+
+``bist`` now takes 35,451 cycles and ``bist_fault`` 24,941. Both report
+``FIGURE bist_cycles 12303`` as before. All twelve runs also pass in the
+four-state simulator, in Verilator from all ones and from random starts
+(seeds 1 to 3), and the BIST watch of the gate-level check passes on RTL for
+both BIST cases.
+
+The commands, from the repository root::
+
+    python3 model/gen_cases.py
+    python3 -m pytest -q model
+    export SIM_FILES="$(python3 scripts/design_files.py designs/tlk_top.json) \
+      tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/tlk_tb.sv"
+    eval "tools/sim_bench.sh OUT rtl $(python3 scripts/bench_runs.py designs/tlk_top.json '')"
+    mkdir -p OUT
+    verilator --binary --timing -Wno-fatal -j 4 --top-module tlk_tb -Mdir OUT/obj -o Vtb $SIM_FILES
+    OUT/obj/Vtb +test=bist +period_ns=9.615 +verilator+rand+reset+1
+
+Not checked
+~~~~~~~~~~~
+
+* The sign-off command was not run, so its mutants check has not yet seen the
+  new runs.
+* The equivalence of 92, 93 and 107 rests on the reasoning above and on the
+  copies passing, not on a proof.
+* The new cases were not run on the netlists.

@@ -185,10 +185,11 @@ check               bad input                                         result
                     replaced by another file                          missing module
 ==================  ================================================  ============================================
 
-The bench ends a failed run with ``BENCH FAIL`` and ``$finish``, and the
-simulator then exits 0. A check that trusted the exit code would have passed
-the bad fault runs, so the scripts also require the ``BENCH PASS`` line and
-the watch module's line.
+When these runs were made, the bench ended a failed run with ``BENCH FAIL``
+and ``$finish``, and the simulator then exited 0. A check that trusted the
+exit code would have passed the bad fault runs, so the scripts also require
+the ``BENCH PASS`` line and the watch module's line. The bench now stops a
+failed run with ``$fatal``, which gives a non-zero exit code as well.
 
 A missing reset can hide from the RTL run. With the reset of the merge's
 history slot pointer removed, the RTL runs still pass. The pointer stays

@@ -82,6 +82,7 @@ module tlk_tb;
   int bist_en_last = LONG_AGO;
   int bist_start_cycle = NEVER;
   int bist_done_cycle = NEVER;
+  int flags_clear_from = NEVER;
   int bist_figure = -1;
   logic bist_done_before = 1'b0;
   logic [7:0] bist_fail_before = '0;
@@ -107,13 +108,14 @@ module tlk_tb;
                      word, word[31:18], word[17:14], word[13], word[12:9], word[8:1], word[0]);
   endfunction
 
-  // the caller stops here, since the simulation ends only after the time step
+  // $fatal gives the simulator a non-zero exit code. The caller stops here in
+  // case the simulation ends only after the time step.
   task automatic finish_fail(input string reason);
     if (!failed) begin
+      failed = 1'b1;
       $display("BENCH FAIL %s", reason);
+      $fatal(1, "bench failed");
     end
-    failed = 1'b1;
-    $finish;
     wait (!failed);
   endtask
 
@@ -176,13 +178,13 @@ module tlk_tb;
           armed_from = cycle + RESET_DEPTH + 1;
         end
         reset_seen = 1'b1;
+        flags_clear_from = cycle + RESET_DEPTH + 1;
       end
       accept_from = NEVER;
       enables = 4'b0;
-      // A reset abandons a run that has not finished, so the next start is measured afresh.
-      if (bist_done_cycle == NEVER) begin
-        bist_start_cycle = NEVER;
-      end
+      // A reset ends or abandons the run, so the next start is measured afresh.
+      bist_start_cycle = NEVER;
+      bist_done_cycle = NEVER;
     end else if (!rst_n_before) begin
       accept_from = cycle + RESET_DEPTH;
     end
@@ -271,6 +273,12 @@ module tlk_tb;
       end
       if (outside_bist && (bist_done !== 1'b0 || bist_fail !== 8'h00)) begin
         report($sformatf("cycle %0d line %0d: bist_done %b bist_fail %02h outside BIST mode",
+                         cycle, line, bist_done, bist_fail));
+      end
+      // after a reset the flags stay 0 until the next run has started
+      if (cycle >= flags_clear_from && (bist_start_cycle == NEVER || cycle <= bist_start_cycle)
+          && (bist_done !== 1'b0 || bist_fail !== 8'h00)) begin
+        report($sformatf("cycle %0d line %0d: bist_done %b bist_fail %02h after a reset, before a run has started",
                          cycle, line, bist_done, bist_fail));
       end
       // the flags stay until the reset reaches them, RESET_DEPTH + 1 cycles after rst_n falls

@@ -409,6 +409,13 @@ add_pdn_stripe -grid core -layer met4 -width $strap4_width -pitch $strap4_pitch 
   -offset $strap4_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer met5 -width $strap5_width -pitch $strap5_pitch \
   -offset $strap5_offset
+
+# edge straps over the partitions, ground first as in the other met5 sets
+set core_y [flow_um [[[ord::get_db_block] getCoreArea] yMin]]
+set edge_south [expr {$linker_y + $edge_strap_inset + $edge_strap_width / 2 - $core_y}]
+set edge_north [expr {$linker_y + $linker_height - $edge_strap_inset - 1.5 * $edge_strap_width - $edge_strap_gap - $core_y}]
+add_pdn_stripe -grid core -layer met5 -width $edge_strap_width -spacing $edge_strap_gap \
+  -pitch [expr {$edge_north - $edge_south}] -offset $edge_south -number_of_straps 4
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

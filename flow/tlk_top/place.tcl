@@ -15,6 +15,12 @@ global_placement -density $place_density -random_seed $place_seed
 
 # chains and port buffers
 set chain_lengths [scan_stitch scan_en]
+
+# test_mode and bist_en are static, and the SDC holds them by case analysis,
+# which port buffering and repair skip. Their nets reach every partition and
+# collar, and unbuffered they had slews of 7 ns, so both steps see them free.
+set static_inputs [get_ports {test_mode bist_en}]
+unset_case_analysis $static_inputs
 buffer_ports
 
 # Placement with the chains, by timing. The placer is kept from resizing and
@@ -24,6 +30,7 @@ buffer_ports
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $static_inputs
 flow_join_groups 4
 flow_legalise
 estimate_parasitics -placement

@@ -54,7 +54,7 @@ set site_width 0.46
 set west_zone 100.0
 set east_zone 60.0
 set channel 43.0
-set south_band 150.0
+set south_band 190.0
 set north_band 240.0
 set core_margin_x 10.12
 set core_margin_y 10.88
@@ -77,7 +77,9 @@ set linker_phase 5.98
 # beside the track pins and the partitions' trk_ pins, one slice under each
 # partition. With the 27-cycle history a band of 120 um overflowed at the
 # channels' mouths, and 150 um took the global route's overflow from 17,100
-# to 8,000 tracks.
+# to 8,000 tracks. At 150 um the detailed route still stopped at 51 markers,
+# with the slices' nets going round at the S2-P2 channel mouth; 190 um took
+# that to 17 and the worst routed setup slack from -2.98 to -0.22 ns.
 set merge_pattern u_merge.*
 set merge_slice_pattern {^u_merge\.g_slice\\?\[([0-3])\\?\]\.}
 set capture_strip 24.48
@@ -118,6 +120,16 @@ set strap4_offset 13.8
 set strap5_width 3.2
 set strap5_pitch 173.4
 set strap5_offset 40.0
+
+# Wide met5 straps just inside each partition's south and north edges join
+# the partition's own met4 straps to the channel straps, so that the
+# partition is fed over its whole width from both ends. Fed only by the
+# straps that cross it, its middle dropped 2.9% (partition pins start 2.48 um
+# inside its edge). The south VDD strap overlaps a regular VSS strap at this
+# band height, and the grid generator leaves it out.
+set edge_strap_width 8.0
+set edge_strap_gap 2.0
+set edge_strap_inset 3.48
 
 # taps
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1

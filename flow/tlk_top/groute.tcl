@@ -23,9 +23,13 @@ estimate_parasitics -global_routing
 flow_report_corners groute $repair_corners
 flow_report_timing groute
 
-# repair on global routes
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# Repair on global routes, with margins for the detailed route: on its
+# wires the worst setup end lost 0.29 ns and the worst hold end 0.09 ns
+# against this stage.
+set routed_setup_margin 0.3
+set routed_hold_margin 0.1
+repair_timing -setup -setup_margin $routed_setup_margin
+repair_timing -hold -hold_margin $routed_hold_margin
 flow_join_groups 4
 flow_legalise
 global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose

@@ -154,7 +154,7 @@ bench runs are named by their ``+test`` argument.
        fills 55% before scan; with the longer history more.
      - low
      - Each slice's region runs from the middle of one channel to the middle
-       of the next, about 1,400 um wide, and the band is 150 um.
+       of the next, about 1,400 um wide, and the band is 190 um.
      - top placement and global route (run record *Top routing*)
    * - T4
      - The plan's table of sizes had no top count at 64 sectors while its

@@ -208,8 +208,10 @@ runs*). The bands and channels are set by wiring, not by cells. The first
 routes of the whole top overflowed in the north band over S1 and S2, where
 the bus, the input stage, two stations and two queues meet, and at the
 channels' mouths in the south band under the merge, whose history grew to
-27 cycles (run record *Top routing*). Block edges snap to the 6.9 um routing
-grid, which makes the channels 43 to 48.3 um.
+27 cycles (run record *Top routing*). At 150 um the detailed route still
+stopped at 51 markers in the middle of merge slice 2, and 190 um took it to
+17. Block edges snap to the 6.9 um routing grid, which makes the channels 43
+to 48.3 um.
 
 ==========================  =======================================  ==========
 item                        derivation                               um
@@ -221,13 +223,13 @@ partitions                  4 x 581.44                               2,325.8
 channels                    7 x 43 to 48.3, on the routing grid      about 320
 east zone                   S3's port-0 logic                        60
 width                       with core margins                        5,535.2
-south band                  merge, output and capture registers      150
+south band                  merge, output and capture registers      190
 SRAM stack                  2 x 416.5 + 38.9                         872
 north band                  input stage, stations, segment bus       240
-height                      with core margins                        1,289.3
+height                      with core margins                        1,330.1
 ==========================  =======================================  ==========
 
-The die is therefore about 7.1 mm2, above the statement's estimate of
+The die is therefore about 7.4 mm2, above the statement's estimate of
 4.5 mm2 because the macro is 0.285 mm2 rather than 0.25, the partition is
 larger than estimated, and the segment bus and the merge need their bands.
 Every channel between hard blocks is at most 50 um wide.
@@ -273,16 +275,17 @@ edge, superlayer 2 at the centre, so that no candidate travels more than about
 Utilization
 ~~~~~~~~~~~
 
-The RTL is frozen at commit f76acf0 (``rtl/`` has not changed since). At
-synthesis the partition has 288,706 um2 of cells and the top 383,225 um2
-(33,412 cells). The partition's core of 575.92 x 873.12 um holds them at
+The RTL is frozen at commit c7ecd43 (``rtl/`` has not changed since). At
+synthesis the partition has 288,706 um2 of cells and the top 381,228 um2
+(33,383 cells). The partition's core of 575.92 x 873.12 um holds them at
 57.4%, so its outline stays as it is for the target of 58%. For the top, 54%
-of its rows would be 709,676 um2, but the rows that its bands and channels
-hold are 1,637,161 um2 (23.3% at synthesis, 32.7% placed). The bands are
+of its rows would be 705,978 um2, but the rows that its bands and channels
+hold are 1,870,755 um2 (20.4% at synthesis, 31.5% placed). The bands are
 sized for the wiring, as the table above says, and cutting them back to what
 54% gives would bring back the overflow of the first routes. The outline that
-joins the limits at RTL freeze is therefore 5,535.18 x 1,289.28 um for the
-top and 581.44 x 878.56 um for the partition.
+joins the limits is therefore 5,535.18 x 1,330.08 um for the top and
+581.44 x 878.56 um for the partition. The top grew by 40.8 um in height
+after RTL freeze, for the merge band's routing.
 
 Power
 -----
@@ -292,7 +295,14 @@ the partition, because the drops of the two levels add. At 1.8 V that is
 36 mV and 18 mV. Each SRAM is taken at 5 mW. Partitions route and carry their
 supply pins on met1 to met4; the top joins them and the SRAMs on met5. The
 chip's grid meets the strip along its north and south edges, so the top's
-supply sources are placed there and not on every strap.
+supply sources are placed there and not on every strap. The current of a
+partition's middle then has about 430 um to travel north or south. The top's
+met4 reaches the partitions only through the channels, so two met5 straps
+8 um wide lie just inside each partition's south and north edges, over the
+partition's own met4 straps, and carry the current in over the whole width.
+The partition's met4 then takes it to the middle (run record *Top routing*).
+In the current layout the south VDD strap overlaps a regular VSS strap, and
+the grid generator leaves it out.
 
 Timing budgets
 --------------

@@ -338,10 +338,10 @@ The lines that the bench printed::
 Note that Verilator from zeros cannot catch the stage-2 copies, because a stage
 that powers up at 0 holds exactly what its reset would give. With random
 starts (``+verilator+rand+reset+2``) the copy of quadrant 3 failed ``bist``
-for seed 1 and passed for seeds 2 to 5. The sign-off command's mutants check
-runs each run from all ones wherever the design without a mutant passes that
-start, which it now does for all twelve runs, so it should catch survivor 15
-under either reading. We have not run it.
+for seed 1 and passed for seeds 2 to 5. In the sign-off runs with the new
+cases (``make ci``'s mutants group and the whole run of the top in run
+record *Top sign-off*), the mutants check drew the same mutants, and only
+92, 93 and 107 survived.
 
 Survivor 92
 ~~~~~~~~~~~
@@ -472,8 +472,7 @@ The commands, from the repository root::
 Not checked
 ~~~~~~~~~~~
 
-* The sign-off command was not run, so its mutants check has not yet seen the
-  new runs.
 * The equivalence of 92, 93 and 107 rests on the reasoning above and on the
   copies passing, not on a proof.
-* The new cases were not run on the netlists.
+* The new cases run on the routed netlist only through ``make sim-bist-gates``
+  in CI, which runs every BIST run that the bench lists.

@@ -14,10 +14,25 @@ route-b1,c0ddfad,tlk_linker,sign-off,0.086,0,0.071,,0,375312.5,30868,"func mode,
 signoff-pass,c99fdb8,tlk_linker,signoff,0.086,0,0.071,,0,375312,,"whole sign-off run: SIGNOFF PASS; setup at ss_100C_1v60, hold at ff_n40C_1v95, extracted"
 top-cong,ff9852c,tlk_top,placement,0.736,0,0.474,184,,443884,37995,"func SDC at ss with estimated wires; placement seed 3; func WNS -1.96 ns on global-route wires; 1,711 tracks of overflow with tracks kept; seeds 1 to 5 give 184 to 3,132"
 top-cong,ff9852c,tlk_top,clock,-0.799,-5.302,0.007,343,,464533,40379,"func SDC, first spine and H tree; registers 7.15 to 7.87 ns; failing ends are scan_in shift paths into u_linker3, register to register +0.03 ns; overflow with the clock nets routed"
-synth-h27,f76acf0,tlk_top,synthesis,0.05,0,,,,383225.0,33412,"HIST 27, SCAN_TOP 11, merge in four kept slices; partition as black box; slack by the synthesis estimate"
-top-b1,94788d5,tlk_top,placement,1.070,0,0.471,6537,,506064,39144,"flow SDC on estimated wires, seed 3; north band 240 um, south band 150 um, channels 43 um; overflow with the calibrated layer settings; 5,348 repair buffers; cells and area without taps"
-top-b1,5a75008,tlk_top,clock,1.007,0,-0.038,,,533265,40475,"flow SDC on estimated wires; registers 6.73 to 7.36 ns, partition clock pins 4.36 to 4.37 ns; block clock pins on the free tree only"
-top-b1,5a75008,tlk_top,global route,0.123,0,-0.070,20945,,,,"after setup and hold repair on the global route's wires (before: -1.969 ns, hold -0.488 ns); 1,769 hold buffers; overflow with the calibrated layer settings"
-top-b1,5a75008,tlk_top,detailed route,,,,,51,,,"22 rounds in 32 minutes at 8 threads; the router stopped as its count no longer fell"
-top-b1,eb0b852,tlk_top,eco,-2.808,-2.881,-0.009,,39,,,"flow's extraction; finish_route alone; 1,902 nets over the antenna ratio; the worst end is the quadrant 2 window collar's compare"
-top-b1,eb0b852,tlk_top,final,-2.820,-2.896,-0.008,,39,558035,,"flow's extraction after fill; hold cells 2.38% of standard-cell area (1,890 cells)"
+synth-h27,not kept,tlk_top,synthesis,0.05,0,,,,383225.0,33412,"HIST 27, SCAN_TOP 11, merge in four kept slices; partition as black box; slack by the synthesis estimate"
+top-b1,c378340,tlk_top,placement,1.070,0,0.471,6537,,506064,39144,"flow SDC on estimated wires, seed 3; north band 240 um, south band 150 um, channels 43 um; overflow with the calibrated layer settings; 5,348 repair buffers; cells and area without taps"
+top-b1,c378340,tlk_top,clock,1.007,0,-0.038,,,533265,40475,"flow SDC on estimated wires; registers 6.73 to 7.36 ns, partition clock pins 4.36 to 4.37 ns; block clock pins on the free tree only"
+top-b1,c378340,tlk_top,global route,0.123,0,-0.070,20945,,,,"after setup and hold repair on the global route's wires (before: -1.969 ns, hold -0.488 ns); 1,769 hold buffers; overflow with the calibrated layer settings"
+top-b1,c378340,tlk_top,detailed route,,,,,51,,,"22 rounds in 32 minutes at 8 threads; the router stopped as its count no longer fell"
+top-b1,c378340,tlk_top,eco,-2.808,-2.881,-0.009,,39,,,"flow's extraction; finish_route alone; 1,902 nets over the antenna ratio; the worst end is the quadrant 2 window collar's compare"
+top-b1,c378340,tlk_top,final,-2.820,-2.896,-0.008,,39,558035,,"flow's extraction after fill; hold cells 2.38% of standard-cell area (1,890 cells)"
+synth-freeze,c7ecd43,tlk_top,synthesis,0.58,0,,,,381228.1,33383,"the frozen RTL: HIST 27, merge in four kept slices, unread input-stage bits removed; partition as black box; slack by the synthesis estimate"
+top-b2,39eb221,tlk_top,global route,0.200,0,-0.040,15790,,,,"south band 190 um, edge straps, static pins buffered, tree built to 0.18 ns: 2,037 clock cells against 1,057"
+top-b2,39eb221,tlk_top,detailed route,,,,,14630,,,"the router gave up after 4 rounds; dropped"
+top-b3,39eb221,tlk_top,global route,0.069,0,0.011,15959,,,,"as b2 with the tree built to 0.5 ns; after setup and hold repair (before: -2.201 ns, hold -0.378 ns)"
+top-b3,39eb221,tlk_top,detailed route,,,,,17,,,"21 rounds in 37 minutes at 8 threads; finish_route clears none"
+top-b3,39eb221,tlk_top,final,-0.021,-0.021,-0.082,,17,556060,,"flow's extraction after fill; hold cells 2.04% by the flow's count (1,624 cells); 2,202 nets over the antenna ratio"
+top-b3,39eb221,tlk_top,sign-off,-0.221,-0.417,-0.032,,17,,,"whole sign-off run, SIGNOFF FAIL; parasitics and drc pass; that run had no partition run beside it, so power (194.9 mW) and IR (0.86%) left out the partitions; with them, 413.9 mW and 2.11% on VDD"
+top-b4,39eb221,tlk_top,global route,-0.480,-6.116,-0.096,13391,,,,"b3 with placement density 0.45; 1,936 slew violations against 795; dropped"
+top-b5,39eb221,tlk_top,global route,-2.631,-133.342,-0.067,25400,,,,"b3 with repair_design on the global route's wires; dropped"
+top-b6,39eb221,tlk_top,global route,-4.619,-5.564,-0.376,11024,,,,"b3 with the regular met5 straps moved 20 um; hold -1.004 ns at slow in merge slice 2's history; dropped"
+top-b7,8c5a366,tlk_top,global route,0.363,0,0.005,15721,,,,"b3 with repair margins of 0.3 ns (setup) and 0.1 ns (hold) on the global route's wires"
+top-b7,8c5a366,tlk_top,detailed route,,,,,0,,,"closed in 33 minutes at 8 threads; the router's own antenna cure left 55 nets"
+top-b7,8c5a366,tlk_top,final,0.421,0,-0.034,,0,561056,,"flow's extraction after fill; hold cells 1.98% by the flow's count (1,670 cells)"
+top-b7,8c5a366,tlk_top,sign-off,0.055,0,-0.008,,0,561056,,"whole sign-off run, SIGNOFF FAIL; routing, drc, parasitics pass; antenna 24 nets, IR 2.11% VDD, 1.60% VSS, power 413.7 mW"
+top-b8,8c5a366,tlk_top,global route,-2.594,-2.649,-0.375,12244,,,,"b7 with all four edge straps drawn; hold -0.900 ns at slow in the merge as in b6; dropped"

@@ -182,14 +182,116 @@ hold cells                      not measured                        2.38% (1,890
 equivalence, routed netlist     not routed                          equal, register by register
 ==============================  ==================================  =======================
 
-.. image:: tlk_top_final.png
-
-The routed top before fill, drawn by ``flow/lib/layout_map.py`` from the eco
-stage's DEF: SRAM stacks grey, partitions green, merge slices violet under
-the partitions, queues red, stations blue, table access yellow.
-
 Not done in this round: diodes for the 1,902 nets over the antenna ratio,
 the buffer on the collar's long net, a clock tree built to the sign-off
 limit of 150 ps of clock-pin slew at the typical corner, and met5 straps
 dense enough to feed the partitions from the edges within 2%. The sign-off
 run of this layout is in the run record *Top sign-off*.
+
+Second round: the merge band, edge straps and static pins
+---------------------------------------------------------
+
+The first round's sign-off run (run record *Top sign-off*) left three causes
+that one new placement could take on together:
+
+* The merge slices pack to the placement density around the middle of each
+  slice, and the south band held 58% of the global route's overflow. The
+  detailed route's last markers and both long detours of the slack row sat
+  at the mouth of the S2-P2 channel, in the middle of slice 2.
+* The partitions took their supply only from the straps that cross them,
+  which the channel straps feed from the band edges, and their middles
+  dropped 2.6 to 2.9%.
+* ``test_mode`` and ``bist_en`` are held by case analysis in the flow's SDC,
+  so port buffering and repair left their nets alone. They reach every
+  partition and collar, with slews up to 7.3 ns on the global route's wires.
+
+The south band went from 150 to 190 um, wide met5 straps were added just
+inside each partition's south and north edges, over its own met4 straps, and
+the placement stage buffers and repairs the two static nets with their case
+analysis lifted. Each row below starts from the same netlist and changes
+one thing against run b3 (b2 and b3 differ only in the tree's slew aim).
+Overflow is the last global route of the stage, after repair; timing is the
+flow's, at the slow corner for setup and the fast corner for hold.
+
+===========================================  ========  ==============  ==================  ==========================
+run                                          overflow  after repair    router              outcome
+===========================================  ========  ==============  ==================  ==========================
+b1, first round (band 150 um)                19,016    +0.123, -0.070  51 markers, 22      routed, -2.82 ns setup
+                                                                       rounds
+b2, band 190 um, tree built to 0.18 ns       15,790    +0.200, -0.040  gave up at 14,630   dropped: 2,037 clock cells
+                                                                       after 4 rounds      against 1,057, 769 of them
+                                                                                           ``buf_16`` leaf drivers
+b3, band 190 um, tree at 0.5 ns              15,959    +0.069, +0.011  17 markers, 21      routed, -0.22 ns setup
+                                                                       rounds, 37 min      at sign-off
+b7, b3 with repair margins on global routes  15,721    +0.363, +0.005  closed, 0 markers,  chosen
+(0.3 ns setup, 0.1 ns hold)                                            33 min; its own
+                                                                       antenna cure left
+                                                                       55 nets
+b4, b3 with placement density 0.45           13,391    -0.480, -0.096  not run             dropped: 1,936 slew
+                                                                                           violations against 795
+b5, b3 with repair of slews on global        25,400    -2.631, -0.067  not run             dropped
+routes
+b6, b3 with the regular met5 straps moved    11,024    -4.619, -0.376  stopped at 23       dropped: a gated branch of
+20 um, so that all four edge straps are                                                    merge slice 2's history
+drawn                                                                                      missed hold by 1.0 ns
+===========================================  ========  ==============  ==================  ==========================
+
+The tree built to 0.18 ns, which the partition meets the clock-pin slew limit
+with, doubled the clock cells at the top, most of them leaf drivers of the
+merge's gated history clocks at the channel mouths, and the router gave up on
+it. The clocks row therefore stays open.
+
+b3 routed to 17 markers, and its routed setup ends lost 0.29 ns and its hold
+ends 0.09 ns against the global route's wires. b7 repairs on the global route
+with those margins, 0.3 ns and 0.1 ns past zero. Its detailed route closed
+with no marker, and once closed the router cured the antenna violations
+itself, from about 2,000 to 55 nets (24 at sign-off). The hold repair did
+not reach its margin (+0.005 ns at the fast corner), and one scan end misses
+hold by 7.8 ps at sign-off.
+
+In b3 and b7 the grid generator leaves out the south VDD edge strap, which
+overlaps a regular VSS strap at this band height. The other three edge
+straps are drawn and joined to every partition pin that they cross. Two
+layouts drew all four, b6 by moving the regular straps and b8 by moving only
+the south VDD strap into the partition, clear of the regular one. Both
+placements and trees came out differently, and both missed hold by 0.9 to
+1.0 ns at the slow corner in merge slice 2's history after the global
+route's repair. The cause was not traced, so b7 stands with three edge
+straps, and VDD drops 2.11% where VSS, with both of its straps, drops 1.60%.
+
+Repairs on the routed database were tried again on the new layouts, each
+from the routed database of its row:
+
+==================================================  ===========================================
+repair                                              result
+==================================================  ===========================================
+second ``detailed_route`` call on b1's route        51 to 5,559 markers, 1,826 after
+(its log says a further call may close the route)   ``finish_route``
+hold repair on b3's route (8 ends, 82 buffers),     2,982 markers after ``finish_route``
+incremental global route, ``detailed_route``
+==================================================  ===========================================
+
+Both set the router off again as in the first round, so the eco stage still
+mends markers alone, and on b7 it has none to mend.
+
+=============================  ======================  ======================  ======================
+figure                         b1 (first round)        b3                      b7
+=============================  ======================  ======================  ======================
+outline                        5,535.18 x 1,289.28 um  5,535.18 x 1,330.08 um  5,535.18 x 1,330.08 um
+router markers                 39 after the eco stage  17                      0
+setup WNS, flow's extraction   -2.82 ns                -0.021 ns               +0.421 ns
+hold WNS, flow's extraction    -0.008 ns               -0.082 ns               -0.034 ns
+hold cells, flow's count       2.38% (1,890 cells)     2.04% (1,624 cells)     1.98% (1,670 cells)
+antenna nets, flow's check     1,902                   2,202                   55
+=============================  ======================  ======================  ======================
+
+.. image:: tlk_top_final.png
+
+The routed top b7 before fill, drawn by ``flow/lib/layout_map.py`` from the
+eco stage's DEF: SRAM stacks grey, partitions green, merge slices violet
+under the partitions, queues red, stations blue, table access yellow.
+
+Not done in this round: the last 24 antenna nets (on the clock trunk, which
+repair leaves alone), the south VDD edge strap, a clock tree that meets
+150 ps at the typical corner and still routes, and the last hold end. The
+sign-off run of b7 is in the run record *Top sign-off*.

@@ -1,14 +1,13 @@
 Top sign-off
 ============
 
-The first whole sign-off run of the routed top (``signoff run
-signoff/tlk_top.toml -j 8 --record``, 22 minutes) reads the layout of the run
-record *Top routing*, the partition's routed views and its passing run of the
+The whole sign-off run of the routed top b7 (``signoff run
+signoff/tlk_top.toml -j 6 --record``, run record *Top routing*) reads the
+layout, the partition's routed views and the partition's passing run of the
 same GDS and RTL. It gives SIGNOFF FAIL, and the design is not signed off.
 Every check that fails on the layout stands in ``signoff/pending`` with its
-figure. The checks that failed only on the rows of the earlier pending file
-(written when the top stopped at placement) pass now, and those rows are
-gone.
+figure. Against the first run of b1 the routing, parasitics and drc checks
+now pass, and setup is met in every mode.
 
 =============  =========  ===============================================================
 check          verdict    figure
@@ -16,70 +15,72 @@ check          verdict    figure
 lock, design   pass
 bench          pass       latency 20 cycles, 1.0 seed per quadrant and clock, BIST 12,303
 coverage       pass
-mutants        pass       4 survivors, listed in run record *Mutants*, not yet
-                          given better tests
+mutants        pass       3 survivors (92, 93, 107), reasoned equivalent in run record
+                          *Mutants*; 15 is caught by the new BIST runs
 gatesim        pass       every run on the synthesized and the final netlist
 equiv, rtl     pass
 structure      pass
-crossings      pass       after a ``[[crossing]]`` entry for ``scan_in``, which is false in
-                          func and bist (checked again with ``--only crossings``)
+crossings      pass
 placement      pass
 macros         pass
 grid           pass
-power          pass       414.5 mW in the workload
+power          pass       413.7 mW in the workload, the partitions' own runs included
 levels         pass       the partition's run of the same GDS and RTL passes
 goals          pass
-routing        open       1 open, 44 router markers, 17 shorts
-antenna        open       1,711 nets over the ratio
-parasitics     open       the open net
-slack          open       setup -2.98 ns func, -3.10 ns bist; hold -7.7 ps
-clocks         open       clock-pin slew 466 ps at typical (limit 150 ps)
-electrical     open       1,305 slew and 142 capacitance violations at ss
-ir             open       2.60% VDD, 2.92% VSS (limit 2%)
-lvs            open       the open, 10 shorts, the SRAM against its own GDS
-drc            open       19 spacing markers and one hole, at the routing row's places
-record         written    17 figures in ``runs/signoff.csv``
+routing        pass       0 router markers, no open or short
+parasitics     pass
+drc            pass
+antenna        open       24 nets, most on the clock trunk
+slack          open       setup +0.055 ns; hold -0.0078 ns at one scan end
+clocks         open       clock-pin slew 453 ps at typical (limit 150 ps)
+electrical     open       832 slew and 121 capacitance violations at ss
+ir             open       2.11% VDD (limit 2%), 1.60% VSS
+lvs            open       the SRAM read as differing from its own GDS
 =============  =========  ===============================================================
 
 From the report::
 
-    fail setup/func/ss_100C_1v60: -2.9755 ns (at least 0), g_quadrant[2].u_table.window_capture[13]$_DFF_P_/Q
-         to g_quadrant[2].u_table.u_window_collar.fail$_DFF_P_/D; 17 of 23153 endpoints miss, by 4.954 ns in all
-    fail setup/bist/ss_100C_1v60: -3.1048 ns (at least 0), g_quadrant[3].u_command_pipe.stage[2][12]$_DFF_P_/Q
-         to g_quadrant[3].u_table.u_window_sram.u_macro/din0[22]; 54 of 23096 endpoints miss, by 62.36 ns in all
-    fail slew/func/tt_025C_1v80: 466.07 ps (at most 150), g_quadrant[0].u_station.g_cand[10].word[16]$_DFF_P_/CLK;
-         6444 of 10449 pins over
-    fail drop/VDD: 2.6023 % (at most 2), 46.8 mV at u_linker2 (3831.34, 603.84)
-    fail drop/VSS: 2.9189 % (at most 2), 52.5 mV at u_linker1 (1743.86, 603.84)
-    fail nets: 1711 nets break an antenna rule: bist_en on met5 at _2994_/A (ratio 3804.47, at most 2773.88), ...
+    fail hold/func/ff_n40C_1v95: -0.007793 ns (at least 0), g_quadrant[1].u_station.g_cand[14].word[3]$_DFF_P_/Q
+         to g_quadrant[1].u_station.g_cand[9].word[13]$_DFF_P_/SCD; 1 of 23153 endpoints miss
+    fail nets: 24 nets break an antenna rule: clock_quarter_1_net on via4 at clkbuf_1_3_0_clock_quarter_1_net/A
+         (ratio 6.01, at most 6.00), clock_quarter_5_net on met4 at clkbuf_1_1__f_clock_quarter_5_net/A
+         (ratio 2833.88, at most 400.00), clock_spine_4_net on met5 at clock_half_1/A (ratio 3982.26, at most 3872.32)
+    fail slew/func/tt_025C_1v80: 453.28 ps (at most 150), g_quadrant[3].u_station.g_cand[1].word[10]$_DFF_P_/CLK;
+         5495 of 10449 pins over
+    fail drop/VDD: 2.1106 % (at most 2), 38 mV at u_linker2 (3831.34, 645.32)
 
 Causes and the next fixes
 -------------------------
 
-* **Routing, LVS and DRC.** All markers but the hole sit in one place, the
-  mouth of the channel between S2 and P2 in the south band (x 3,478 to
-  3,507 um, y 158 to 200 um), where the merge slices, the window table's
-  capture strip and the channel's nets meet. The open is a ``scan_en``
-  branch to one history flop of slice 2. The next round gives that corner
-  room (the capture strip and the slice boundary move apart) before the
-  detailed route.
-* **Antennas.** Global route's diodes cover the global route's wires, and
-  the detailed route's longer ones break the ratio again. Diodes added after
-  the detailed route set the router off again (run record *Top routing*).
-  The next round repairs antennas on the global route with a larger margin.
-* **Slack.** In func one net, the window collar's ``and3_1`` output in
-  quadrant 2, went round the congested corner (0.36 pF, 5.3 ns of slew). In
-  bist the command pipe's last stage drives the SRAM's ``din0`` across the
-  same corner. Each needs a buffer before the detailed route; repairing
-  every slew on the global route's wires cost more slack than it gained
-  (run record *Top routing*).
-* **Clock-pin slew.** The top's tree is built to 0.5 ns of slew at the slow
-  corner. The partition's, built to 0.18 ns, meets 150 ps at the typical
-  corner, and the top's tree needs the same aim.
-* **IR drop.** The supplies enter only at the outermost met5 straps, north
-  and south, and reach the partitions' met4 pins in the middle of the strip
-  over 3.2 um straps every 173.4 um. Wider straps over the blocks, where met5
-  carries little signal, are the cure.
+* **Antennas.** The detailed route now closes, and the router cures antenna
+  violations itself once it has. The 24 left include the clock trunk's nets,
+  which the clock script holds as ``dont_touch`` so that repair cannot
+  buffer them as data, and which the cure therefore leaves alone. Diodes on
+  the trunk, placed by the clock script, are the next step.
+* **Hold.** One scan shift between two station flops of quadrant 1 misses by
+  7.8 ps, with 0.38 ns of clock skew between them. The hold repair on the
+  global route reached +0.005 ns at the fast corner, short of its 0.1 ns
+  margin.
+* **Clock-pin slew.** The tree is built to 0.5 ns at the slow corner. A tree
+  built to 0.18 ns doubled the top's clock cells and did not route (run
+  record *Top routing*). Smaller leaf drivers than the ``buf_16`` that the
+  builder picks, and non-default rules on the trunk alone, are the next
+  tries.
+* **Electrical.** The worst pins are the partitions' own ``scan_out`` and
+  ``cand_data`` pins, whose nets at the top carry 0.75 ns limits from the
+  partition's views. Repair of every slew on the global route's wires cost
+  more than it gained (run record *Top routing*).
+* **IR drop.** VSS, with both of its edge straps, drops 1.60%. VDD lacks its
+  south edge strap, which the grid generator leaves out where it overlaps a
+  regular VSS strap, and drops 2.11% at the middle of ``u_linker2``.
+* **LVS.** The SRAM is read as differing from its own GDS file. The stream
+  step takes the SRAM's layout from the kit's GDS, and the difference was
+  not traced.
+
+An earlier run of b3 in a folder without the partition's own run counted the
+partitions at their Liberty power only (194.9 mW in all) and read 0.86% and
+0.72%. With the partitions' runs (54.7 mW each) the same layout drops 2.11%
+on VDD, so that figure was not used.
 
 Our own checks
 --------------
@@ -87,19 +88,18 @@ Our own checks
 ==========================  ======================================================  =========
 check (make target)         figure                                                  verdict
 ==========================  ======================================================  =========
-flat timing (check-flat)    func setup -2.973 ns, bist -2.973 ns, shift +5.661 ns;  fail
+flat timing (check-flat)    func setup +0.092 ns, bist +0.092 ns, shift +6.773 ns;  fail
                             hold -0.007 ns at the fast corner in every mode
-functional SRAM paths       +0.643 ns at the slow corner (limit 0.5 ns)             pass
-skew at partition ports     func, slow: cand 1.399, seed 1.093, cfg 1.320,          reported
-                            trk 1.325 ns; fast: 0.467, 0.356, 0.382, 0.386 ns
-hold-fix share              partition 0.24%, top 3.05% (limit 2%)                   fail (top)
+functional SRAM paths       +0.562 ns at the slow corner (limit 0.5 ns)             pass
+skew at partition ports     func, slow: cand 1.141, seed 1.188, cfg 1.672,          reported
+                            trk 1.079 ns; fast: 0.337, 0.341, 0.497, 0.321 ns
+hold-fix share              partition 0.24%, top 2.79% (limit 2%)                   fail (top)
 floorplan on final layouts  partition 27 of 27, top 96 of 96                        pass
-scan shift, routed          39 chains of 945 to 950 flops shift their lengths      pass
-four-state, routed          no unknown control output after reset                   pass
 ==========================  ======================================================  =========
 
 The flat runs read both levels' final netlists and the parasitics that the
 sign-off runs extracted, the partition's once for each of its four copies.
-No constraint limits the clock-path slew with ``set_max_transition
--clock_path``, so the project has no slew check of its own on clock pins;
-sign-off's clock-pin slew check is the one above.
+The scan shift, four-state and gate-level BIST simulations run in CI on the
+routed netlists. No constraint limits the clock-path slew with
+``set_max_transition -clock_path``, so the project has no slew check of its
+own on clock pins; sign-off's clock-pin slew check is the one above.

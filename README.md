@@ -14,35 +14,35 @@ removal, memory BIST and scan.
 ![Routed top level: SRAM stacks in grey, partitions in green, the top's cells by unit, merge slices in violet](runs/tlk_top_final.png)
 
 The design is **not signed off**. The partition `tlk_linker` is routed and
-gives SIGNOFF PASS on its own (run of commit 94e59c0, `runs/linker_route.rst`).
-The top level is routed and streamed to GDS, and its first whole sign-off run
+gives SIGNOFF PASS on its own (`runs/linker_route.rst`, `runs/signoff.csv`).
+The top level is routed and streamed to GDS, and its whole sign-off run
 gives SIGNOFF FAIL (`runs/top_signoff.rst`); every miss stands in
-`signoff/pending` with its figure. The RTL is frozen at commit f76acf0.
+`signoff/pending` with its figure. The RTL is frozen at commit c7ecd43.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 9.615 ns at ss_100C_1v60, 0.3 ns setup uncertainty, 5% OCV | setup +0.086 ns at ss, hold +0.071 ns at ff | sign-off, 94e59c0 |
-| clock, top level | as above | setup -2.98 ns (func, 17 ends), -3.10 ns (bist, 54 ends); hold -7.7 ps at one end | sign-off, `runs/top_signoff.rst` |
-| flat timing of both levels | extracted parasitics, three modes, slow and fast | func setup -2.973 ns, shift +5.661 ns, hold -0.007 ns | `make check-flat`, `runs/top_signoff.rst` |
-| seed latency | at most 20 cycles | 20 cycles | bench `workload`, f76acf0 |
-| throughput | one seed per quadrant per clock | 1.0000 | bench `workload`, f76acf0 |
+| clock, partition | 9.615 ns at ss_100C_1v60, 0.3 ns setup uncertainty, 5% OCV | setup +0.086 ns at ss, hold +0.071 ns at ff | sign-off, `runs/signoff.csv` |
+| clock, top level | as above | setup +0.055 ns; hold -0.0078 ns at one scan end | sign-off, `runs/top_signoff.rst` |
+| flat timing of both levels | extracted parasitics, three modes, slow and fast | func setup +0.092 ns, shift +6.773 ns, hold -0.007 ns | `make check-flat`, `runs/top_signoff.rst` |
+| seed latency | at most 20 cycles | 20 cycles | bench `workload`, sign-off |
+| throughput | one seed per quadrant per clock | 1.0000 | bench `workload`, sign-off |
 | memory BIST | under 25,000 cycles, all eight macros, both ports | 12,303 cycles, also on the routed netlist | bench `bist`, `make sim-bist-gates` |
 | BIST fail flag | per macro | flags 8'h69 with faults in SRAMs 0, 3, 5 and 6, two of them seen only through port 1 | bench `bist_fault` |
 | scan chains | at most 1,000 flops, balanced within 10% | partition 7 x 945 to 946, top 11 x 949 to 950; all 39 shift on the routed netlists | `make scan-chains`, `make sim-scan` |
 | channels | at most 50 um | 43 to 48.3 um | floorplan check on the final layout |
-| utilization at RTL freeze | 58% partition, 54% top rows | 57.4% and 23.3% at synthesis (the top's bands are sized by wiring) | floorplan check, `doc/plan.rst` |
-| cells | about 21,000 per partition, 22,000 top | 27,041 and 33,412 at SECTORS = 64 | synthesis, f76acf0 |
-| hold buffers | under 2% of cell area | partition 0.24%, top 3.05% | `make check-hold-share` |
-| functional SRAM paths | 0.5 ns setup slack | +0.643 ns (typical-only SRAM view) | `make check-flat` |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.016%; top 2.60% VDD, 2.92% VSS | sign-off |
-| routing | no router violation | partition 0; top 39 markers, 1 open | sign-off `routing` |
-| antennas | none | partition 0; top 1,711 nets | sign-off `antenna` |
-| clock-pin slew | 150 ps at the typical corner | partition met; top 466 ps | sign-off `clocks` |
+| utilization at RTL freeze | 58% partition, 54% top rows | 57.4% and 20.4% at synthesis (the top's bands are sized by wiring) | floorplan check, `doc/plan.rst` |
+| cells | about 21,000 per partition, 22,000 top | 27,041 and 33,383 at SECTORS = 64 | synthesis, c7ecd43 |
+| hold buffers | under 2% of cell area | partition 0.24%, top 2.79% | `make check-hold-share` |
+| functional SRAM paths | 0.5 ns setup slack | +0.562 ns (typical-only SRAM view) | `make check-flat` |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.016%; top 2.11% VDD, 1.60% VSS | sign-off |
+| routing | no router violation | partition 0; top 0 | sign-off `routing` |
+| antennas | none | partition 0; top 24 nets | sign-off `antenna` |
+| clock-pin slew | 150 ps at the typical corner | partition met; top 453 ps | sign-off `clocks` |
 
 Every SRAM timing figure rests on the macro's typical-only Liberty view with
-a 10% derate, so it is an estimate. The outline is 5,535.18 x 1,289.28 um
+a 10% derate, so it is an estimate. The outline is 5,535.18 x 1,330.08 um
 for the top and 581.44 x 878.56 um for the partition.
 
 ## Documents
@@ -71,7 +71,7 @@ the floorplan and scan targets, proves both levels' final netlists equal to
 the RTL, runs the four-state, scan-shift and gate-level BIST simulations, and
 runs the sign-off groups lock, design, bench, coverage and mutants on both
 levels. Stages redo only when the content of their inputs changes. From a
-clean checkout it takes about an hour (62 minutes at commit e7bc12b), most of it in the top's
+clean checkout it takes about an hour (60 minutes at commit 39eb221), most of it in the top's
 detailed routing.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off command on

@@ -34,5 +34,5 @@ top-b6,39eb221,tlk_top,global route,-4.619,-5.564,-0.376,11024,,,,"b3 with the r
 top-b7,8c5a366,tlk_top,global route,0.363,0,0.005,15721,,,,"b3 with repair margins of 0.3 ns (setup) and 0.1 ns (hold) on the global route's wires"
 top-b7,8c5a366,tlk_top,detailed route,,,,,0,,,"closed in 33 minutes at 8 threads; the router's own antenna cure left 55 nets"
 top-b7,8c5a366,tlk_top,final,0.421,0,-0.034,,0,561056,,"flow's extraction after fill; hold cells 1.98% by the flow's count (1,670 cells)"
-top-b7,8c5a366,tlk_top,sign-off,0.055,0,-0.008,,0,561056,,"whole sign-off run, SIGNOFF FAIL; routing, drc, parasitics pass; antenna 24 nets, IR 2.11% VDD, 1.60% VSS, power 413.7 mW"
+top-b7,8c5a366,tlk_top,sign-off,0.055,0,-0.008,,0,561056,,"whole sign-off run, SIGNOFF OPEN; routing, drc, parasitics pass; antenna 24 nets, IR 2.11% VDD, 1.60% VSS, power 413.7 mW"
 top-b8,8c5a366,tlk_top,global route,-2.594,-2.649,-0.375,12244,,,,"b7 with all four edge straps drawn; hold -0.900 ns at slow in the merge as in b6; dropped"

@@ -4,9 +4,8 @@ Top sign-off
 The whole sign-off run of the routed top b7 (``signoff run
 signoff/tlk_top.toml -j 6 --record``, run record *Top routing*) reads the
 layout, the partition's routed views and the partition's passing run of the
-same GDS and RTL. It gives SIGNOFF FAIL, and the design is not signed off.
-Every check that fails on the layout stands in ``signoff/pending`` with its
-figure. Against the first run of b1 the routing, parasitics and drc checks
+same GDS and RTL. It gives SIGNOFF OPEN: every check that fails stands in
+``signoff/pending`` with its figure, and the design is not signed off. Against the first run of b1 the routing, parasitics and drc checks
 now pass, and setup is met in every mode.
 
 =============  =========  ===============================================================

@@ -16,7 +16,7 @@ removal, memory BIST and scan.
 The design is **not signed off**. The partition `tlk_linker` is routed and
 gives SIGNOFF PASS on its own (`runs/linker_route.rst`, `runs/signoff.csv`).
 The top level is routed and streamed to GDS, and its whole sign-off run
-gives SIGNOFF FAIL (`runs/top_signoff.rst`); every miss stands in
+gives SIGNOFF OPEN (`runs/top_signoff.rst`): every miss stands in
 `signoff/pending` with its figure. The RTL is frozen at commit c7ecd43.
 
 ## Targets and results

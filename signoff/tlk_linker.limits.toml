@@ -22,3 +22,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# outline at RTL freeze: 288,706 um2 of synthesised cells at 58% of the core, with core margins
+[[goal]]
+figure = "die_area_um2"
+max = 512000

@@ -62,3 +62,11 @@ max = 20
 [[goal]]
 figure = "bench_bist_cycles"
 max = 24999
+
+# outline at RTL freeze: hard blocks 4.32 mm2 (eight SRAMs 2.28, four partitions at
+# their 58% outline 2.04), the top's 381,228 um2 of synthesised logic at 54% of its
+# rows (0.71 mm2), a placement-free segment-bus band of about 170 um along the
+# 5.5 mm strip (0.94 mm2) and core margins: about 6.1 mm2, or 5,535 x 1,100 um at 5:1
+[[goal]]
+figure = "die_area_um2"
+max = 6100000

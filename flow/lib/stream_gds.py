@@ -35,6 +35,11 @@ for path in names["cells"].split():
     cell_layouts.append(layout)
 config.macro_layouts = cell_layouts
 
+# The kit's SRAM LEF has no FOREIGN statement, and in the default mode such a
+# macro is streamed as its LEF abstract. Every macro is taken from the GDS
+# instead, and one missing there is left a ghost cell, which fails below.
+config.macro_resolution_mode = 2
+
 design = pya.Layout()
 design.read(names["def"], options)
 top = design.top_cell()

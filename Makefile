@@ -49,7 +49,7 @@ TOP := $(BUILD)/tlk_top
 all: synth
 
 ci: check-cases synth-linker synth-top scan-chains place-linker final-linker abstract-linker-final place-top early \
-    check-floorplan final-top layout-linker layout-top equiv sim-fourstate sim-scan sim-bist-gates signoff-quick
+    check-floorplan final-top layout-linker layout-top equiv sim-fourstate sim-scan sim-bist-gates formal-mutants signoff-quick
 
 # test cases from the reference model
 cases: $(BUILD)/cases/done
@@ -374,3 +374,4 @@ clean-front:
 FORCE:
 
 include scripts/checks.mk
+include formal/mutants/mutants.mk

@@ -469,10 +469,53 @@ The commands, from the repository root::
     verilator --binary --timing -Wno-fatal -j 4 --top-module tlk_tb -Mdir OUT/obj -o Vtb $SIM_FILES
     OUT/obj/Vtb +test=bist +period_ns=9.615 +verilator+rand+reset+1
 
+Proofs of survivors 92, 93 and 107
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the three survivors now has a formal proof in ``formal/mutants``. A
+script writes the mutated copy of the RTL file under
+``build/formal/mutants/copies``, and a miter runs the original and the copy on
+the same inputs. Clock gates become register enables from the testbench's
+model of the kit's gate. The registers of both designs power up independently
+and are compared from the first reset on. The tables are modelled as free read
+data that agree in both designs as long as both macros have seen the same
+reads and writes, with the same contents at the start, and every write of the
+two designs is proved equal. ``make formal-mutants`` (in CI and in ``make
+signoff``) runs the proofs and fails unless each one ends in PASS.
+
+========  ========================================  ==========================================  ===================  =========
+survivor  compared                                  assumed (*Reset*, *Memory BIST*)            engine               result
+========  ========================================  ==========================================  ===================  =========
+92        ``trk_data`` of the merge, from the       nothing                                     k-induction,         PASS 74 s
+          cycle after a reset edge                                                              depth 3, z3
+93        quadrant 1's table outputs from f + 6,    ``rst_n`` low for at least ``RESET_MIN``    PDR                  PASS 6 s
+          ``seed_valid`` only outside the           cycles
+          partition's reset
+107       quadrant 3's table outputs and fail       ``bist_en`` changes only with ``rst_n``     PDR                  PASS 7 s
+          stages from f + 6, and every SRAM write   at 0, ``scan_en`` at 0, ``test_mode`` at
+                                                    0 in BIST mode
+========  ========================================  ==========================================  ===================  =========
+
+Survivor 93 depends on the reset length. With resets of a single cycle the
+proof fails, because the mutant's flag then reaches the partition outside its
+reset. Survivor 107 needs each of its three assumptions, and without any one
+of them the proof finds a difference. Survivor 92 is proved by induction with
+a strengthening that is proved as well: every register of the two merges
+matches except the mutated key, and that key can differ only while its valid
+bit is 0.
+
+Each proof was also run on a copy that does change behaviour, and each ended
+in FAIL: the history valid bit of slice 2, entry 3 without its reset (92), the
+reset of ``seed_valid`` inverted (93) and ``cmd.p0_en`` stuck at 0 in the same
+select (107). ``make formal-mutants-fail`` repeats these runs. The three
+proofs took 69 s together in the last run.
+
 Not checked
 ~~~~~~~~~~~
 
-* The equivalence of 92, 93 and 107 rests on the reasoning above and on the
-  copies passing, not on a proof.
+* The proofs' cut rests on reading the RTL: the partition reads
+  ``seed_valid`` and the controller reads the fail stages only where the proofs
+  assume it. That a port-0 read of a word leaves a port-1 read of it intact is
+  taken from the macro's 1rw1r type.
 * The new cases run on the routed netlist only through ``make sim-bist-gates``
   in CI, which runs every BIST run that the bench lists.

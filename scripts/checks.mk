@@ -90,5 +90,6 @@ signoff: final-linker abstract-linker-final final-top
 	$(call signoff_step,sim-scan,$(CHECKS_MAKE) sim-scan $(ROUTED_NETLISTS))
 	$(call signoff_step,sim-fourstate,$(CHECKS_MAKE) sim-fourstate $(ROUTED_NETLISTS))
 	$(call signoff_step,sim-bist-gates,$(CHECKS_MAKE) sim-bist-gates $(ROUTED_NETLISTS))
+	$(call signoff_step,formal-mutants,$(CHECKS_MAKE) formal-mutants)
 	cat $(SIGNOFF_LOGS)/summary.txt
 	! grep -q ' FAIL' $(SIGNOFF_LOGS)/summary.txt

@@ -154,6 +154,7 @@ foreach sink $sinks {
   $iterm disconnect
   $iterm connect [lindex $taps [quarter_of $inst]]
 }
+
 flow_legalise
 foreach inst [$top_block getInsts] {
   if {[string match clock_spine_* [$inst getName]] || [string match clock_half_* [$inst getName]] ||
@@ -176,6 +177,33 @@ clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_slew $c
 clock_tree_synthesis -clk_nets [lmap tap $taps {$tap getName}] -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The builder's buffers join no group, so legalising puts those of a tree
+# inside a fenced region outside it. The history gates of merge slice 2 then
+# had their buffers 300 to 700 um away, above the band and in the S1-S2
+# channel, and clocked their registers up to 2.7 ns late. Each buffer whose
+# loads all lie in one group joins that group.
+set joined 0
+foreach inst [$top_block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set groups {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set group [[$iterm getInst] getGroup]
+      lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+    }
+  }
+  set groups [lsort -unique $groups]
+  if {[llength $groups] == 1 && [lindex $groups 0] ne ""} {
+    [[ord::get_db_block] findGroup [lindex $groups 0]] addInst $inst
+    incr joined
+  }
+}
+puts "tree buffers joined to their loads' groups: $joined"
+flow_legalise
 estimate_parasitics -placement
 
 # The quarters' trees come out with different delays, mostly for the
@@ -228,16 +256,44 @@ foreach inst [$top_block getInsts] {
 estimate_parasitics -placement
 
 # The trunk's nets are made here, not by the tree builder, so they are
-# marked as clock nets and held, or later repair buffers them as data.
+# marked as clock nets and held, or later repair buffers them as data. The
+# router's antenna repair then leaves them alone too, so every input on a
+# trunk net first gets a diode beside it: the long met4 and met5 arms broke
+# the antenna ratio at the buffers and block pins they feed.
 proc hold_trunk {} {
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $::diode_cell]
+  set trunk {}
+  foreach inst [$block getInsts] {
     if {[string match clock_* [$inst getName]]} {
-      $inst setDoNotTouch 1
-      set net [[$inst findITerm X] getNet]
-      $net setSigType CLOCK
-      $net setDoNotTouch 1
+      lappend trunk $inst
     }
   }
+  set diodes 0
+  foreach inst $trunk {
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set diode [odb::dbInst_create $block $diode_master clock_diode_$diodes]
+      $diode setLocation [expr {[$box xMin] - [$box xMin] % [flow_dbu $::site_width]}] \
+        [expr {[$box yMin] - [$box yMin] % [flow_dbu $::row_height]}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      incr diodes
+    }
+  }
+  global_connect
+  flow_legalise
+  foreach inst $trunk {
+    $inst setDoNotTouch 1
+    set net [[$inst findITerm X] getNet]
+    $net setSigType CLOCK
+    $net setDoNotTouch 1
+  }
+  puts "trunk: $diodes diodes at the inputs on its nets"
 }
 
 set arrivals [register_arrivals]

@@ -54,7 +54,13 @@ proc eco_legalise {before} {
     lappend locked $inst
   }
   flow_join_groups 4
-  flow_legalise
+
+  # The router's own antenna diodes can stand beside a tie cell, inside the
+  # padding that legalising keeps around it, and as locked cells they fail
+  # the placement check. The padding is dropped here, for the new cells too.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  detailed_placement
+  check_placement -verbose
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -130,14 +136,16 @@ proc eco_report_nets {report} {
 }
 
 # Nets in an antenna report that break the rule anew, or were rerouted and
-# still break it, but for dont_touch ones. The router also rewires some
-# neighbours of the touched nets, and a few of those come out over the rule.
+# still break it, but for dont_touch and clock nets. The router also rewires
+# some neighbours of the touched nets, and a few of those come out over the
+# rule. A leaf net of the tree rerouted here in the middle of a merge slice
+# was left open with 11 markers, so clock nets keep their wires.
 proc eco_new_antennas {report earlier rerouted} {
   set block [ord::get_db_block]
   set found {}
   foreach name [eco_report_nets $report] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isDoNotTouch]} {
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
       continue
     }
     if {$name ni $earlier || $name in $rerouted} {

@@ -18,9 +18,12 @@ sdc = ["constraints/tlk_top_shift.sdc"]
 name = "bist"
 sdc = ["constraints/tlk_top_bist.sdc"]
 
+# The kit's LEF gives the SRAM's inputs no gate area, so its antenna rule
+# would go unchecked. The flow's run-time copy adds 0.06 um2 to each input.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+lef = "build/tlk_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "tlk_linker"

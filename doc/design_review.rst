@@ -6,7 +6,7 @@ Each worked concrete cases through the plan and reported only faults that a
 failing case shows. A second review of the plan added cases S1 to S4. The
 two-cycle merge of 20 cycles of latency and its slices under the partitions
 changed the architecture, and a third review of that change added T1 to T4.
-The table
+A review of the routed design added C1 to C9. The table
 keeps each finding with its fix and the bench run or flow run that covers it;
 bench runs are named by their ``+test`` argument.
 
@@ -162,3 +162,75 @@ bench runs are named by their ``+test`` argument.
      - low
      - The plan quotes the measured counts of the run that made them.
      - doc/plan.rst
+   * - C1
+     - The top is 5,535 x 1,330 um (7.36 mm2, 4.2:1) and its rows hold 20.4%
+       at synthesis, against a die-area goal of 6,100,000 um2 at 54%.
+     - medium
+     - Three outlines nearer the goal were tried. At the goal the placed
+       cells do not legalise (19,004 sites short), 6.76 mm2 doubled the
+       global route's overflow and missed setup by 0.73 ns, and 7.08 mm2
+       failed detailed routing. The outline stays, and the goal stays open
+       in ``signoff/pending``.
+     - run record *Top outline against the area goal*
+   * - C2
+     - Clock-pin slew is 453 ps at typical against 150 ps, 5,495 of 10,449
+       register clock pins over, from a tree built to 0.5 ns at slow.
+     - medium
+     - A tree with a trunk along each band and a tap per 345 um tile, gate
+       copies per tile and a 0.18 ns sink slew took the misses to 1,070 but
+       did not route (4,374 markers at the S2-P2 channel mouth). Open.
+     - run record *Top clock tree*
+   * - C3
+     - 832 slew and 121 capacitance misses at ss, the partitions'
+       ``scan_out`` and ``cand_data`` nets at 4.47 ns.
+     - medium
+     - None yet; no repeater plan. The fence fix of C5 took them to 741
+       and 116.
+     - sign-off ``electrical``
+   * - C4
+     - One shift end misses hold by 7.8 ps, and hold buffers are 2.79% of the
+       top's cell area.
+     - medium
+     - The ECO stage pads the ends that miss on the routed database, and the
+       tree's buffers now stand in their registers' fences (C5). Hold is met
+       in every mode; the hold-buffer share is still 2.79%.
+     - sign-off ``slack``, ``make check-hold-share``
+   * - C5
+     - VDD drops 2.11% because the south VDD edge strap is left out, and the
+       layouts that drew it broke hold by about 1 ns in merge slice 2.
+     - medium
+     - The hold breaks came from the tree builder's buffers, which join no
+       fence and were legalised 300 to 700 um from the merge's registers;
+       they now join their loads' fence. A grid that draws all four edge
+       straps passes IR, but its layout missed setup at one collar end, so
+       the grid stays and IR (2.10%) stays open.
+     - run record *Top clock tree*, sign-off ``ir``
+   * - C6
+     - The SRAM reads as differing from its own GDS.
+     - high
+     - The kit's SRAM LEF has no FOREIGN line, so streaming took its LEF
+       abstract into the top's GDS. Every macro is now streamed from its GDS,
+       and lvs passes.
+     - sign-off ``lvs`` and ``drc``
+   * - C7
+     - 24 antenna violations, most on the clock trunk held ``dont_touch``,
+       and the SRAM's inputs carry no gate area in its LEF.
+     - medium
+     - A diode beside every input on the trunk; sign-off reads the SRAM's
+       run-time LEF with gate areas. Six data nets remain.
+     - sign-off ``antenna``
+   * - C8
+     - Every repair on the routed top set the router off to thousands of
+       markers, so the flow had no working ECO stage.
+     - medium
+     - ``flow/tlk_top/eco.tcl`` locks the routed cells, pads the hold ends
+       that miss, reroutes only the touched nets, and stops on any marker
+       left. On the final route it added 4 hold cells in 15 s with 0
+       markers.
+     - top flow stage ``eco``
+   * - C9
+     - Top mutants 92, 93 and 107 were called equivalent by reasoning alone.
+     - low
+     - Each is proved equivalent by a miter of the RTL and its mutated copy,
+       and each proof fails on a copy that changes behaviour.
+     - ``make formal-mutants`` (CI), ``runs/mutants.rst``

@@ -133,7 +133,12 @@ Clocking
 ``clk`` enters at the middle of the west edge. A spine carries it to the middle
 of the strip, and a balanced tree spreads it east and west, so the four
 quadrants see the same insertion delay. SRAM and partition clock pins hang on
-the register tree, with the partitions' own insertion delay allowed for.
+the register tree, with the partitions' own insertion delay allowed for. The
+spine and the H are the clock script's own nets, held from repair, so every
+input on them has an antenna diode beside it. The builder's buffers join
+the fence of their registers, as the merge slices and queues have one. A tree designed for the strip's
+two bands gave far sharper clock edges but did not route (run record *Top
+clock tree*).
 
 ==========  ===========  ===========================================  ====================
 mode        clock        case analysis                                timed
@@ -284,7 +289,11 @@ hold are 1,870,755 um2 (20.4% at synthesis, 31.5% placed). The bands are
 sized for the wiring, as the table above says, and cutting them back to what
 54% gives would bring back the overflow of the first routes. The outline that
 joins the limits is therefore 5,535.18 x 1,330.08 um for the top and
-581.44 x 878.56 um for the partition. The top grew by 40.8 um in height
+581.44 x 878.56 um for the partition. The limits' area goal for the top,
+6,100,000 um2, is not met. Three outlines nearer it were tried (run record
+*Top outline against the area goal*): at the goal the placed cells did not
+legalise, 6.76 mm2 doubled the global route's overflow and missed setup by
+0.73 ns, and 7.08 mm2 failed detailed routing. The top grew by 40.8 um in height
 after RTL freeze, for the merge band's routing.
 
 Power
@@ -301,8 +310,11 @@ met4 reaches the partitions only through the channels, so two met5 straps
 8 um wide lie just inside each partition's south and north edges, over the
 partition's own met4 straps, and carry the current in over the whole width.
 The partition's met4 then takes it to the middle (run record *Top routing*).
-In the current layout the south VDD strap overlaps a regular VSS strap, and
-the grid generator leaves it out.
+In the current layout the south VDD edge strap overlaps a regular VSS strap,
+and the grid generator leaves it out, so VDD drops 2.10% against the top's
+2%. With the regular straps started 55 um above the core's edge instead of
+40 um, every strap clears both edge pairs and the drop passes, but that
+layout missed setup at one collar end (run record *Top clock tree*).
 
 Timing budgets
 --------------

@@ -36,3 +36,11 @@ top-b7,8c5a366,tlk_top,detailed route,,,,,0,,,"closed in 33 minutes at 8 threads
 top-b7,8c5a366,tlk_top,final,0.421,0,-0.034,,0,561056,,"flow's extraction after fill; hold cells 1.98% by the flow's count (1,670 cells)"
 top-b7,8c5a366,tlk_top,sign-off,0.055,0,-0.008,,0,561056,,"whole sign-off run, SIGNOFF OPEN; routing, drc, parasitics pass; antenna 24 nets, IR 2.11% VDD, 1.60% VSS, power 413.7 mW"
 top-b8,8c5a366,tlk_top,global route,-2.594,-2.649,-0.375,12244,,,,"b7 with all four edge straps drawn; hold -0.900 ns at slow in the merge as in b6; dropped"
+top-o1,eaa49dc,tlk_top,placement,,,,,,525505,,"outline 5,480.90 x 1,112.48 um (6,097,350 um2) at the area goal; 19,004 sites short in legalisation; dropped (run record Top outline against the area goal)"
+top-o1b,eaa49dc,tlk_top,placement,,,,,,,,"o1 with the queues unfenced; 18,050 sites short; dropped"
+top-o2,eaa49dc,tlk_top,global route,-0.726,-18.077,-0.160,45472,,,,"outline 5,500.68 x 1,229.44 um (6,762,756 um2), south band 115, station rows 65; figures after repair; dropped"
+top-o3,eaa49dc,tlk_top,global route,-1.427,-6.132,-0.018,18343,,,,"outline 5,535.18 x 1,278.40 um (7,076,173 um2), south band 150, north band 230; figures after repair; dropped"
+top-e,eaa49dc,tlk_top,detailed route,0.520,0,0.023,24271,13026,,,"o3 with the tile clock tree and met5 straps at 55 um; router gave up after 4 rounds (run record Top clock tree)"
+top-d4,f6da2aa,tlk_top,detailed route,0.488,0,-0.056,25898,4374,,,"190 um band, tile clock tree without non-default rules, met5 straps at 55 um; 1,070 clock pins over 150 ps at typical (b7 6,368); router gave up after 5 rounds"
+top-h,f6da2aa,tlk_top,sign-off,0.030,0,-0.083,,0,564830,,"quarter-tap tree with trunk diodes, met5 straps at 55 um, ECO stage; IR and lvs pass, antenna 12 nets; hold -0.083 ns at ss in merge slice 2's history (a gate 1.3 ns late); dropped"
+top-j,58c831f,tlk_top,sign-off,0.058,0,0.003,10812,0,562281,,"quarter-tap tree with trunk diodes and its buffers in their loads' fences, ECO stage (4 hold cells); slack and lvs pass, antenna 6 nets, IR 2.10%, one m4.7 hole; the layout that stands"

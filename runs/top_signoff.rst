@@ -1,6 +1,68 @@
 Top sign-off
 ============
 
+The routed top of run record *Top clock tree* (J: trunk diodes, the tree's
+buffers in their loads' fences, the ECO stage, every macro streamed from
+its GDS) was signed off with ``signoff run signoff/tlk_top.toml -j 8
+--record``, beside the partition's passing run of the same GDS and RTL. It
+gives SIGNOFF FAIL, only because one drc item was not yet listed when the
+run started (``tlk_top:drc:rule/m4.7``, now in ``signoff/pending``). With
+that row the open checks are antenna, clocks, electrical, ir, drc and the
+area goal, and the design is not signed off. Against the b7 run below, slack
+and lvs now pass and the antenna nets fell from 24 to 6.
+
+===========  =========  ===============================================================
+check        verdict    figure
+===========  =========  ===============================================================
+slack        pass       setup +0.058 ns, hold +0.003 ns, every mode and corner
+lvs          pass       the SRAMs' layouts are now in the GDS; 11 of 11 items
+drc          open       one met4 hole (m4.7) at (2771.96, 963.14) in net39821's route
+antenna      open       6 data nets on met5, worst 17,807 against 3,236
+clocks       open       clock-pin slew 413 ps at typical (5,113 pins over); port skew
+                        in shift 1.249 ns against 1.2 ns at 33 registers
+electrical   open       741 slew and 116 capacitance misses at ss, worst
+                        ``u_linker1/scan_out[6]`` at 3.69 ns
+ir           open       VDD 2.103% (37.9 mV in the middle of ``u_linker2``)
+goals        open       die area 7,362,190 um2 against 6,100,000
+power        pass       413.2 mW
+others       pass       lock, design, size, structure, bench, crossings, equiv, grid,
+                        placement, coverage, rtl, parasitics, corners, macros, gatesim,
+                        routing, exceptions, constrained, sdc, mutants, levels
+===========  =========  ===============================================================
+
+The lines behind the open items::
+
+    FAIL  drc          3 of 4 items passed, 1528 s
+            fail rule/m4.7: 1 of 'm4.7 : min. m4 holes area : 0.2um²' at (2771.96, 963.14) in tlk_top
+    OPEN  ir           1 of 2 items passed, 622 s
+            fail drop/VDD: 2.103 % (at most 2), 37.9 mV at u_linker2 (3831.34, 645.32)
+    OPEN  clocks       11 of 15 items passed, 576 s
+            fail port_skew/shift/ss_100C_1v60/clk: 1.249 ns (at most 1.2), g_quadrant[2].u_station.cfg_data[13]$_DFF_P_/CLK at 8.372, mean 7.123
+
+The hole is a U-turn of one signal route, closed by a via pad, in the
+channel between S1 and S2. The router's own checker does not check the
+rule, so the route stage reported 0 markers.
+
+Own checks on this layout:
+
+==========================  ======================================================  =========
+check (make target)         figure                                                  verdict
+==========================  ======================================================  =========
+flat timing (check-flat)    setup +0.028 ns in func and bist, +7.552 ns in shift;   pass
+                            hold +0.012 ns at the fast corner in every mode
+functional SRAM paths       +1.909 ns at the slow corner (limit 0.5 ns)             pass
+skew at partition ports     func, slow: cand 1.333, seed 1.267, cfg 1.889,          reported
+                            trk 1.098 ns; fast: 0.397, 0.374, 0.560, 0.320 ns
+hold-fix share              partition 0.24%, top 2.79% (2,304 cells; limit 2%)      fail (top)
+floorplan on final layouts  partition 27 of 27, top 96 of 96                        pass
+scan shift, four-state,     39 chains shift through their traced lengths; BIST      pass
+gate-level BIST             watch passes on ``bist`` and ``bist_fault``
+survivor proofs             92, 93 and 107 PASS (formal-mutants)                    pass
+==========================  ======================================================  =========
+
+Earlier run: b7
+---------------
+
 The whole sign-off run of the routed top b7 (``signoff run
 signoff/tlk_top.toml -j 6 --record``, run record *Top routing*) reads the
 layout, the partition's routed views and the partition's passing run of the

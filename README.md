@@ -14,18 +14,19 @@ removal, memory BIST and scan.
 ![Routed top level: SRAM stacks in grey, partitions in green, the top's cells by unit, merge slices in violet](runs/tlk_top_final.png)
 
 The design is **not signed off**. The partition `tlk_linker` is routed and
-gives SIGNOFF PASS on its own (`runs/linker_route.rst`, `runs/signoff.csv`).
-The top level is routed and streamed to GDS, and its whole sign-off run
-gives SIGNOFF OPEN (`runs/top_signoff.rst`): every miss stands in
-`signoff/pending` with its figure. The RTL is frozen at commit c7ecd43.
+gives SIGNOFF PASS on its own (`runs/signoff.csv`). The top level is routed
+and streamed to GDS; its whole sign-off run passes timing, lvs and routing,
+and leaves antenna, clocks, electrical, ir, one drc item and the area goal
+open (`runs/top_signoff.rst`). Every miss stands in `signoff/pending` with
+its figure. The RTL is frozen at commit c7ecd43.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 9.615 ns at ss_100C_1v60, 0.3 ns setup uncertainty, 5% OCV | setup +0.086 ns at ss, hold +0.071 ns at ff | sign-off, `runs/signoff.csv` |
-| clock, top level | as above | setup +0.055 ns; hold -0.0078 ns at one scan end | sign-off, `runs/top_signoff.rst` |
-| flat timing of both levels | extracted parasitics, three modes, slow and fast | func setup +0.092 ns, shift +6.773 ns, hold -0.007 ns | `make check-flat`, `runs/top_signoff.rst` |
+| clock, top level | as above | setup +0.058 ns, hold +0.003 ns in every mode | sign-off, `runs/top_signoff.rst` |
+| flat timing of both levels | extracted parasitics, three modes, slow and fast | func setup +0.028 ns, shift +7.552 ns, hold +0.012 ns | `make check-flat`, `runs/top_signoff.rst` |
 | seed latency | at most 20 cycles | 20 cycles | bench `workload`, sign-off |
 | throughput | one seed per quadrant per clock | 1.0000 | bench `workload`, sign-off |
 | memory BIST | under 25,000 cycles, all eight macros, both ports | 12,303 cycles, also on the routed netlist | bench `bist`, `make sim-bist-gates` |
@@ -33,13 +34,14 @@ gives SIGNOFF OPEN (`runs/top_signoff.rst`): every miss stands in
 | scan chains | at most 1,000 flops, balanced within 10% | partition 7 x 945 to 946, top 11 x 949 to 950; all 39 shift on the routed netlists | `make scan-chains`, `make sim-scan` |
 | channels | at most 50 um | 43 to 48.3 um | floorplan check on the final layout |
 | utilization at RTL freeze | 58% partition, 54% top rows | 57.4% and 20.4% at synthesis (the top's bands are sized by wiring) | floorplan check, `doc/plan.rst` |
+| die area | top at most 6,100,000 um2, partition 512,000 | top 7,362,190 (three outlines nearer the goal failed), partition 510,830 | sign-off `goals`, `runs/top_outline.rst` |
 | cells | about 21,000 per partition, 22,000 top | 27,041 and 33,383 at SECTORS = 64 | synthesis, c7ecd43 |
 | hold buffers | under 2% of cell area | partition 0.24%, top 2.79% | `make check-hold-share` |
-| functional SRAM paths | 0.5 ns setup slack | +0.562 ns (typical-only SRAM view) | `make check-flat` |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.016%; top 2.11% VDD, 1.60% VSS | sign-off |
-| routing | no router violation | partition 0; top 0 | sign-off `routing` |
-| antennas | none | partition 0; top 24 nets | sign-off `antenna` |
-| clock-pin slew | 150 ps at the typical corner | partition met; top 453 ps | sign-off `clocks` |
+| functional SRAM paths | 0.5 ns setup slack | +1.909 ns (typical-only SRAM view) | `make check-flat` |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.016%; top 2.10% VDD | sign-off |
+| routing and DRC | no violation | partition 0; top 0 router markers, one met4 hole (m4.7) in the kit's DRC | sign-off `routing`, `drc` |
+| antennas | none | partition 0; top 6 nets | sign-off `antenna` |
+| clock-pin slew | 150 ps at the typical corner | partition met; top 413 ps | sign-off `clocks` |
 
 Every SRAM timing figure rests on the macro's typical-only Liberty view with
 a 10% derate, so it is an estimate. The outline is 5,535.18 x 1,330.08 um
@@ -72,15 +74,16 @@ the RTL, runs the four-state, scan-shift and gate-level BIST simulations, and
 runs the sign-off groups lock, design, bench, coverage and mutants on both
 levels. Stages redo only when the content of their inputs changes. From a
 clean checkout it takes about an hour (60 minutes at commit 39eb221), most of it in the top's
-detailed routing.
+detailed routing. CI also runs `make formal-mutants`, the proofs that the
+three surviving mutants of the top change no output.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off command on
 the partition and then on the top, and then the project's own checks:
 flat timing of both levels with each level's extracted parasitics in the
 three modes at the slow and fast corners, the functional SRAM paths, skew at
 the partition ports, the hold-fix share, the floorplan check on the final
-layouts, and the scan-shift, four-state and BIST simulations on the routed
-netlists. Every step runs whatever the others gave, and
+layouts, the scan-shift, four-state and BIST simulations on the routed
+netlists, and the mutant proofs. Every step runs whatever the others gave, and
 `build/check/signoff/summary.txt` lists them.
 
 Tools the project needs, all installed on the build machine: the sign-off

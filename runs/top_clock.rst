@@ -72,7 +72,7 @@ The trunk's nets are made by the clock script and held ``dont_touch``, so
 the router's antenna repair passes them by. Three of them broke the rule
 (``clock_quarter_5_net`` on met4 at 2,834 against 400, ``clock_spine_4_net``
 on met5 at 3,982 against 3,872). The script now puts a ``diode_2`` beside
-every input on a trunk net (94 in the final layout) before it holds the
+every input on a trunk net (97 in the final layout) before it holds the
 trunk, and sign-off finds no clock net over the ratio.
 
 Late clocks in merge slice 2
@@ -113,8 +113,8 @@ sign-off figure                         b7           H            K            J
 ======================================  ===========  ===========  ===========  ===========
 met5 straps from the core edge (um)     40           55           55           40
 trunk diodes, tree buffers in fences    no           diodes       both         both
-worst setup (ns)                        +0.055       +0.030       -0.541       met
-worst hold (ns)                         -0.0078      -0.083       met          met
+worst setup (ns)                        +0.055       +0.030       -0.541       +0.058
+worst hold (ns)                         -0.0078      -0.083       met          +0.003
 antenna nets                            24           12           5            6
 register clock pins over 150 ps         5,495        5,364        4,952        5,113
 port skew in shift (ns, at most 1.2)    met          1.321        met          1.249

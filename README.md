@@ -73,7 +73,7 @@ the floorplan and scan targets, proves both levels' final netlists equal to
 the RTL, runs the four-state, scan-shift and gate-level BIST simulations, and
 runs the sign-off groups lock, design, bench, coverage and mutants on both
 levels. Stages redo only when the content of their inputs changes. From a
-clean checkout it takes about an hour (60 minutes at commit 39eb221), most of it in the top's
+clean checkout it takes about 40 minutes (2,492 s at commit 58c831f), most of it in the top's
 detailed routing. CI also runs `make formal-mutants`, the proofs that the
 three surviving mutants of the top change no output.
 

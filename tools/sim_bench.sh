@@ -3,8 +3,9 @@
 #
 #   tools/sim_bench.sh OUTDIR rtl|gates NAME=PLUSARGS...
 #
-# make sets SIM_FILES, the sources after the cell models, and SIM_REQUIRE,
-# a pattern that a line of every run's log must match.
+# make sets SIM_FILES, the sources after the cell models, SIM_REQUIRE,
+# a pattern that a line of every run's log must match, and SIM_TOP, the
+# bench's top module (tlk_tb when unset).
 set -euo pipefail
 
 out=$1
@@ -50,7 +51,7 @@ for run in "$@"; do
   log=$out/$name.log
   start=$(date +%s)
   set +e
-  timeout "$timeout_s" $sim sim -f "$out/files.f" --top tlk_tb --seed "$seed" --threads "$threads" \
+  timeout "$timeout_s" $sim sim -f "$out/files.f" --top "${SIM_TOP:-tlk_tb}" --seed "$seed" --threads "$threads" \
     --build-threads "$threads" $plusargs > "$log" 2>&1
   status=$?
   set -e

@@ -49,7 +49,7 @@ TOP := $(BUILD)/tlk_top
 all: synth
 
 ci: check-cases synth-linker synth-top scan-chains place-linker final-linker abstract-linker-final place-top early \
-    check-floorplan final-top layout-linker layout-top equiv sim-fourstate sim-scan sim-bist-gates formal-mutants signoff-quick
+    check-floorplan final-top layout-linker layout-top equiv sim-fourstate sim-scan sim-bist-gates sim-linker formal-mutants signoff-quick
 
 # test cases from the reference model
 cases: $(BUILD)/cases/done
@@ -59,6 +59,7 @@ $(BUILD)/cases/inputs.sha: FORCE
 
 $(BUILD)/cases/done: $(BUILD)/cases/inputs.sha
 	python3 model/gen_cases.py
+	python3 model/linker_vectors.py
 	touch $@
 
 # run-time SRAM view
@@ -321,15 +322,15 @@ signoff-quick:
 
 # The committed cases must be what the model writes, and the model's own tests must pass.
 check-cases: cases
-	git diff --exit-code --stat -- tests/cases
-	test -z "$$(git status --porcelain -- tests/cases)"
+	git diff --exit-code --stat -- tests/cases tests/linker
+	test -z "$$(git status --porcelain -- tests/cases tests/linker)"
 	python3 -m pytest -q model
 
 # Checks beside sign-off: equivalence of each level's netlist with its RTL,
 # the bench in four states on RTL and gates, a shift through every scan
 # chain, and the BIST runs on gates. The netlists can be overridden, for
 # example with the routed ones.
-.PHONY: equiv sim-fourstate sim-scan sim-bist-gates
+.PHONY: equiv sim-fourstate sim-scan sim-bist-gates sim-linker
 
 VERIFY := $(BUILD)/verify
 EQUIV_LINKER_NETLIST ?= $(LINKER)/final/tlk_linker.v
@@ -340,6 +341,12 @@ SCAN_LINKER_NETLIST ?= $(LINKER)/place/tlk_linker.v
 SCAN_TOP_NETLIST ?= $(TOP)/place/tlk_top.v
 SRAM_MODEL := tb/models/$(SRAM).sv
 BENCH_RTL := $(TOP_RTL) $(SRAM_MODEL) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/tlk_tb.sv
+# the partition's own bench, at its pins
+LINKER_BENCH_RTL := $(LINKER_RTL) tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/tlk_linker_tb.sv
+sim-linker: cases
+	$(VERIFY_ENV) SIM_TOP=tlk_linker_tb SIM_FILES="$(LINKER_BENCH_RTL)" \
+	  $(SIM_BENCH_RUN) $(VERIFY)/linker rtl traffic=+test=traffic params=+test=params wrap=+test=wrap
+
 BENCH_GATES = $(RTL_DIR)/tlk_pkg.sv $(GATES_LINKER_NETLIST) $(GATES_TOP_NETLIST) $(SRAM_MODEL) tb/tlk_tb.sv
 
 $(LINKER)/place/tlk_linker.v: $(LINKER)/place/tlk_linker.def ;

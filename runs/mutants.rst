@@ -248,8 +248,8 @@ Not checked
 * The six survivors that change no output rest on the reasoning above and on
   the hand-made copies passing all twelve runs, not on a proof. The sign-off
   command's proofs left them undecided.
-* Partition 26 stays until the partition has a bench of its own that checks
-  ``trk_key_tag``. None exists yet.
+* Partition 26 was open here until the partition got a bench of its own
+  (section *Partition bench* below).
 * The interrupted run's cut point follows this controller's schedule. If the
   controller changes, the run still checks that an interrupted run leaves no
   trace, but the cut may leave the port-1 passes and stop catching top 91.
@@ -519,3 +519,36 @@ Not checked
   taken from the macro's 1rw1r type.
 * The new cases run on the routed netlist only through ``make sim-bist-gates``
   in CI, which runs every BIST run that the bench lists.
+
+Partition bench
+---------------
+
+The partition now has a bench at its own pins (``tb/tlk_linker_tb.sv``,
+vectors from ``model/linker_vectors.py`` in ``tests/linker/``), which the
+partition's sign-off configuration names as an extra bench. It compares every
+``trk_`` output in every cycle, the key tags included, in three runs:
+``traffic``, ``params`` and ``wrap``. Each passes on the RTL in under a second
+of simulation (``make sim-linker``).
+
+A copy of the RTL with mutant 26 (``u_fit.tag_12[10]`` inverted) fails all
+three runs, first at cycles 36, 38 and 37, on ``trk_key_tag`` alone. One
+flipped key-tag bit in an expected file fails ``traffic`` at cycle 500, and a
+truncated stimulus file or a missing folder fails with its own message.
+
+``signoff run signoff/tlk_linker.toml --only bench,mutants -j 3``, run three
+times, gave the same result each time:
+
+==============  =============  ================
+level           all            control
+==============  =============  ================
+``tlk_linker``  30 of 30       17 of 20
+                (100%)         (85%)
+==============  =============  ================
+
+The survivors left are partition 93, 100 and 107, which change no output
+(above). The command's bench check lists only the top bench's runs, while its
+coverage and mutants checks also run the extra bench. At ``--release`` only
+the design's own bench counts, so there partition 26 still counts as a
+survivor, at 29 of 30, above the bar. The partition bench was not run on
+netlists.
+

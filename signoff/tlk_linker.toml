@@ -19,6 +19,14 @@ sdc = ["constraints/tlk_linker_shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
+# The top's bench carries four copies of the partition, so a fault confined to
+# the partition's key outputs maps every key alike and stays hidden there. This
+# bench drives one partition at its own pins from the reference model's vectors.
+[[extra_bench]]
+top = "tlk_linker_tb"
+files = ["tb/tlk_linker_tb.sv"]
+plusargs = ["+test=traffic", "+test=params", "+test=wrap"]
+
 # port budgets, derived from the top's floorplan in the partition's SDC
 [[timing.port]]
 name = ["rst_n", "cand_*", "seed_*", "cfg_*", "scan_en", "test_mode", "scan_in*"]

@@ -381,4 +381,5 @@ clean-front:
 FORCE:
 
 include scripts/checks.mk
+include scripts/handoff.mk
 include formal/mutants/mutants.mk

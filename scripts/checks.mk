@@ -79,7 +79,7 @@ ROUTED_NETLISTS := SCAN_LINKER_NETLIST=$(LINKER)/final/tlk_linker.v SCAN_TOP_NET
 signoff_step = $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 && result=pass || result=FAIL; \
   echo "signoff: $(1) $$result: $$(grep -v '^make' $(SIGNOFF_LOGS)/$(1).log | tail -1)" >> $(SIGNOFF_LOGS)/summary.txt
 
-signoff: final-linker abstract-linker-final final-top
+signoff: final-linker abstract-linker-final final-top handoff
 	mkdir -p $(SIGNOFF_LOGS)
 	rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_step,tlk_linker,$(SIGNOFF_RUN) signoff/tlk_linker.toml -j 6 --out $(BUILD)/signoff/tlk_linker)

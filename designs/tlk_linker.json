@@ -56,7 +56,7 @@
       "+test=boundary",
       "+test=expiry",
       "+test=bubbles",
-      "+test=reset",
+      "+test=reset,reset_sweep,collisions",
       "+test=window",
       "+test=overflow",
       "+test=bist",

@@ -210,8 +210,10 @@ write and the read reach the SRAM in the same cycle at the same address, the
 seed gets the new word from the write register, because the macro's read data
 is undefined then. A weight or cut write of cycle ``c`` follows the same rule:
 a seed with ``a + w >= c`` uses the new value for its whole fit and one with
-``a + w < c`` the old one. A configuration write never disturbs a seed in any
-other way.
+``a + w < c`` the old one. Of several writes to one word or register, a seed
+uses the last one with ``c <= a + w``, so writes in consecutive cycles each
+reach the seeds from their own cycle on. A configuration write never disturbs a
+seed in any other way.
 
 Hit store
 ---------
@@ -332,6 +334,8 @@ The merge drops the track of quadrant ``q`` in cycle ``t`` when its key matches
   in one of the cycles ``t-1`` to ``t-HIST``, so the earlier copy survives.
 
 Only tracks that were sent out enter the history. A dropped slot is all zeros.
+Tracks of one quadrant are never compared with each other, so two of them with
+equal keys are both sent.
 ``HIST`` is ``QDEPTH + LINK_EARLY + LINK_LATE``, the most by which the output
 cycles of two copies of one track can differ, so no copy comes too late for the
 history. An equal key more than ``HIST`` cycles later can only come from the
@@ -365,6 +369,11 @@ high again.
   they have left for the SRAM before the reset arrives; later ones are
   ignored. Weight and cut writes of cycles up to ``f - 1`` are made, later ones
   ignored. Enable writes are all undone, since the reset clears the enables.
+* Cycles that an earlier reset ignores stay ignored. When a reset starts fewer
+  than ``RESET_DEPTH`` cycles after the ``r`` of the one before, its cycles
+  ``f`` and ``f + 1`` can still lie among them. For example, with ``f`` equal
+  to ``r + 3`` of the earlier reset, the table write of cycle ``f`` is ignored
+  and the one of cycle ``f + 1`` is made.
 * After the reset the hit store, queues, history and enables are empty.
 
 Memory BIST
@@ -377,15 +386,17 @@ writes still take effect.
 
 With ``bist_en`` = 1, the first cycle from ``r + 4`` on (the first accepted
 cycle after the reset, as for segments) with ``bist_start`` = 1 starts the
-run; ``bist_start`` in earlier cycles is ignored. All eight macros are tested in parallel at
-the functional clock: a March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
-down r1 w0; r0) on port 0 with a solid and a checkerboard background, then a
-read march on port 1 with port 0 writing each background. Read data of port 1
-are compared after the capture register beside the SRAM. ``bist_done`` rises
-when the run is finished and stays 1 until reset. ``bist_fail[m]`` rises when
-any compare of SRAM ``m`` fails and stays 1 until reset; it is valid once
-``bist_done`` is 1. Outside BIST mode ``bist_done`` and ``bist_fail`` are 0. A
-run takes fewer than 25,000 cycles from ``bist_start`` to ``bist_done``.
+run; ``bist_start`` in the cycles ``f`` to ``r + 3`` of the reset is ignored,
+also while ``bist_en`` is still 1 in them, and writes no table word. All eight
+macros are tested in parallel at the functional clock: a March C- (up w0; up
+r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on port 0 with a solid and a
+checkerboard background, then a read march on port 1 with port 0 writing each
+background. Read data of port 1 are compared after the capture register beside
+the SRAM. ``bist_done`` rises when the run is finished and stays 1 until
+reset. ``bist_fail[m]`` rises when any compare of SRAM ``m`` fails and stays 1
+until reset; it is valid once ``bist_done`` is 1. Outside BIST mode
+``bist_start`` is ignored, and ``bist_done`` and ``bist_fail`` are 0. A run
+takes fewer than 25,000 cycles from ``bist_start`` to ``bist_done``.
 
 A reset during a run abandons it; with ``bist_en`` held at 1 through the
 reset, a new run can start from cycle ``r + 4``. BIST overwrites the tables.
@@ -425,10 +436,14 @@ Outcomes where requests meet
      - the seed gets the new word when ``a + w >= c``
    * - weight or cut write with seeds in flight
      - seeds with ``a + w >= c`` use the new value
+   * - two writes of one word or register in consecutive cycles
+     - each seed uses the last write with ``c <= a + w``
    * - duplicates in one cycle
      - ``q`` survives against ``(q+1) mod 4``, the pair (3, 0) included
    * - duplicates up to ``HIST`` cycles apart
      - the earlier copy survives
+   * - equal keys from one quadrant
+     - both sent
    * - candidate exactly ``LINK_EARLY`` cycles older than its seed
      - linked; one cycle older is not
    * - entry older than ``2**(TAGW-1)`` cycles at a top-bit flip
@@ -439,8 +454,14 @@ Outcomes where requests meet
      - cycle ``r + 4`` is the first accepted
    * - reset in mid-traffic
      - tracks up to ``f + 4`` as normal, then zeros
+   * - equal keys on both sides of a reset, ``HIST`` cycles apart
+     - both sent, since the reset empties the history
+   * - reset starting fewer than ``RESET_DEPTH`` cycles after another one's ``r``
+     - cycles that the earlier reset ignores stay ignored
    * - BIST or scan entry with traffic in flight
      - enables cleared and kept at 0; reset and reload after the mode
+   * - ``bist_start`` during a reset or outside BIST mode
+     - ignored, and no table word is written
    * - configuration address out of range
      - ignored
    * - window past the end of the store

@@ -1672,6 +1672,547 @@ def case_scanmode():
     return case
 
 
+# case: reset_sweep
+# The swept reset falls f - c cycles after the cycle c of one table write and
+# one seed that meet on a table word, from the cycle after the first accepted
+# one (c = r + 5) back to a seed whose track leaves in cycle f + 3. A weight
+# write comes one cycle before c and an enable write two cycles before.
+SWEEP_OFFSETS = range(-tlk.RESET_MIN - tlk.RESET_DEPTH - 1, tlk.LATENCY - tlk.RESET_DEPTH + 2)
+SWEEP_PERIOD = 70
+RESET_GAPS = range(1, tlk.RESET_DEPTH + 3)
+WEIGHTS_LOW_SEED = (6, 5, 1, 7, 4)
+WEIGHTS_HIGH_SEED = (3, 9, 15, 2, 11)
+
+
+def case_reset_sweep():
+    case = Case("reset_sweep", 113)
+    rng = case.random
+    n = case.start()
+    first_accepted = n
+
+    # Quadrant 0 takes the swept table writes and seeds, one table word each,
+    # quadrant 1 the weight writes, quadrant 2 the background traffic and
+    # quadrant 3 the enable writes.
+    pair_first = address_of(tlk.QSECT - 1, 0, PAIR_FIRST_DRIFT // BIN_SIZE)
+    pair_second = address_of(0, 0, PAIR_SECOND_DRIFT // BIN_SIZE)
+    words = random_tables(rng, 0, len(SWEEP_OFFSETS) + 2 * len(RESET_GAPS), range(3, tlk.QSECT - 3),
+                          avoid={pair_first})
+    word_addresses = list(words)
+    rng.shuffle(word_addresses)
+    words[pair_first] = ([255, tlk.QSECT + 4, 255, 255], [0] * tlk.OUTER)
+    n = case.load(n, 0, words, [rng.randint(3, 12) for sl in range(tlk.SUPERLAYERS)], [255] * tlk.OUTER)
+
+    weight_addresses = [address_of(sector_of(position), 1, bin_of(3)) for position in (8, 16, 24)]
+    weight_tables = {address: ([start] * tlk.OUTER, [rng.randint(-20, 20) for o in range(tlk.OUTER)])
+                     for address, start in zip(weight_addresses, (8, 12, 16))}
+    weight_tables[pair_second] = ([255, 4, 255, 255], [0] * tlk.OUTER)
+    n = case.load(n, 1, weight_tables, WEIGHTS_LOW_SEED, [255] * tlk.OUTER)
+    background = random_tables(rng, 2, 6, range(4, tlk.QSECT - 3))
+    n = case.load(n, 2, background, [rng.randint(2, 12) for sl in range(tlk.SUPERLAYERS)], [100] * tlk.OUTER)
+    refused_tables = random_tables(rng, 3, 2, range(4, tlk.QSECT - 3))
+    n = case.load(n, 3, refused_tables, [rng.randint(2, 12) for sl in range(tlk.SUPERLAYERS)], [100] * tlk.OUTER)
+    for q in range(3):
+        case.enable(n, q)
+        n += 1
+    current_weights = WEIGHTS_LOW_SEED
+
+    def weight_probe(cycle):
+        plan = case.seed_at(cycle, 1, rng.choice(weight_addresses))
+        for o in range(tlk.OUTER):
+            case.link(plan, o, rng.randrange(tlk.WINDOW), residual=rng.randint(20, 60))
+        return plan
+
+    def swap_weights(values):
+        return WEIGHTS_HIGH_SEED if values == WEIGHTS_LOW_SEED else WEIGHTS_LOW_SEED
+
+    def new_offset(address):
+        change = rng.choice((-45, 45))
+        return [clamp(value + change, -128, 127) for value in case.offset_plan[0][address]]
+
+    def after_reset(f, taken):
+        """Enables and probes after the reset of cycle f, around the configuration cycles taken."""
+        first = f + tlk.RESET_MIN + tlk.RESET_DEPTH
+        free = [cycle for cycle in range(first, first + 8) if cycle not in taken]
+        for q, cycle in zip(range(3), free):
+            case.enable(cycle, q)
+        return first, max(free[2] + 1, first + 6)
+
+    def stale_hit(plan, o, f, first_before, quiet_from):
+        # a candidate before the reset whose tag the seed would take as linkable,
+        # after the previous probe has read its window
+        seed_tag = plan.cycle - f - tlk.RESET_MIN - tlk.RESET_DEPTH
+        for cycle in range(f - 1, max(quiet_from, first_before) - 1, -1):
+            old_tag = (cycle - first_before) % (1 << tlk.TAGW)
+            linkable = -tlk.LINK_EARLY <= tlk.relative_arrival(old_tag, seed_tag, 0) <= tlk.LINK_LATE
+            if linkable and case.free_slots(cycle, tlk.OUTER_SUPERLAYERS[o]):
+                case.link(plan, o, rng.randrange(tlk.WINDOW), delta=cycle - plan.cycle, drift=plan.drift)
+                return
+        raise CaseError(f"reset_sweep: no cycle for a stale candidate before cycle {f}")
+
+    # sweep of the reset against one table write and one seed on one word
+    instances = []
+    f = n + 30
+    quiet_from = n
+    for offset, address in zip(SWEEP_OFFSETS, word_addresses):
+        c = f - offset
+        first = f + tlk.RESET_MIN + tlk.RESET_DEPTH
+        old = case.offset_plan[0][address]
+        new = new_offset(address)
+        case.table(c, 0, tlk.TARGET_OFFSET, address, new)
+        meet = case.seed_at(c, 0, address)
+        if c < f:
+            case.anchors(meet)
+        new_weights = swap_weights(current_weights)
+        case.weights(c - 1, 1, new_weights)
+        case.enable(c - 2, 3)
+        refused_before = case.seed_at(c - 1, 3, rng.choice(sorted(refused_tables)))
+        case.anchors(refused_before)
+        case.reset(f)
+
+        # the first accepted cycle and the probes after the reset
+        first, probe_cycle = after_reset(f, (c, c - 1, c - 2))
+        first_seed = case.seed_at(first, 0, address) if c != first else meet
+        table_probe = case.seed_at(probe_cycle, 0, address)
+        case.link(table_probe, 0, rng.randrange(tlk.WINDOW), spread=20)
+        case.link(table_probe, 1, rng.randrange(tlk.WINDOW), delta=first - probe_cycle, spread=20)
+        case.link(table_probe, 2, rng.randrange(tlk.WINDOW), delta=first - 1 - probe_cycle, spread=20)
+        stale_hit(table_probe, 3, f, first_accepted, quiet_from)
+        quiet_from = probe_cycle + tlk.LINK_LATE + 1
+        weights_probe = weight_probe(probe_cycle)
+        refused_after = case.seed_at(probe_cycle, 3, rng.choice(sorted(refused_tables)))
+
+        table_made = c <= f + 1 or c >= first
+        weights_made = c - 1 <= f - 1 or c - 1 >= first
+        expected_weights = new_weights if weights_made else current_weights
+        instances.append({
+            "offset": offset, "c": c, "f": f, "first": first, "meet": meet, "first_seed": first_seed,
+            "table_probe": table_probe, "weights_probe": weights_probe, "refused": refused_after,
+            "table": (new, old) if table_made else (old, new),
+            "weights": (expected_weights, swap_weights(expected_weights)),
+        })
+        current_weights = expected_weights
+        first_accepted = first
+        f += SWEEP_PERIOD
+
+    # A reset that follows another one closely: its table writes of cycles f
+    # and f + 1 and its weight write of cycle f - 1 are made only from the
+    # first accepted cycle of the earlier reset on.
+    gaps = []
+    gap_addresses = word_addresses[len(SWEEP_OFFSETS):]
+    for gap in RESET_GAPS:
+        r = case.reset(f)
+        f2 = r + gap
+        case.reset(f2)
+        early_first = r + tlk.RESET_DEPTH
+        tail = []
+        for cycle in (f2, f2 + 1):
+            address = gap_addresses.pop()
+            old = case.offset_plan[0][address]
+            new = new_offset(address)
+            case.table(cycle, 0, tlk.TARGET_OFFSET, address, new)
+            tail.append((cycle >= early_first, address, old, new))
+        new_weights = swap_weights(current_weights)
+        case.weights(f2 - 1, 1, new_weights)
+        weights_made = f2 - 1 >= early_first
+        expected_weights = new_weights if weights_made else current_weights
+        first, probe_cycle = after_reset(f2, ())
+        probes = []
+        for shift, (made, address, old, new) in enumerate(tail):
+            plan = case.seed_at(probe_cycle + shift, 0, address)
+            case.anchors(plan, spread=20)
+            probes.append((plan, (new, old) if made else (old, new)))
+        weights_probe = weight_probe(probe_cycle)
+        gaps.append({"gap": gap, "f": f2, "probes": probes, "weights_probe": weights_probe,
+                     "made": sum(made for made, address, old, new in tail),
+                     "weights": (expected_weights, swap_weights(expected_weights))})
+        current_weights = expected_weights
+        first_accepted = first
+        f = first + 50
+
+    # Equal keys on both sides of a reset, HIST cycles apart. The seed of cycle
+    # f - 16 has tag 1, as has the first seed that the enable lets in after the
+    # reset, and both link one candidate of superlayer 1 in sector QSECT - 1
+    # from their own cycle, so only the cleared history keeps the second track.
+    a = f + (1 - (f - first_accepted)) % (1 << tlk.TAGW)
+    before = case.seed(a, 0, tlk.QSECT - 1, 0, PAIR_FIRST_DRIFT)
+    case.hit(a, 1, tlk.QSECT - 1, rng.randint(0, 1), PAIR_FIRST_DRIFT + 7)
+    history_reset = a + tlk.LATENCY - tlk.RESET_DEPTH
+    first = case.reset(history_reset) + tlk.RESET_DEPTH
+    case.enable(first, 1)
+    after = case.seed(first + 1, 1, 0, 0, PAIR_SECOND_DRIFT)
+    case.hit(first + 1, 1, tlk.QSECT - 1, rng.randint(0, 1), PAIR_SECOND_DRIFT - 5)
+    end = first + 60
+
+    # Background traffic of quadrant 2, one seed a cycle with bursts before each
+    # reset, so that the queue and every pipeline stage hold seeds when it comes.
+    resets = [item["f"] for item in instances]
+    for cycle in range(n + 2, end - 30):
+        extra = (resets.index(cycle + 12) % 4) if cycle + 12 in resets else 0
+        for count in range(min(1 + extra, case.free_slots(cycle, tlk.SEED_SUPERLAYER))):
+            plan = case.seed_at(cycle, 2, rng.choice(sorted(background)))
+            case.anchors(plan)
+    case.line(end)
+    case.highlights = ('track_lost_in_reset', 'seed_ignored', 'seed_disabled', 'table_write_in_reset', 'forward')
+    case.run()
+
+    # outcomes of the sweep
+    emitted = collections.Counter(cycle for cycle, q, word, seed in case.model.emitted)
+    for item in instances:
+        f, first = item["f"], item["first"]
+        name = f"reset_sweep: reset of cycle {f}, {item['offset']} cycles after the write"
+        require(emitted[f + tlk.RESET_DEPTH], f"{name}: no track in cycle f + 4")
+        require(not any(emitted[cycle] for cycle in range(f + tlk.RESET_DEPTH + 1, first + tlk.LATENCY + 1)),
+                f"{name}: track before any seed of the reset's first accepted cycles could give one")
+        seed = case.record(item["meet"])
+        if item["offset"] >= tlk.LATENCY - tlk.RESET_DEPTH:
+            require(seed.status == "track" and seed.forwarded, f"{name}: seed that met the write lost its track")
+        elif item["offset"] > 0:
+            require(seed.status == "lost" and seed.forwarded, f"{name}: seed in flight not lost")
+        else:
+            require(seed is None, f"{name}: seed in the reset taken")
+        require(case.record(item["first_seed"]) is None, f"{name}: seed in the first accepted cycle taken")
+        require(case.record(item["refused"]) is None, f"{name}: enable survived the reset")
+        probe = case.record(item["table_probe"])
+        kept, lost = item["table"]
+        require(probe.offset_word == pack(kept), f"{name}: table write outcome")
+        require_sensitive(case, item["table_probe"], "the table write", offset=pack(lost))
+        links = probe.fit.links
+        require(links[1] is not None and links[1].entry.cycle == first and links[1].entry.arrival == 0,
+                f"{name}: candidate of the first accepted cycle not linked")
+        require(links[2] is None and links[3] is None, f"{name}: candidate from the reset or before it linked")
+        kept, lost = item["weights"]
+        require(case.record(item["weights_probe"]).weights == tuple(kept), f"{name}: weight write outcome")
+        require_sensitive(case, item["weights_probe"], "the weight write", weights=tuple(lost))
+    for item in gaps:
+        name = f"reset_sweep: reset {item['gap']} cycles after the previous one"
+        for plan, (kept, lost) in item["probes"]:
+            require(case.record(plan).offset_word == pack(kept), f"{name}: table write of cycle {plan.cycle}")
+            require_sensitive(case, plan, "the table write", offset=pack(lost))
+        kept, lost = item["weights"]
+        require(case.record(item["weights_probe"]).weights == tuple(kept), f"{name}: weight write outcome")
+        require_sensitive(case, item["weights_probe"], "the weight write", weights=tuple(lost))
+    first_seed, second_seed = case.record(before), case.record(after)
+    require(first_seed.status == "track" and first_seed.output_cycle == history_reset + tlk.RESET_DEPTH,
+            "reset_sweep: track before the reset not sent in cycle f + 4")
+    require(second_seed.status == "track" and first_seed.fit.key == second_seed.fit.key
+            and second_seed.output_cycle - first_seed.output_cycle == tlk.HIST,
+            "reset_sweep: equal key after the reset not sent HIST cycles later")
+    tails = sum(1 for item in instances if item["offset"] in (0, -1)) + sum(item["made"] for item in gaps)
+    require_events(case, table_write_in_reset=tails, track_lost_in_reset=len(instances),
+                   seed_ignored=len(instances), seed_disabled=2 * len(instances))
+    return case
+
+
+# case: collisions
+COLLISION_SPACING = 25
+
+
+def case_collisions():
+    case = Case("collisions", 114)
+    rng = case.random
+    n = case.start()
+
+    # table words
+    meet = address_of(sector_of(8), 0, bin_of(2))
+    neighbours = [meet ^ 1, meet ^ 1 << 8]
+    lane_addresses = [address_of(sector_of(s), 1, bin_of(3)) for s in (6, 12, 18, 24)]
+    slots_address = address_of(sector_of(14), 0, bin_of(5))
+    alias_address = address_of(sector_of(28), 1, bin_of(6))
+    interleaved = address_of(sector_of(10), 1, bin_of(4))
+    queued_address = address_of(sector_of(4), 1, bin_of(1))
+    filler = address_of(sector_of(30), 0, bin_of(1))
+    store_address = address_of(sector_of(22), 0, bin_of(3))
+    first_word = address_of(0, 0, 0)
+
+    # Two candidates whose sectors differ by 2**LW share the low LW sector bits
+    # that the input stage keeps, and each lands in the quadrants that hold it.
+    alias_sectors = [sector_of(10), sector_of(10) + (1 << tlk.LW)]
+    alias_sectors = [sector % tlk.SECTORS for sector in alias_sectors]
+
+    # one candidate of superlayer 1 that quadrants 1 and 0 both hold
+    merge_sector = tlk.QSECT + sector_of(4)
+    merge_drift = 500
+    merge_index = {q: tlk.local_index(merge_sector, q) for q in (0, 1)}
+    merge_addresses = {0: tlk.table_address(tlk.QSECT - 1, 1, merge_drift),
+                       1: tlk.table_address(sector_of(4), 0, merge_drift)}
+
+    def word(window):
+        offset = [rng.choice((-1, 1)) * rng.randint(8, 30) for o in range(tlk.OUTER)]
+        return list(window), offset
+
+    tables = [{} for q in range(tlk.QUADRANTS)]
+    for q in range(tlk.QUADRANTS):
+        tables[q][first_word] = word([4] * tlk.OUTER)
+        indices = [tlk.local_index(sector, q) for sector in alias_sectors if tlk.local_index(sector, q) < tlk.STORE]
+        start = clamp(indices[0] - 4, 0, tlk.STORE - tlk.WINDOW) if indices else 255
+        tables[q][alias_address] = word([start] * tlk.OUTER)
+    tables[0][meet] = word([lanes(3)[0]] * tlk.OUTER)
+    for address, start in zip(neighbours, lanes(3)[1:]):
+        tables[0][address] = word([start] * tlk.OUTER)
+    tables[0][slots_address] = word([lanes(3)[1]] * tlk.OUTER)
+    tables[1][meet] = word([lanes(3)[2]] * tlk.OUTER)
+    for address, start in zip(lane_addresses, [0] + lanes(3)):
+        tables[1][address] = word([start] * tlk.OUTER)
+    for q in (0, 1):
+        window = [255] * tlk.OUTER
+        window[1] = merge_index[q] - 4
+        tables[q][merge_addresses[q]] = (window, [0] * tlk.OUTER)
+    tables[2][queued_address] = word([lanes(3)[0]] * tlk.OUTER)
+    tables[2][interleaved] = word([lanes(3)[1]] * tlk.OUTER)
+    tables[2][store_address] = word([lanes(3)[2]] * tlk.OUTER)
+    tables[2][filler] = word(EMPTY_WINDOW)
+    tables[3][interleaved] = word([lanes(3)[0]] * tlk.OUTER)
+    tables[3][store_address] = word([lanes(3)[1]] * tlk.OUTER)
+    weights = [[rng.randint(3, 12) for sl in range(tlk.SUPERLAYERS)] for q in range(tlk.QUADRANTS)]
+    weights[1] = list(WEIGHTS_LOW_SEED)
+    cuts = [[255] * tlk.OUTER for q in range(tlk.QUADRANTS)]
+    for q in range(tlk.QUADRANTS):
+        n = case.load(n, q, tables[q], weights[q], cuts[q])
+    for q in range(tlk.QUADRANTS):
+        case.enable(n, q)
+        n += 1
+
+    def probe(cycle, quadrant, address, positive=False, slot=None, windows=(None,)):
+        plan = case.seed_at(cycle, quadrant, address, slot=slot)
+        for window in windows:
+            for o in range(tlk.OUTER):
+                # superlayer 0 moves to an earlier cycle where configuration takes it
+                delta = next(d for d in range(0, -tlk.LINK_EARLY, -1)
+                             if case.free_slots(cycle + d, tlk.OUTER_SUPERLAYERS[o]))
+                residual = rng.randint(20, 60) if positive else None
+                case.link(plan, o, rng.randrange(tlk.WINDOW), delta, residual=residual, spread=40, window=window)
+        return plan
+
+    checks = []
+
+    def expect(plan, what, **values):
+        """Records that the seed must use the first value of each pair and can tell it from the second."""
+        checks.append((plan, what, values))
+
+    def offset_values(quadrant, address, change):
+        return [clamp(value + change, -128, 127) for value in case.offset_plan[quadrant][address]]
+
+    def packed(values):
+        return pack(values) if isinstance(values, list) else values
+
+    # a table write and seed reads of one word, of its neighbours and of another quadrant
+    t = n + 10
+    for cycle, other in zip((t, t + 4), neighbours):
+        old = case.offset_plan[0][meet]
+        new = offset_values(0, meet, rng.choice((-40, 40)))
+        case.table(cycle, 0, tlk.TARGET_OFFSET, meet, new)
+        expect(probe(cycle - 1, 0, meet), "the word before the write", offset=(old, new))
+        expect(probe(cycle, 1, meet), "its own quadrant's word", offset=(case.offset_plan[1][meet], new))
+        expect(probe(cycle, 0, other), "a neighbouring word", offset=(case.offset_plan[0][other], new))
+        expect(probe(cycle + 1, 0, meet), "the written word", offset=(new, old))
+    case.mode(t + 2, t + 2, bist_start=1)
+
+    # two writes of one word in consecutive cycles, read directly and from the queue
+    t += COLLISION_SPACING
+    old = case.offset_plan[0][meet]
+    first_value = offset_values(0, meet, 45)
+    second_value = offset_values(0, meet, -45)
+    case.table(t, 0, tlk.TARGET_OFFSET, meet, first_value)
+    case.table(t + 1, 0, tlk.TARGET_OFFSET, meet, second_value)
+    for cycle, kept, lost in ((t - 1, old, first_value), (t, first_value, second_value),
+                              (t + 1, second_value, first_value), (t + 2, second_value, first_value)):
+        expect(probe(cycle, 0, meet), f"two writes, seed of cycle {cycle - t} from the first", offset=(kept, lost))
+    old = case.offset_plan[2][queued_address]
+    first_value = offset_values(2, queued_address, 50)
+    second_value = offset_values(2, queued_address, -50)
+    a = t + 6
+    queued = [probe(a, 2, queued_address, slot=slot) for slot in range(tlk.SLOTS)]
+    case.table(a + 1, 2, tlk.TARGET_OFFSET, queued_address, first_value)
+    case.table(a + 2, 2, tlk.TARGET_OFFSET, queued_address, second_value)
+    for plan, kept, lost in zip(queued, (old, first_value, second_value, second_value),
+                                (first_value, second_value, first_value, first_value)):
+        expect(plan, f"two writes, queued seed of slot {plan.slot}", offset=(kept, lost))
+
+    # window and offset of one address in consecutive cycles
+    t += COLLISION_SPACING
+    old_window, old_offset = case.window_plan[0][meet], case.offset_plan[0][meet]
+    new_window = [start + tlk.WINDOW for start in old_window]
+    new_offset = offset_values(0, meet, 35)
+    case.table(t, 0, tlk.TARGET_WINDOW, meet, new_window)
+    case.table(t + 1, 0, tlk.TARGET_OFFSET, meet, new_offset)
+    for cycle, offset_pair in ((t, (old_offset, new_offset)), (t + 1, (new_offset, old_offset))):
+        plan = probe(cycle, 0, meet, windows=(old_window, new_window))
+        expect(plan, f"window and offset, seed of cycle {cycle - t}", window=(new_window, old_window),
+               offset=offset_pair)
+
+    # two weight writes of one quadrant in consecutive cycles
+    t += COLLISION_SPACING
+    first_weights = list(WEIGHTS_HIGH_SEED)
+    second_weights = [value // 2 for value in WEIGHTS_LOW_SEED]
+    case.weights(t, 1, first_weights)
+    case.weights(t + 1, 1, second_weights)
+    for cycle, address, kept, lost in zip((t - 1, t, t + 1, t + 2), lane_addresses,
+                                          (WEIGHTS_LOW_SEED, first_weights, second_weights, second_weights),
+                                          (first_weights, second_weights, first_weights, first_weights)):
+        expect(probe(cycle, 1, address, positive=True), f"two weight writes, seed of cycle {cycle - t}",
+               weights=(tuple(kept), tuple(lost)))
+    case.mode(t + 3, t + 3, bist_start=1)
+
+    # cut, weight and table writes of two quadrants interleaved, one a cycle
+    t += COLLISION_SPACING
+    old = {q: (tuple(weights[q]), tuple(cuts[q]), case.window_plan[q][interleaved], case.offset_plan[q][interleaved])
+           for q in (2, 3)}
+    new_weights = {q: [15 - value for value in weights[q]] for q in (2, 3)}
+    zero_cuts = (0,) * tlk.OUTER
+    new_offset = offset_values(2, interleaved, 40)
+    new_window = [start + tlk.WINDOW for start in case.window_plan[3][interleaved]]
+    case.cuts(t, 2, zero_cuts)
+    case.weights(t + 1, 3, new_weights[3])
+    case.table(t + 2, 2, tlk.TARGET_OFFSET, interleaved, new_offset)
+    case.weights(t + 3, 2, new_weights[2])
+    case.table(t + 4, 3, tlk.TARGET_WINDOW, interleaved, new_window)
+    case.cuts(t + 5, 3, zero_cuts)
+    both = (old[3][2], new_window)
+    plan = probe(t + 2, 2, interleaved, positive=True)
+    expect(plan, "interleaved writes, quadrant 2 meeting its table write", cuts=(zero_cuts, old[2][1]),
+           offset=(new_offset, old[2][3]), weights=(old[2][0], tuple(new_weights[2])))
+    plan = probe(t + 4, 3, interleaved, positive=True, windows=both)
+    expect(plan, "interleaved writes, quadrant 3 meeting its table write", window=(new_window, old[3][2]),
+           weights=(tuple(new_weights[3]), old[3][0]), cuts=(old[3][1], zero_cuts))
+    plan = probe(t + 6, 2, interleaved, positive=True)
+    expect(plan, "interleaved writes, quadrant 2 after them", cuts=(zero_cuts, old[2][1]),
+           offset=(new_offset, old[2][3]), weights=(tuple(new_weights[2]), old[2][0]))
+    plan = probe(t + 6, 3, interleaved, positive=True, windows=both)
+    expect(plan, "interleaved writes, quadrant 3 after them", window=(new_window, old[3][2]),
+           weights=(tuple(new_weights[3]), old[3][0]), cuts=(zero_cuts, old[3][1]))
+    cuts[2] = cuts[3] = list(zero_cuts)
+
+    # enable off and on in consecutive cycles
+    t += COLLISION_SPACING
+    case.enable(t, 3, 0)
+    case.enable(t + 1, 3, 1)
+    enable_plans = [probe(t + shift, 3, store_address) for shift in range(3)]
+
+    # four candidates of one cycle on one sector, and the highest valid slot among two
+    t += COLLISION_SPACING
+    slots_plan = case.seed_at(t, 0, slots_address)
+    same_drifts = {}
+    for o, pattern in ((1, (0, 1, 2, 3)), (2, (0, 2)), (3, (1, None))):
+        sector = case.entry_sector(slots_plan, o, 3)
+        drifts = rng.sample(range(slots_plan.drift - 60, slots_plan.drift + 60), tlk.SLOTS)
+        for slot in range(tlk.SLOTS):
+            if slot in pattern:
+                case.hit(t, o, sector, rng.randint(0, 1), drifts[slot], slot=slot)
+            elif o == 3 and slot == 3:
+                case.put(t, tlk.OUTER_SUPERLAYERS[o], tlk.segment_word(sector, 1, drifts[slot], valid=0), slot)
+            else:
+                case.hit(t, o, (sector + tlk.SECTORS // 2) % tlk.SECTORS, 0, drifts[slot], slot=slot)
+        same_drifts[o] = drifts[max(slot for slot in pattern if slot is not None)]
+    case.link(slots_plan, 0, 2, spread=20)
+
+    # two candidates in one cycle that share their low sector bits, in both slot orders
+    alias_plans = {}
+    for shift, order in ((3, (0, 1)), (9, (1, 0))):
+        drifts = {}
+        for sector in (alias_sectors[position] for position in order):
+            drifts[sector] = rng.randrange(200, 800)
+            for o in range(tlk.OUTER):
+                case.hit(t + shift, o, sector, rng.randint(0, 1), drifts[sector])
+        for q in range(tlk.QUADRANTS):
+            if any(tlk.local_index(sector, q) < tlk.STORE for sector in alias_sectors):
+                plan = case.seed_at(t + shift + 1, q, alias_address)
+                alias_plans[plan.cycle, q] = (plan, drifts)
+
+    # a hit-store write beside the window read of a seed that waited QDEPTH cycles
+    t += COLLISION_SPACING
+    a = t + 2
+    for cycle, count in ((a - 2, tlk.SLOTS), (a - 1, tlk.SLOTS), (a, tlk.QDEPTH - 2 * (tlk.SLOTS - 1))):
+        for slot in range(count):
+            case.seed_at(cycle, 2, filler)
+    deep = case.seed_at(a, 2, store_address)
+    newest = a + tlk.QDEPTH + tlk.LINK_LATE
+    for o, later in ((1, newest), (2, newest + 1)):
+        k = rng.randrange(tlk.WINDOW)
+        case.link(deep, o, k, delta=-1, spread=20)
+        case.link(deep, o, k, delta=later - a, drift=rng.randrange(1024))
+    case.link(deep, 3, rng.randrange(tlk.WINDOW), delta=-2, spread=20)
+
+    # equal keys in one quadrant, and the neighbour's copy against them
+    t += 2 * COLLISION_SPACING
+    case.hit(t, 1, merge_sector, 1, merge_drift)
+    same_quadrant = [case.seed(t, 1, sector_of(4), 0, merge_drift + 3),
+                     case.seed(t + 1, 1, sector_of(4), 0, merge_drift + 8),
+                     case.seed(t + 1, 1, sector_of(4), 0, merge_drift - 20)]
+    neighbour_copy = case.seed(t + 3, 0, tlk.QSECT - 1, 1, merge_drift - 40)
+    case.mode(t + 5, t + 5, bist_start=1)
+
+    # BIST mode with traffic and no run, then a reset out of it that starts
+    # with bist_start held while bist_en is still 1
+    t += 2 * COLLISION_SPACING
+    f = t
+    first = case.reset(f) + tlk.RESET_DEPTH
+    kept_offset = case.offset_plan[0][first_word]
+    ignored_offset = offset_values(0, first_word, 60)
+    case.table(first, 0, tlk.TARGET_OFFSET, first_word, ignored_offset)
+    case.offset_plan[0][first_word] = kept_offset
+    bist_weights = [15 - value for value in second_weights]
+    case.weights(first + 1, 1, bist_weights)
+    case.cuts(first + 2, 2, [255] * tlk.OUTER)
+    case.enable(first + 3, 0)
+    refused = [probe(first + 4, q, first_word, slot=q) for q in range(tlk.QUADRANTS)]
+    leave = first + 8
+    # bist_en stays 1 to the last low cycle but one, so that a BIST command
+    # that got past the reset would still write the SRAM.
+    case.mode(f + 1, leave + tlk.RESET_MIN - 2, bist_en=1)
+    case.mode(leave, leave + tlk.RESET_MIN + tlk.RESET_DEPTH - 1, bist_start=1)
+    first = case.reset(leave) + tlk.RESET_DEPTH
+    for q in range(tlk.QUADRANTS):
+        case.enable(first + q, q)
+    after_bist = {q: probe(first + 5, q, first_word, slot=q) for q in range(tlk.QUADRANTS)}
+    bist_weights_plan = probe(first + 6, 1, lane_addresses[0], positive=True)
+    bist_cuts_plan = probe(first + 6, 2, interleaved, positive=True)
+    case.line(first + 50)
+    case.highlights = ('forward', 'same_sector_same_cycle', 'table_write_in_bist', 'enable_write_ignored')
+    case.run()
+
+    # outcomes
+    fields = {"window": "window_word", "offset": "offset_word", "weights": "weights", "cuts": "cuts"}
+    for plan, what, values in checks:
+        seed = case.record(plan)
+        require(seed is not None and seed.fit is not None,
+                f"collisions: {what}: seed of cycle {plan.cycle} not fitted")
+        for name, (kept, lost) in values.items():
+            require(getattr(seed, fields[name]) == packed(kept), f"collisions: {what}: {name} of cycle {plan.cycle}")
+            require_sensitive(case, plan, f"{what} ({name})", **{name: packed(lost)})
+    require([case.record(plan) is not None for plan in enable_plans] == [True, False, True],
+            "collisions: enable off and on")
+    links = case.record(slots_plan).fit.links
+    for o, drift in same_drifts.items():
+        require(links[o] is not None and links[o].entry.drift == drift, f"collisions: slot kept in superlayer {o}")
+    require(len(alias_plans) >= 4, "collisions: few seeds over the shared sector bits")
+    for (cycle, q), (plan, drifts) in alias_plans.items():
+        seed = case.record(plan)
+        own = [sector for sector in alias_sectors if tlk.local_index(sector, q) < tlk.STORE]
+        linked_own = all(link is not None and link.entry.sector == own[0] and link.entry.drift == drifts[own[0]]
+                         for link in seed.fit.links)
+        require(len(own) == 1 and linked_own, f"collisions: quadrant {q} linked the other sector")
+    seed = case.record(deep)
+    require(seed.wait == tlk.QDEPTH and seed.fit.links[1] is None and seed.fit.links[2] is not None
+            and seed.fit.links[2].delta == -1, "collisions: store write beside the read of a queued seed")
+    keys = {case.record(plan).fit.key for plan in same_quadrant + [neighbour_copy]}
+    require(len(keys) == 1, "collisions: copies with other keys")
+    require(all(case.tracked(plan) for plan in same_quadrant), "collisions: equal keys of one quadrant dropped")
+    require(case.record(neighbour_copy).status == "merged_history", "collisions: neighbour's copy kept")
+    require(not any(case.record(plan) for plan in refused), "collisions: seed taken in BIST mode")
+    for q, plan in after_bist.items():
+        require_sensitive(case, plan, "a table word that BIST would write first", window=0, offset=0)
+    seed = case.record(after_bist[0])
+    require(seed.offset_word == pack(case.offset_plan[0][first_word]) != pack(ignored_offset),
+            "collisions: table write in BIST mode was made")
+    require_sensitive(case, after_bist[0], "the table write in BIST mode", offset=pack(ignored_offset))
+    require(case.record(bist_weights_plan).weights == tuple(bist_weights), "collisions: weight write in BIST mode")
+    require_sensitive(case, bist_weights_plan, "the weight write in BIST mode", weights=tuple(second_weights))
+    require(case.record(bist_cuts_plan).cuts == (255,) * tlk.OUTER, "collisions: cut write in BIST mode")
+    require_sensitive(case, bist_cuts_plan, "the cut write in BIST mode", cuts=zero_cuts)
+    require_events(case, forward=6, same_sector_same_cycle=4, table_write_in_bist=1, enable_write_ignored=1)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -1685,6 +2226,8 @@ CASES = {
     "bist_fault": case_bist_fault,
     "random": case_random,
     "scanmode": case_scanmode,
+    "reset_sweep": case_reset_sweep,
+    "collisions": case_collisions,
 }
 
 

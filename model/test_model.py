@@ -183,6 +183,51 @@ def test_reset_keeps_tracks_to_f_plus_4():
     assert emitted == list(range(n + 1 + tlk.LATENCY, f + 5))
 
 
+@pytest.mark.parametrize("gap, made", [(2, (False, False)), (3, (False, True)), (4, (True, True))])
+def test_table_writes_of_a_reset_close_behind_another(gap, made):
+    # The second reset starts gap cycles after the first one's r, and the first
+    # one ignores every cycle before its r + 4, writes of f and f + 1 included.
+    case = Case("close", 12)
+    n = case.start()
+    addresses = [address_of(5, 0, 1), address_of(6, 0, 1)]
+    n = case.load(n, 0, {address: ([9] * 4, [0] * 4) for address in addresses}, [2] * 5, [255] * 4)
+    f = case.reset(n + 4) + gap
+    first = case.reset(f) + tlk.RESET_DEPTH
+    for cycle, address in zip((f, f + 1), addresses):
+        case.table(cycle, 0, tlk.TARGET_OFFSET, address, [20] * 4)
+    case.enable(first, 0)
+    plans = [case.seed_at(first + 1 + k, 0, address) for k, address in enumerate(addresses)]
+    case.line(first + 40)
+    case.run()
+    assert tuple(case.record(plan).offset_word == gen_cases.pack([20] * 4) for plan in plans) == made
+
+
+def test_reset_sweep_checks_catch_a_history_kept_through_a_reset(monkeypatch):
+    def keeping(model, first_high):
+        history = list(model.history)
+        original(model, first_high)
+        model.history.extend(history)
+
+    original = tlk.TopModel.end_reset
+    monkeypatch.setattr(tlk.TopModel, "end_reset", keeping)
+    with pytest.raises(gen_cases.CaseError, match="equal key after the reset"):
+        gen_cases.case_reset_sweep()
+
+
+def test_collision_checks_catch_the_lowest_slot_kept(monkeypatch):
+    def lowest_slot_last(model, n, words, config_cycle):
+        words = list(words)
+        for superlayer in tlk.OUTER_SUPERLAYERS:
+            words[tlk.SLOTS * superlayer:tlk.SLOTS * (superlayer + 1)] = \
+                reversed(words[tlk.SLOTS * superlayer:tlk.SLOTS * (superlayer + 1)])
+        return original(model, n, words, config_cycle)
+
+    original = tlk.TopModel.write_store
+    monkeypatch.setattr(tlk.TopModel, "write_store", lowest_slot_last)
+    with pytest.raises(gen_cases.CaseError, match="slot kept"):
+        gen_cases.case_collisions()
+
+
 def test_short_reset_is_refused():
     case = Case("short", 5)
     case.reset(0, tlk.RESET_MIN - 1)
@@ -337,3 +382,11 @@ def test_fault_run_plusargs_match_the_case():
         assert len(runs) == 1
         faults = [word.split("=", 1)[1] for word in runs[0] if word.startswith("+sram_fault=")]
         assert faults == [",".join(str(macro) for macro in gen_cases.SRAM_FAULTS)]
+
+
+def test_every_case_is_run():
+    root = pathlib.Path(__file__).resolve().parents[1]
+    for design in ("tlk_top", "tlk_linker"):
+        plusargs = json.loads((root / "designs" / f"{design}.json").read_text())["bench"]["plusargs"]
+        named = [name for entry in plusargs for name in entry.split()[0].removeprefix("+test=").split(",")]
+        assert sorted(named) == sorted(gen_cases.CASES)

@@ -305,8 +305,8 @@ class TopModel:
         self.reset_seen = False
         self.first_care = None
         self.reset_start = None
+        self.accept_start = None
         self.high_run = 0
-        self.last_accepted = None
         self.arrival = None
         self.top_bit = None
         self.arrival_unknown = False
@@ -368,6 +368,7 @@ class TopModel:
         if first_high - self.reset_start < RESET_MIN:
             raise ModelError(f"reset of {first_high - self.reset_start} cycles at cycle {self.reset_start}")
         self.history.clear()
+        self.accept_start = first_high + RESET_DEPTH
 
     # one clock cycle
     def step(self, pins):
@@ -405,8 +406,10 @@ class TopModel:
         # configuration
         words = pins.segments
         config = decode_config(words)
+        # Table writes of cycles f and f + 1 still reach the SRAM, unless an
+        # earlier reset has not yet let their cycle in.
         table_tail = (self.reset_start is not None and n - self.reset_start in (0, 1)
-                      and self.last_accepted == self.reset_start - 1)
+                      and self.accept_start is not None and n >= self.accept_start)
         table_writes = []
         enable_write = None
         if config is not None and (accepted or table_tail):
@@ -417,7 +420,6 @@ class TopModel:
         # arrival count
         if accepted:
             self.arrival = 0 if self.arrival is None else self.arrival + 1
-            self.last_accepted = n
 
         # seed acceptance
         arriving = [[] for q in range(QUADRANTS)]

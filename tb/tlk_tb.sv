@@ -389,10 +389,42 @@ module tlk_tb;
     end
   endtask
 
+  // Appends one case to the stimulus and expectation lines. A case that follows
+  // another starts with its own reset, which clears what the one before left,
+  // and keeps bist_en, since bist_en may change only while rst_n is low.
+  task automatic load_case(input string name);
+    int first;
+    int lines;
+
+    first = length;
+    length_word[0] = '0;
+    if (name.len() > 0) begin
+      $readmemh($sformatf("tests/cases/%s/length.hex", name), length_word);
+    end
+    lines = int'(length_word[0]);
+    if (lines <= 0 || first + lines > MAX_LINES) begin
+      finish_fail($sformatf("case %s: length %0d is missing or out of range", name, lines));
+    end
+    // the padding bits above each word stay set where a file ends early
+    for (int n = first; n < first + lines; n++) begin
+      stim[n] = '1;
+      expect_word[n] = '1;
+    end
+    $readmemh($sformatf("tests/cases/%s/stim.hex", name), stim, first, first + lines - 1);
+    $readmemh($sformatf("tests/cases/%s/expect.hex", name), expect_word, first, first + lines - 1);
+    length = first + lines;
+    if (first > 0
+        && (stim[first][STIM_RST_N] !== 1'b0 || stim[first][STIM_BIST_EN] !== stim[first - 1][STIM_BIST_EN])) begin
+      finish_fail($sformatf("case %s: line %0d follows another case without a reset or changes bist_en", name, first));
+    end
+  endtask
+
   // main loop
   initial begin
     logic [407:0] word;
     bit done_now;
+    string remaining;
+    int comma;
 
     rst_n = 1'b1;
     seg_data = '0;
@@ -413,18 +445,16 @@ module tlk_tb;
       finish_fail($sformatf("period_ns %f is too short", period_ns));
     end
 
-    $readmemh($sformatf("tests/cases/%s/length.hex", test_name), length_word);
-    length = int'(length_word[0]);
-    if (length <= 0 || length > MAX_LINES) begin
-      finish_fail($sformatf("case %s: length %0d is missing or out of range", test_name, length));
+    // +test=A,B runs the cases one after another in one simulation
+    remaining = test_name;
+    while (remaining.len() > 0) begin
+      comma = 0;
+      while (comma < remaining.len() && remaining[comma] != ",") begin
+        comma++;
+      end
+      load_case(remaining.substr(0, comma - 1));
+      remaining = remaining.substr(comma + 1, remaining.len() - 1);
     end
-    // the padding bits above each word stay set where a file ends early
-    for (int n = 0; n < length; n++) begin
-      stim[n] = '1;
-      expect_word[n] = '1;
-    end
-    $readmemh($sformatf("tests/cases/%s/stim.hex", test_name), stim, 0, length - 1);
-    $readmemh($sformatf("tests/cases/%s/expect.hex", test_name), expect_word, 0, length - 1);
     for (int n = 0; n < length; n++) begin
       if ($isunknown(stim[n]) || $isunknown(expect_word[n]) || stim[n][407:406] != '0 || expect_word[n][143:141] != '0) begin
         finish_fail($sformatf("case %s: line %0d of stim.hex or expect.hex is missing", test_name, n));

@@ -1,104 +1,536 @@
 Bidarka-TLK integration notes
 =============================
 
-Bidarka-TLK sits in a strip of the trigger ASIC between the segment finders,
-which abut its north edge, and the track-decision block to the south. These
-notes give what the chip integrator needs beyond the port tables of
-*Bidarka-TLK interface specification*. The block is not signed off yet, so the
-views listed at the end are not handed over in their final form.
+Bidarka-TLK (``tlk_top``) is the segment linker of the drift-chamber track
+trigger, a hard block of 5,535.18 x 1,330.08 um in sky130 with the
+sky130_fd_sc_hd cells. It lies in a strip of the trigger ASIC between the
+segment finders, which abut its north edge, and the track-decision block to the
+south. At 104 MHz it takes up to 20 segments a clock on ``seg_data`` and sends
+up to four tracks a clock on ``trk_data``. Inside are four copies of the
+hardened partition ``tlk_linker``, eight 512x32 table SRAMs
+(``sky130_sram_2kbyte_1rw1r_32x512_8``), memory BIST and 39 scan chains. Port
+functions and cycle rules are given in *Bidarka-TLK interface specification*
+and are not repeated here.
 
-Clock and reset
+The block is not signed off. Its current layout is layout J, whose sign-off run
+is recorded in run record *Top sign-off*. The figures below are those of layout
+J and will change with the final layout. The items that are still open are
+listed at the end.
+
+Outline and pins
+----------------
+
+The abstract (``tlk_top.lef``) is a block of 5,535.18 x 1,330.08 um with its
+origin at the south-west corner. It blocks all layers from li1 to met5 over the
+whole outline, and the chip cannot route across the block. Signal pins are on
+met2 (0.14 x 0.49 um) on the north and south edges and on met3 (0.8 x 0.3 um)
+on the west edge. The east edge has no pins. Positions are pin centres taken
+from the abstract of layout J, and bit indices rise from west to east and from
+south to north.
+
+North edge, segments from the finders. Superlayer 2 sits at the centre of the
+edge.
+
+=========================  =========  =====  =====  ======================  ============
+pins                       direction  layer  count  x (um)                  pitch (um)
+=========================  =========  =====  =====  ======================  ============
+``seg_data[79:0]``         in         met2   80     1,387.13 to 1,934.07    6.9 or 7.36
+``seg_data[159:80]``       in         met2   80     1,940.97 to 2,487.45    6.9 or 7.36
+``seg_data[239:160]``      in         met2   80     2,494.35 to 3,040.83    6.9 or 7.36
+``seg_data[319:240]``      in         met2   80     3,047.73 to 3,594.21    6.9 or 7.36
+``seg_data[399:320]``      in         met2   80     3,601.11 to 4,148.05    6.9 or 7.36
+``VDD`` straps             supply     met4   199    37.72 to 5,502.52       27.6
+``VSS`` straps             supply     met4   200    23.92 to 5,516.32       27.6
+=========================  =========  =====  =====  ======================  ============
+
+South edge, tracks to the decision block. Slot ``q`` lies under partition
+``q``.
+
+=========================  =========  =====  =====  ======================  ============
+pins                       direction  layer  count  x (um)                  pitch (um)
+=========================  =========  =====  =====  ======================  ============
+``trk_data[31:0]``         out        met2   32     948.75 to 1,286.85      10.58 or 11.04
+``trk_data[63:32]``        out        met2   32     1,576.65 to 1,914.75    10.58 or 11.04
+``trk_data[95:64]``        out        met2   32     3,660.45 to 3,998.55    10.58 or 11.04
+``trk_data[127:96]``       out        met2   32     4,288.35 to 4,626.45    10.58 or 11.04
+``VDD`` straps             supply     met4   199    37.72 to 5,502.52       27.6
+``VSS`` straps             supply     met4   200    23.92 to 5,516.32       27.6
+=========================  =========  =====  =====  ======================  ============
+
+West edge, clock, reset and test. The pins are 4.08 um apart.
+
+=========================  =========  =====  =====  ======================
+pins                       direction  layer  count  y (um)
+=========================  =========  =====  =====  ======================
+``bist_done``              out        met3   1      616.42
+``bist_en``                in         met3   1      620.50
+``bist_fail[7:0]``         out        met3   8      624.58 to 653.14
+``bist_start``             in         met3   1      657.22
+``rst_n``                  in         met3   1      661.30
+``clk``                    in         met3   1      665.38
+``scan_en``                in         met3   1      669.46
+``scan_in[38:0]``          in         met3   39     673.54 to 828.58
+``scan_out[38:0]``         out        met3   39     832.66 to 987.70
+``test_mode``              in         met3   1      991.78
+=========================  =========  =====  =====  ======================
+
+The supply straps are described under Power. The partition's abstract
+(``tlk_linker.lef``, 581.44 x 878.56 um) is handed over for timing and checking
+only, since the partitions are already placed inside the block.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final layouts into
+``build/handoff/`` and lists them with size and SHA-256 in
+``build/handoff/manifest.csv``. It rebuilds no layout. It reads the final
+databases and GDS as they stand and stops where one is missing. Each written
+SDC is then read back once on the layout it was written for.
+``make handoff-update`` copies the small views into ``handoff/`` in the
+repository, and ``make signoff`` builds the views before it runs sign-off. The
+views described here come from the hand-off run on layout J and on the
+partition layout of its passing sign-off run. Both GDS files match the
+checksums that the two sign-off runs read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 20 8
+
+   * - file in ``tlk_top/``
+     - contents
+     - made by
+     - in ``handoff/``
+   * - ``tlk_top.lef``
+     - abstract, antenna areas on the signal pins
+     - ``flow/handoff/layout.tcl``
+     - yes
+   * - ``tlk_top_slow.lib``, ``tlk_top_typical.lib``, ``tlk_top_fast.lib``
+     - timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one
+       session a corner
+     - ``flow/handoff/views.tcl``
+     - yes
+   * - ``tlk_top_func.sdc``, ``tlk_top_shift.sdc``, ``tlk_top_bist.sdc``
+     - constraints of each mode as read on the final layout
+     - ``flow/handoff/constraints.tcl``
+     - yes
+   * - ``tlk_top_test_pins.csv``
+     - clock, reset and test pins with edge, layer, position and value in
+       each mode
+     - ``scripts/pin_lists.py``
+     - yes
+   * - ``tlk_top_scan_chains.csv``
+     - the 39 chains with their pins, lengths and end flops
+     - ``scripts/pin_lists.py``
+     - yes
+   * - ``tlk_top_scan_order.csv``
+     - flop order of each chain
+     - ``scripts/pin_lists.py``
+     - yes
+   * - ``tlk_top_bist_flags.csv``
+     - SRAM instance of each ``bist_fail`` bit, and the run length
+     - ``scripts/pin_lists.py``
+     - yes
+   * - ``tlk_top.gds``
+     - layout with the partitions' and SRAMs' layouts
+     - copy of the final GDS
+     - no
+   * - ``tlk_top.v``
+     - netlist for timing
+     - ``flow/handoff/layout.tcl``
+     - no
+   * - ``tlk_top.lvs.v``
+     - netlist with supply pins, for LVS
+     - ``flow/handoff/layout.tcl``
+     - no
+   * - ``parasitics/*.spef``
+     - SPEF at the three corners
+     - ``flow/handoff/layout.tcl``
+     - no
+
+The partition's folder ``tlk_linker/`` holds the same views, with SDC for the
+func and shift modes only, no BIST flags, and ``tlk_linker_budgets.csv``, the
+port budgets measured on the routed top (``scripts/handoff_budgets.py``,
+described under Port budgets). The built views of the hand-off run on layout J
+are these (full checksums in the manifest):
+
+=============================================  ============  ====================
+built view                                     bytes         SHA-256, first digits
+=============================================  ============  ====================
+``tlk_top/tlk_top.gds``                        177,543,522   ``1f0b5ae0d90825e7``
+``tlk_top/tlk_top.v``                          20,540,264    ``8c66e06366a3bddf``
+``tlk_top/tlk_top.lvs.v``                      34,412,720    ``4f8b4da3f1d56ef8``
+``tlk_top/parasitics/ss_100C_1v60.spef``       146,947,201   ``737fbb7fd79f03fc``
+``tlk_top/parasitics/tt_025C_1v80.spef``       139,482,136   ``58080cac3aeba334``
+``tlk_top/parasitics/ff_n40C_1v95.spef``       131,890,749   ``b62e7706d0a3b7a6``
+``tlk_linker/tlk_linker.gds``                  48,235,234    ``37dfbd2fcac80ae8``
+``tlk_linker/tlk_linker.v``                    7,369,773     ``0b4103ce1da9a16c``
+``tlk_linker/tlk_linker.lvs.v``                10,993,089    ``a91155932683761d``
+``tlk_linker/parasitics/ss_100C_1v60.spef``    63,304,870    ``fea3ea837f53cac1``
+``tlk_linker/parasitics/tt_025C_1v80.spef``    62,110,758    ``1161a6a2a28baa28``
+``tlk_linker/parasitics/ff_n40C_1v95.spef``    59,925,535    ``5405abdc85a8c119``
+=============================================  ============  ====================
+
+The Liberty views are written in the layout mode, with ``scan_en`` live at
+104 MHz and ``test_mode`` and ``bist_en`` at 0, and without port drivers. The
+top's views therefore carry no timing arcs on ``bist_en``, ``bist_start`` and
+``test_mode``, and the partition's none on ``test_mode``. Those pins are timed
+by the SDC alone. The SPEF take the kit's rule decks, maximum RC with the slow
+cells, nominal with the typical and minimum RC with the fast ones.
+
+In the hand-off run on layout J the read-back of each SDC reported these
+slacks, which the hand-off does not judge:
+
+==============  =====  ======================  ==================
+level           mode   setup, slow (ns)        hold, fast (ns)
+==============  =====  ======================  ==================
+``tlk_top``     func   +0.061                  +0.021
+``tlk_top``     shift  +7.055                  +0.021
+``tlk_top``     bist   +0.061                  +0.021
+``tlk_linker``  func   -0.027 (TNS -0.068)     +0.087
+``tlk_linker``  shift  +7.013                  +0.106
+==============  =====  ======================  ==================
+
+The partition's functional SDC carries the budgets measured on the top, and
+with them the partition layout misses setup by 0.027 ns. Timed flat, with the
+parasitics of both levels, the same layouts meet setup by 0.028 ns
+(``make check-flat``, run record *Top sign-off*).
+
+Clock and modes
 ---------------
 
-``clk`` enters at the middle of the west edge and runs at 104 MHz in
-functional and BIST mode and at up to 25 MHz in scan shift. All port budgets
-count from the mean arrival of the clock at the block's registers, so the chip
-clock must reach ``clk`` balanced with the finders' and the decision block's
-registers.
+``clk`` enters at the middle of the west edge and runs at 104 MHz (9.615 ns) in
+functional and BIST mode and at 25 MHz (40 ns) in scan shift. The top's
+constraints (``constraints/tlk_top.sdc``) carry 0.3 ns of setup and 0.05 ns of
+hold uncertainty and a 5% derate on cells and nets. Three ports select the
+mode:
 
-``rst_n`` is synchronous and active low. It must stay low for at least 6
-cycles; segments are accepted from the fourth cycle after it rises. ``bist_en``
-may change only while ``rst_n`` is low.
+======  ========  ===========  =============  ===========
+mode    period    ``scan_en``  ``test_mode``  ``bist_en``
+======  ========  ===========  =============  ===========
+func    9.615 ns  0            0              0
+shift   40 ns     live         1              0
+bist    9.615 ns  0            0              1
+======  ========  ===========  =============  ===========
+
+A spine takes the clock from the pin to the middle of the strip, and a balanced
+tree spreads it to the four quadrants. The sign-off run of layout J (run record
+*Top sign-off*) gives the mean clock arrival at the block's registers and the
+skew among the registers at the ports as follows:
+
+=============  ============  ==========================  ==========================
+corner         mean arrival  port skew, func (limit      port skew, shift (limit
+                             0.5 ns, 538 registers)      1.2 ns, 10,449 registers)
+=============  ============  ==========================  ==========================
+ss_100C_1v60   7.123 ns      0.333 ns                    1.249 ns, open
+tt_025C_1v80   3.853 ns      0.166 ns                    0.632 ns
+ff_n40C_1v95   2.504 ns      0.110 ns                    0.398 ns
+=============  ============  ==========================  ==========================
+
+Every port budget of the top counts from that mean arrival. The chip's clock
+must therefore reach the finders' and the decision block's registers at the
+same time as the mean of the block's registers, about one insertion delay after
+it reaches ``clk``. The hand-off SDC names the register nearest the mean at
+both the slow and fast corners as its reference
+(``u_input_stage.g_cand[14].stored[7]$_DFF_P_/CLK``).
 
 Port budgets
 ------------
 
-=============================  ======================  =====================
-ports                          max                     min
-=============================  ======================  =====================
-``seg_data`` (north)           3.8 ns input delay      0.2 ns input delay
-``trk_data`` (south)           4.3 ns output delay     0 ns output delay
-scan, BIST, ``rst_n`` (west)   half the mode's period  0 ns
-=============================  ======================  =====================
+The top's budgets come from its constraints, and the three hand-off SDC files
+carry them for their modes.
 
-The 0.2 ns minimum input delay on ``seg_data`` is the finders' fastest
-clock-to-output; a faster launch needs more hold delay in the block than its
-budget allows. Every port is driven by an equivalent of
-``sky130_fd_sc_hd__buf_4`` and loaded with 10 fF.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 32 16
 
-Test
+   * - ports
+     - edge
+     - max delay
+     - min delay
+   * - ``seg_data`` (inputs)
+     - north
+     - 3.8 ns
+     - 0.2 ns
+   * - ``trk_data`` (outputs)
+     - south
+     - 4.3 ns
+     - 0 ns
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``bist_en``,
+       ``bist_start`` (inputs)
+     - west
+     - half the period, 4.8075 ns in func and bist and 20 ns in shift
+     - 0 ns
+   * - ``scan_out``, ``bist_done``, ``bist_fail`` (outputs)
+     - west
+     - half the period, as above
+     - 0 ns
+
+Inputs are driven by an equivalent of ``sky130_fd_sc_hd__buf_4`` and outputs
+are loaded with 10 fF. The 0.2 ns minimum on ``seg_data`` is the finders'
+fastest clock-to-output, and a faster launch would need more hold delay in the
+block than it has room for. The path from ``scan_en`` to ``scan_out`` has two
+cycles (see Scan), and ``scan_in`` is a false path in func and bist, where
+``scan_en`` at 0 leaves the chains unselected. The design limit on transitions
+is 1.5 ns.
+
+The partition's budgets in ``tlk_linker_budgets.csv`` were measured at its pins
+on the routed top by the hand-off run on layout J. Each is that of the instance
+that the top leaves the least slack, the maximum at the slow corner and the
+minimum at the fast one. Each counts from the clock at that instance's ``clk``
+pin, which, midway between its early and late arrival, lies at 4.359 to
+4.487 ns at the slow corner (skew 0.128 ns among the four instances) and at
+1.505 to 1.543 ns at the fast one (skew 0.039 ns). The partition's SDC sets a
+source latency of 4.4233 ns, the slow mean, which drops out of all checks and
+only puts its times on the top's scale. The uncertainty is the top's.
+Functional mode:
+
+===================  ====  ===============  ===============  ==================
+inputs               bits  max delay (ns)   min delay (ns)   max transition (ns)
+===================  ====  ===============  ===============  ==================
+``cand_data``        272   8.592            0.998            3.048
+``cand_tag``         6     4.197            1.135            0.431
+``seed_valid``       1     5.057            1.248            0.248
+``seed_index``       5     4.804            1.169            0.669
+``seed_drift``       10    5.127            1.170            0.615
+``seed_arrival``     9     5.089            1.167            0.633
+``seed_window``      32    6.855            1.191            1.726
+``seed_offset``      32    6.068            1.114            0.621
+``cfg_valid``        1     5.977            1.190            0.260
+``cfg_select``       1     7.242            1.128            0.252
+``cfg_data``         32    7.433            1.097            1.618
+``rst_n``            1     6.400            1.077            0.409
+===================  ====  ===============  ===============  ==================
+
+===================  ====  ===============  ===============  ==================
+outputs              bits  max delay (ns)   min delay (ns)   max load (pF)
+===================  ====  ===============  ===============  ==================
+``trk_valid``        1     2.719            -0.693           0.0148
+``trk_index``        5     -0.155           -0.756           0.0184
+``trk_time``         14    -0.458           -0.757           0.0255
+``trk_mask``         4     5.282            -0.759           0.0199
+``trk_refit``        1     -0.603           -0.731           0.0230
+``trk_lr``           4     -0.447           -0.845           0.0261
+``trk_key_index``    20    5.450            -0.911           0.0745
+``trk_key_tag``      24    5.362            -0.868           0.0899
+===================  ====  ===============  ===============  ==================
+
+An output budget below zero means that the top clocks the capturing register
+later than the partition's ``clk`` pin by more than the path outside the pin
+takes. In shift mode the data ports have the same budgets, and the scan ports
+take ``scan_en`` 30.510 and 2.624 ns, ``scan_in`` 29.119 and 1.183 ns and
+``scan_out`` 23.291 and -0.507 ns (maximum and minimum). In func the top times
+no path through the scan ports, and in neither mode a path through
+``test_mode``. These keep the budgets of the partition's constraints
+(``constraints/tlk_linker.sdc``) of 70% of the period, 6.73 ns in func and
+28 ns in shift, with a minimum of 0.15 ns at inputs and 0 ns at outputs.
+
+Reset and start-up
+------------------
+
+``rst_n`` is synchronous and active low (*Bidarka-TLK interface specification*,
+section Reset). It is registered at the west edge and passed through a
+registered tree of depth 4 (``RESET_DEPTH``) to the registers of both levels.
+All of them enter and leave reset in the same cycle. It must stay low for at
+least 6 cycles (``RESET_MIN``). Take ``f`` as the first cycle in which
+``rst_n`` is low and ``r`` as the first in which it is high again. Segments of
+cycles ``f`` to ``r + 3`` are ignored, and cycle ``r + 4`` is the first
+accepted cycle, with arrival count 0. ``trk_data`` carries the tracks of the
+earlier traffic up to cycle ``f + 4`` and is all zeros from ``f + 5`` until
+tracks of newly accepted seeds appear.
+
+A reset clears control state only: valid bits, pointers, counters, state
+machines, hit-store valid bits, the merge history, the BIST state and the
+quadrant enables. Table contents, weights and cuts keep their values and have
+no reset value. Table writes of configuration cycles up to ``f + 1`` and weight
+and cut writes up to ``f - 1`` are still made. After power-up the block is
+started as follows:
+
+1. Hold ``rst_n`` low for at least 6 cycles with ``scan_en``, ``test_mode``
+   and ``bist_en`` at 0.
+2. From cycle ``r + 4``, send the configuration cycles that load both tables,
+   the weights and the cuts of each quadrant (*Bidarka-TLK interface
+   specification*, section Configuration cycle).
+3. Write each quadrant's enable. Its seeds are accepted from the cycle after
+   the enable write.
+
+Scan
 ----
 
-The scan ports are on the west edge: ``scan_en``, ``test_mode``,
-``scan_in[38:0]`` and ``scan_out[38:0]``. Chains 0 to 10 are the top level's
-own (949 or 950 flops each); chains ``11 + 7*q`` to ``17 + 7*q`` are partition
-``q``'s (945 or 946 flops each). Hold ``test_mode`` at 1 for the whole scan
-test; it keeps both ports of every SRAM deselected. ``scan_out`` is 0 while
-``scan_en`` is 0. The tester must strobe ``scan_out`` only from the second
-rising edge after ``scan_en`` rises, because the constraints give the path
-from ``scan_en`` to ``scan_out`` two cycles.
+The block has 39 mux-D chains. ``scan_in[n]`` feeds chain ``n``, which ends at
+``scan_out[n]``. Chains 0 to 10 hold the top's 10,449 flops, and chains
+``11 + 7q`` to ``17 + 7q`` run straight through partition ``q`` with no top
+flop on them. No chain inverts its data. The lengths, from
+``tlk_top_scan_chains.csv`` of the hand-off run on layout J, are:
 
-Memory BIST runs with ``bist_en`` at 1 from a reset: the first ``bist_start``
-from the fourth cycle after ``rst_n`` rises starts it, ``bist_done`` rises
-12,303 cycles later at 104 MHz, and ``bist_fail[m]`` flags SRAM ``m``
-(``2q`` is quadrant ``q``'s window table, ``2q+1`` its offset table). BIST
-overwrites the tables, so the design is reset with ``bist_en`` at 0 and its
-configuration reloaded afterwards. After a scan test, weights, cuts and
-enables are reloaded as well.
+================================  ====================================  ======
+chains                            flops of                              length
+================================  ====================================  ======
+0                                 top                                   949
+1 to 10                           top                                   950
+``11 + 7q`` and ``12 + 7q``       partition ``q``, its chains 0 and 1   945
+``13 + 7q`` to ``17 + 7q``        partition ``q``, its chains 2 to 6    946
+================================  ====================================  ======
+
+A full load takes 950 shift cycles. On layout J all 39 chains shift through
+their traced lengths in the scan shift simulation of the routed netlists (run
+record *Top sign-off*).
+
+``test_mode`` is held at 1 for the whole scan test. It keeps both ports of each
+SRAM deselected, clears the quadrant enables and ignores enable writes. Table
+reads and writes that reach an SRAM while it is 1 are lost, so no configuration
+is sent in test mode. With ``scan_en`` at 1 the chains shift on ``clk`` at up
+to 25 MHz (40 ns). The shift mode's constraints time shift and capture at 40 ns
+with ``test_mode`` at 1. Capture at 104 MHz with ``test_mode`` at 1 is not
+timed. ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have the west
+pins' budget of half the period, 20 ns in shift. On layout J, shift meets setup
+with 7.552 ns to spare in the flat timing, and hold is met in all modes (run
+record *Top sign-off*).
+
+Each ``scan_out`` is its chain's output ANDed with ``scan_en`` at the pin, so
+it is held at 0 whenever ``scan_en`` is 0, in all three modes. The path from
+``scan_en`` to ``scan_out`` is therefore given two cycles, and the tester must
+strobe ``scan_out`` only from the second rising edge after ``scan_en`` rises.
+The scan shift simulation checks this rule at each strobe.
+
+A shift overwrites all flops, weights and cuts included. After a scan test the
+block is reset, and its weights, cuts and enables are reloaded. Table contents
+are kept.
+
+Memory BIST
+-----------
+
+BIST tests the eight SRAMs in parallel at the functional clock. It runs a March
+C- on port 0 with a solid and a checkerboard background, then a read march on
+port 1 while port 0 writes each background. A run goes as follows:
+
+1. Set ``bist_en`` to 1 while ``rst_n`` is low. ``bist_en`` may change only
+   then.
+2. Release ``rst_n``. The first cycle from ``r + 4`` on with ``bist_start`` at
+   1 starts the run. ``bist_start`` is ignored in the reset's cycles ``f`` to
+   ``r + 3`` and outside BIST mode.
+3. Wait for ``bist_done``. It rises 12,303 cycles after the start (bench run
+   ``bist``, in the sign-off run of layout J and on the gate-level netlist),
+   about 118 us at 104 MHz, and stays at 1 until reset.
+4. Read ``bist_fail[7:0]``. Each bit is sticky and valid once ``bist_done`` is
+   1.
+5. Reset with ``bist_en`` at 0, and reload the tables, weights, cuts and
+   enables, because BIST overwrites the tables.
+
+=================  ========  =========  ======  ==================================================
+flag               SRAM      quadrant   table   instance
+=================  ========  =========  ======  ==================================================
+``bist_fail[0]``   0         0          window  ``g_quadrant[0].u_table.u_window_sram.u_macro``
+``bist_fail[1]``   1         0          offset  ``g_quadrant[0].u_table.u_offset_sram.u_macro``
+``bist_fail[2]``   2         1          window  ``g_quadrant[1].u_table.u_window_sram.u_macro``
+``bist_fail[3]``   3         1          offset  ``g_quadrant[1].u_table.u_offset_sram.u_macro``
+``bist_fail[4]``   4         2          window  ``g_quadrant[2].u_table.u_window_sram.u_macro``
+``bist_fail[5]``   5         2          offset  ``g_quadrant[2].u_table.u_offset_sram.u_macro``
+``bist_fail[6]``   6         3          window  ``g_quadrant[3].u_table.u_window_sram.u_macro``
+``bist_fail[7]``   7         3          offset  ``g_quadrant[3].u_table.u_offset_sram.u_macro``
+=================  ========  =========  ======  ==================================================
+
+A flag at 1 means that a compare of that SRAM failed on either port. With
+faults in SRAMs 0, 3, 5 and 6, two of them seen only through port 1, the bench
+run ``bist_fault`` gives ``bist_fail`` = 8'h69 (run record *Equivalence,
+four-state, scan shift and gate-level BIST checks*). In BIST mode configuration
+table writes are ignored and the quadrant enables read 0, while weight and cut
+writes still take effect. Outside BIST mode ``bist_done`` and ``bist_fail`` are
+0. A reset during a run abandons it.
 
 Power
 -----
 
-The block runs on one supply pair at 1.8 V. The chip's grid meets the strip
-along its north and south edges, where the block's supply sources lie. Of the
-3% static IR drop per rail, 2% is the top level's share and 1% the
-partition's; each SRAM is taken at 5 mW.
+The block runs on one supply pair, ``VDD`` and ``VSS``, at 1.8 V. Its supply
+pins are met4 straps 1.6 um wide that run to the north and south die edges,
+where the chip's grid meets the strip. Each net has a strap every 27.6 um, so
+199 ``VDD`` and 200 ``VSS`` straps reach each of the two edges, and 14 and 13
+of them cross the full height (top layout settings and abstract of layout J).
+Inside, met5 straps 3.2 um wide at a pitch of 173.4 um join the met4 straps to
+the SRAMs and the partitions, and 8 um met5 straps just inside each partition's
+north and south edges carry the current in over its whole width.
 
-Views
------
+Sign-off's static IR analysis feeds each supply at 64 points, 173.4 um apart
+along its northernmost and southernmost full-width met5 strap. These straps lie
+at y = 137.58 and 1,177.98 um for ``VDD`` and at y = 50.88 and 1,264.68 um for
+``VSS`` (power sources in the top's sign-off configuration). The drop between
+the met4 edge pins and those straps is not in the figures. The 3% limit per
+rail is split into 2% (36 mV) for the top and 1% (18 mV) for the partition,
+because the drops of the two levels add (limits of both levels, and
+*Bidarka-TLK implementation plan*, section Power).
 
-The partition's routed GDS, netlist, LEF and a Liberty view per corner are
-built by ``make final-linker abstract-linker-final``, and the top's routed
-GDS (with the partitions' and SRAMs' layouts), netlist and DEF by ``make
-final-top``. The top is not signed off: its open items, with their figures,
-stand in ``signoff/pending``, and the layout has one open net and 39 router
-markers in the south band. The SRAMs have only a typical Liberty view, so
-every timing figure through them is an estimate with a 10% derate.
+==============  ======  =================  =====  ==========================================  ===============================
+level           rail    static drop        limit  worst point                                 run
+==============  ======  =================  =====  ==========================================  ===============================
+``tlk_top``     VDD     2.103% (37.9 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout J, open
+``tlk_top``     VSS     1.598% (28.8 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout J
+``tlk_linker``  VDD     0.016% (0.29 mV)   1%                                                 partition sign-off
+``tlk_linker``  VSS     0.0093% (0.17 mV)  1%                                                 partition sign-off
+==============  ======  =================  =====  ==========================================  ===============================
 
-Checks beside sign-off
-----------------------
+``VDD`` misses at the top because the grid generator leaves out the south
+``VDD`` edge strap over the partitions, where it overlaps a regular ``VSS``
+strap (run record *Top clock tree*). The partition figures are from its passing
+sign-off run (run record *Partition back end: clock tree, routing and
+sign-off*).
 
-Sign-off times each level on its own, and the top sees the partition only
-through its timing view. The figures below are measured by checks of our own
-on the routed layouts, each with a make target.
+The block draws 413.2 mW in functional mode on the bench run ``workload`` at
+tt_025C_1v80 (sign-off run of layout J, run record *Top sign-off*). That figure
+counts each partition at the 54.7 mW of its sign-off run, of which 12.2 mW is
+in its clock network, and each SRAM at what its Liberty gives. For the IR
+analysis each SRAM is taken at 5 mW (power of the macro in the top's sign-off
+configuration). The activity comes from a simulation without cell delays, so
+glitch power is left out, and both power and IR drop are estimates. No run
+gives supply currents. At 1.8 V the functional power corresponds to about
+230 mA. Power in shift and BIST mode was not measured.
 
-========================  ======================  ============================================
-check                     target                  limit
-========================  ======================  ============================================
-flat setup and hold       ``check-flat``          no negative slack in func, shift or bist
-functional SRAM paths     ``check-flat``          0.5 ns setup slack at the slow corner
-skew at partition ports   ``check-flat``          none, the figures are reported
-hold-fix share            ``check-hold-share``    under 2% of each level's cell area
-========================  ======================  ============================================
+SRAM timing view
+----------------
 
-The flat runs read both levels' final netlists and the parasitics that
-sign-off extracted for each level, the partition's once for each of its four
-instances. Each mode is timed in a session of its own, for setup at the slow
-corner and for hold at the fast corner, with the SRAM at its typical view and
-the 10% derate of the constraints. Hold-fix cells are those that hold repair
-added, which it names with the prefix ``hold``, and every delay cell whatever
-its name, against all standard cells of the level with taps, fill, the SRAMs
-and the partitions left out. ``make signoff`` rebuilds both levels to GDS,
-runs sign-off on the partition and then on the top, and then these checks,
-the floorplan check on the final layouts and the scan, four-state and BIST
-simulations on the routed netlists.
+The SRAM macro has only a typical Liberty view
+(``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C``). It serves all corners in
+sign-off, in the flat timing and in the top's hand-off Liberty. To stand for
+the missing corners, the top's constraints derate the macro's cell delays by
+10% each way (0.90 early, 1.10 late) in place of the 5% of the other cells
+(``constraints/tlk_top.sdc``). Timing figures through an SRAM are therefore
+estimates. On layout J the functional SRAM paths (read address, read data and
+configuration writes) keep 1.909 ns of setup slack at the slow corner against
+the 0.5 ns required (``make check-flat``, run record *Top sign-off*). The kit's
+Liberty gives the macro's address and mask pins a 0.04 ns transition limit that
+no kit cell meets. The constraints hold them to the 1.5 ns design limit
+instead, and sign-off excepts them.
+
+Open items
+----------
+
+The sign-off run of layout J passes timing (setup +0.058 ns and hold +0.003 ns
+over all modes and corners), lvs and routing. These items stay open and are
+listed with their figures in ``signoff/pending``. The figures are from the
+sign-off run of layout J and the checks of the same layout in run record *Top
+sign-off*.
+
+==================  ==============================================================  ==========================
+item                figure on layout J                                              limit
+==================  ==============================================================  ==========================
+antenna             6 data nets on met5 over the ratio, worst ``net40429`` into     no violation
+                    merge slice 3's history at 17,807 against 3,236, next
+                    ``g_quadrant[0].u_command_pipe._002_`` at 8,876 against 2,970
+clock-pin slew      413 ps at tt_025C_1v80, 5,113 of 10,449 register clock pins     150 ps
+                    over
+port skew, shift    1.249 ns at ss_100C_1v60, 33 registers over (quadrant 2's       1.2 ns
+                    station configuration registers)
+electrical          741 slew and 116 capacitance misses at ss_100C_1v60, worst      the pins' limits
+                    ``u_linker1/scan_out[6]`` at 3.69 ns against 0.75 ns and a
+                    repair buffer at 633 fF
+static IR drop      ``VDD`` 2.10% (37.9 mV) in the middle of ``u_linker2``          2%
+die area            7,362,232 um2 (5,535.18 x 1,330.08 um)                          6,100,000 um2
+hold-fix share      2.79% of the top's standard-cell area (2,304 cells,             under 2%
+                    15,675 um2), partition 0.24%
+DRC rule m4.7       one met4 hole under 0.2 um2 at (2,771.96, 963.14) in the route  no violation
+                    of ``net39821``, in the channel between S1 and S2
+==================  ==============================================================  ==========================
+
+Beyond that list, the partition's functional hand-off SDC reads back at
+-0.027 ns of setup on the partition layout (see Hand-off views). Sign-off did not
+check metal density, and it takes the SRAMs' layouts as the kit's black
+boxes. Supply currents, power in shift and BIST mode and the SRAM timing at
+the slow and fast corners were not measured.

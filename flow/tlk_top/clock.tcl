@@ -173,9 +173,10 @@ foreach inst [$top_block getInsts] {
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_slew $clock_max_slew
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_slew $clock_max_slew \
+  -max_sink_slew $clock_gated_sink_slew
 clock_tree_synthesis -clk_nets [lmap tap $taps {$tap getName}] -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -max_sink_slew $clock_sink_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -342,6 +343,13 @@ foreach entry $block_pins {
     # Only the free tree may clock a block. A branch behind a clock gate
     # would stop the SRAM whenever the gate is closed.
     if {![string match clock_* $driver] && ![string match *clock_quarter_* $driver]} {
+      continue
+    }
+
+    # The delay cells in front of the early taps are weak. Two SRAMs and a
+    # partition's buffer hung on one of them made its whole quarter 0.8 ns
+    # late.
+    if {[string match clock_delay_* $driver]} {
       continue
     }
     set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double([flow_dbu 1000.0])}]

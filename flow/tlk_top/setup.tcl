@@ -19,9 +19,46 @@ set sdc [flow_env FLOW_SDC constraints/tlk_top_flow.sdc]
 set linker_views [flow_env FLOW_LINKER_VIEWS build/tlk_linker/abstract]
 set views [flow_env FLOW_VIEWS build/tlk_top/views]
 
+# The kit's technology LEF gives met3 and met4 no hole rule, so the router
+# can close a U-turn around a hole under 0.2 um2 (m3.7, m4.7). The run-time
+# copy adds the rule for both layers.
+proc hole_rule_lef {source target} {
+  flow_need $source
+  set in [open $source]
+  set lines [split [read $in] "\n"]
+  close $in
+  set text {}
+  set layer ""
+  foreach line $lines {
+    lappend text $line
+    regexp {^\s*LAYER\s+(\S+)} $line -> layer
+    if {[regexp {^\s*END\s} $line]} {
+      set layer ""
+    }
+    if {$layer in {met3 met4} && [regexp {^\s*AREA\s} $line]} {
+      lappend text "  MINENCLOSEDAREA 0.2 ;"
+    }
+  }
+  set text [join $text "\n"]
+  if {[file exists $target]} {
+    set in [open $target]
+    set old [read $in]
+    close $in
+    if {$old eq $text} {
+      return $target
+    }
+  }
+  file mkdir [file dirname $target]
+  set out [open $target.part w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $target.part $target
+  return $target
+}
+
 # kit
 set platform [flow_env FLOW_HOME /opt/orfs/flow]/platforms/sky130hd
-set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set tech_lef [hole_rule_lef $platform/lef/sky130_fd_sc_hd.tlef $views/sky130_fd_sc_hd.tlef]
 set cell_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
@@ -119,14 +156,15 @@ set strap4_pitch 27.6
 set strap4_offset 13.8
 set strap5_width 3.2
 set strap5_pitch 173.4
-set strap5_offset 40.0
+set strap5_offset 55.0
 
 # Wide met5 straps just inside each partition's south and north edges join
 # the partition's own met4 straps to the channel straps, so that the
 # partition is fed over its whole width from both ends. Fed only by the
 # straps that cross it, its middle dropped 2.9% (partition pins start 2.48 um
-# inside its edge). The south VDD strap overlaps a regular VSS strap at this
-# band height, and the grid generator leaves it out.
+# inside its edge). With the regular straps 40 um above the core's edge, the
+# south VDD edge strap overlapped a regular VSS strap and the grid generator
+# left it out, and VDD dropped 2.10%. At 55 um all four are drawn.
 set edge_strap_width 8.0
 set edge_strap_gap 2.0
 set edge_strap_inset 3.48
@@ -139,6 +177,13 @@ set tap_distance 14
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3
 set clock_max_slew 0.5
+
+# Sign-off holds register clock pins to 150 ps at the typical corner, about
+# 0.25 ns at ss. Built to 0.5 ns at ss, 5,113 of 10,449 pins missed it.
+# Trees behind clock gates get the tighter figure, because their registers
+# spread along the strip and their branches came out slowest.
+set clock_sink_slew 0.25
+set clock_gated_sink_slew 0.2
 set hold_margin 0.05
 set repair_corners {slow fast}
 

@@ -1,4 +1,4 @@
-# Top level: hold and antenna repair on the routed database, rerouted in place
+# Top level: setup, hold and slew repair on the routed database, rerouted in place
 
 source [file join [file dirname [info script]] setup.tcl]
 flow_start eco
@@ -138,8 +138,7 @@ proc eco_report_nets {report} {
 # Nets in an antenna report that break the rule anew, or were rerouted and
 # still break it, but for dont_touch and clock nets. The router also rewires
 # some neighbours of the touched nets, and a few of those come out over the
-# rule. A leaf net of the tree rerouted here in the middle of a merge slice
-# was left open with 11 markers, so clock nets keep their wires.
+# rule.
 proc eco_new_antennas {report earlier rerouted} {
   set block [ord::get_db_block]
   set found {}
@@ -153,45 +152,6 @@ proc eco_new_antennas {report earlier rerouted} {
     }
   }
   return $found
-}
-
-# A diode beside each cell pin that the antenna report marks as violated.
-# repair_antennas is not used here: on the routed top it finds some 1,600
-# violations on the guides where check_antennas finds 55, and bridges over
-# 1,000 nets. Pins into the partitions and SRAMs get no diode.
-proc eco_diodes {nets} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::diode_cell]
-  set report $::out/reports/antenna.net.rpt
-  set added 0
-  foreach name $nets {
-    check_antennas -net $name -report_file $report
-    set in [open $report]
-    set pins {}
-    set pin ""
-    foreach line [split [read $in] "\n"] {
-      if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-        continue
-      }
-      if {$pin ne "" && [string match *VIOLATED* $line] && $pin ni $pins} {
-        lappend pins $pin
-      }
-    }
-    close $in
-    set net [$block findNet $name]
-    foreach pin $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      set diode [odb::dbInst_create $block $master antenna_eco_[incr added]]
-      $diode setLocation {*}[$inst getLocation]
-      $diode setPlacementStatus PLACED
-      [$diode findITerm DIODE] connect $net
-    }
-  }
-  puts "antenna diodes added: $added"
-  return $added
 }
 
 proc eco_new_cells {before} {
@@ -229,11 +189,30 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 eco_lap read
 
+# Parasitics from the kit's own extraction decks, one a corner, with the
+# kit's via resistances. On the flow's deck long nets came out about 0.4 ns
+# faster than in sign-off, and ends that met setup here missed by 0.42 ns
+# there.
+set eco_decks {slow max fast min}
+set eco_cut_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+proc eco_extract {} {
+  foreach {layer ohms} $::eco_cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 deck
+  foreach {corner deck} $::eco_decks {
+    extract_parasitics -ext_model_file [flow_need $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$deck.calibre]
+    write_spef $::out/$corner.spef
+  }
+  foreach {corner deck} $::eco_decks {
+    read_spef -corner $corner $::out/$corner.spef
+  }
+}
+
 # before
-extract_parasitics {*}$extract_args -for_timing
+eco_extract
 flow_report_corners eco.before $repair_corners
 set hold_before [eco_hold_ends $repair_corners 0.0]
 puts "hold ends missed before: [dict size $hold_before]"
@@ -241,10 +220,29 @@ set antennas_before [check_antennas -report_file $out/reports/antenna.before.rpt
 set antenna_nets_before [eco_report_nets $out/reports/antenna.before.rpt]
 eco_lap before
 
-# hold repair
+# slew, capacitance and hold repair
 remove_fillers
 set original [eco_snapshot]
 global_route -start_incremental -allow_congestion
+
+# Slew and capacitance are repaired here only when few pins miss. With 690
+# buffers in 596 nets the router's first pass left 13,000 markers, which the
+# small windows of finish_route could not clear.
+set eco_design_max 60
+set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "slew and capacitance misses: $design_misses"
+if {$design_misses <= $eco_design_max} {
+  repair_design
+  eco_lap "design repair"
+}
+
+# Setup ends that miss on the kit's parasitics get bigger or smaller cells
+# only. Sizing keeps every net as it is routed, where buffers and rebuilt
+# logic had the repair's own timing end 2 ns worse and taken back.
+set eco_setup_margin 0.05
+repair_timing -setup -setup_margin $eco_setup_margin -sequence size -skip_cell_moves -skip_placing_again
+eco_lap "setup repair"
+
 # Only ends that miss are padded, to the margin. Without -hold_missed_only
 # repair also pads ends that meet hold narrowly, 45 cells for one miss.
 set eco_hold_margin 0.02
@@ -264,20 +262,12 @@ dict for {name pin} $hold_left {
 eco_legalise $original
 set touched [eco_reroute $original hold]
 
-# antennas on the rerouted nets
+# Antennas on the rerouted nets are counted, not repaired. Diodes beside
+# the pins of five such nets, legalised into the routed rows, left nine
+# nets over the ratio and markers that finish_route took minutes to clear.
 check_antennas -report_file $out/reports/antenna.hold.rpt
 set antenna_nets [eco_new_antennas $out/reports/antenna.hold.rpt $antenna_nets_before [dict keys $touched]]
 puts "new antenna violations: [llength $antenna_nets] {$antenna_nets}"
-if {[llength $antenna_nets] > 0} {
-  set repaired [eco_snapshot]
-  global_route -start_incremental -allow_congestion
-  eco_diodes $antenna_nets
-  eco_legalise $repaired
-  set touched [dict merge $touched [eco_reroute $repaired antenna]]
-  check_antennas -report_file $out/reports/antenna.repaired.rpt
-  set antenna_nets [eco_new_antennas $out/reports/antenna.repaired.rpt $antenna_nets_before [dict keys $touched]]
-  puts "new antenna violations after repair: [llength $antenna_nets] {$antenna_nets}"
-}
 
 # last markers
 set markers [finish_route]
@@ -286,7 +276,7 @@ puts "markers left: $markers"
 set antennas_after [check_antennas -report_file $out/reports/antenna.rpt]
 
 # after
-extract_parasitics {*}$extract_args -for_timing
+eco_extract
 flow_report_corners eco $repair_corners
 set hold_after [eco_hold_ends $repair_corners 0.0]
 set added [eco_new_cells $original]

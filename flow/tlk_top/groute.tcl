@@ -25,9 +25,12 @@ flow_report_timing groute
 
 # Repair on global routes, with margins for the detailed route: on its
 # wires the worst setup end lost 0.29 ns and the worst hold end 0.09 ns
-# against this stage.
+# against this stage. The ECO stage pads the hold ends that still miss
+# after routing, so the hold margin covers only part of that loss. At
+# 0.1 ns and with the tree built to 0.5 ns, repair added 1,830 hold cells,
+# 388 of them on the segment inputs.
 set routed_setup_margin 0.3
-set routed_hold_margin 0.1
+set routed_hold_margin 0.05
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 flow_join_groups 4

@@ -131,6 +131,11 @@ proc main {} {
   set ::clock_tree_built 1
   set sdc [input [setting FLAT_SDC constraints/tlk_top_$mode.sdc]]
   read_sdc $sdc
+  if {$mode in {func bist}} {
+    set static [input [setting FLAT_STATIC_SDC constraints/tlk_top_static.sdc]]
+    read_sdc $static
+    append sdc " $static"
+  }
   set_propagated_clock [all_clocks]
   say "constraints $sdc"
 

@@ -69,7 +69,7 @@ HANDOFF_LINKER_SDC := $(foreach mode,$(HANDOFF_LINKER_MODES),$(HANDOFF_LINKER)/t
 
 $(HANDOFF_TOP)/tlk_top_%.sdc $(HANDOFF_WORK)/tlk_top/ports_%.tsv: $(HANDOFF_TOP_LAYOUT) \
   $(HANDOFF_LINKER)/tlk_linker_slow.lib $(HANDOFF_LINKER)/tlk_linker_fast.lib flow/handoff/constraints.tcl \
-  constraints/tlk_top_%.sdc constraints/tlk_top.sdc $(SIGNOFF_SDC)
+  constraints/tlk_top_%.sdc constraints/tlk_top.sdc constraints/tlk_top_static.sdc $(SIGNOFF_SDC)
 	$(FLOW_ENV) $(HANDOFF_ENV) HANDOFF_BLOCK=tlk_top FLOW_IN=$(HANDOFF_TOP_ODB) FLOW_OUT=$(HANDOFF_TOP) HANDOFF_MODE=$* \
 	  $(PNR_RUN) flow/handoff/constraints.tcl $(call handoff_log,tlk_top_$*_sdc)
 
@@ -86,7 +86,7 @@ HANDOFF_BUDGETS := $(foreach mode,$(HANDOFF_LINKER_MODES),$(foreach corner,slow 
 
 $(HANDOFF_WORK)/tlk_top/budgets_%.tsv: $(HANDOFF_TOP_LAYOUT) $(HANDOFF_LINKER)/tlk_linker_slow.lib \
   $(HANDOFF_LINKER)/tlk_linker_fast.lib flow/handoff/budgets.tcl constraints/tlk_top.sdc \
-  $(foreach mode,$(HANDOFF_LINKER_MODES),constraints/tlk_top_$(mode).sdc) $(SIGNOFF_SDC)
+  $(foreach mode,$(HANDOFF_LINKER_MODES),constraints/tlk_top_$(mode).sdc) constraints/tlk_top_static.sdc $(SIGNOFF_SDC)
 	$(FLOW_ENV) $(HANDOFF_ENV) HANDOFF_BLOCK=tlk_top FLOW_IN=$(HANDOFF_TOP_ODB) FLOW_OUT=$(HANDOFF_TOP) \
 	  HANDOFF_MODE=$(firstword $(subst _, ,$*)) FLOW_CORNER=$(lastword $(subst _, ,$*)) \
 	  $(PNR_RUN) flow/handoff/budgets.tcl $(call handoff_log,budgets_$*)

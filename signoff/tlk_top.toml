@@ -8,7 +8,7 @@ gds = "build/tlk_top/final/tlk_top.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tlk_top_func.sdc"]
+sdc = ["constraints/tlk_top_func.sdc", "constraints/tlk_top_static.sdc"]
 
 [[mode]]
 name = "shift"
@@ -16,7 +16,7 @@ sdc = ["constraints/tlk_top_shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/tlk_top_bist.sdc"]
+sdc = ["constraints/tlk_top_bist.sdc", "constraints/tlk_top_static.sdc"]
 
 # The kit's LEF gives the SRAM's inputs no gate area, so its antenna rule
 # would go unchecked. The flow's run-time copy adds 0.06 um2 to each input.

@@ -10,6 +10,9 @@ handoff_read_libs $corner
 read_db [flow_need [flow_env FLOW_IN build/$block/final/$block.odb]]
 read_spef [flow_need [handoff_spef $corner]]
 flow_read_sdc constraints/${block}_$mode.sdc 1
+if {$block eq "tlk_top" && $mode in {func bist}} {
+  read_sdc [flow_need constraints/tlk_top_static.sdc]
+}
 set_propagated_clock [all_clocks]
 
 proc ns {value} {

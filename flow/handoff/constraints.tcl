@@ -13,6 +13,9 @@ read_db [flow_need [flow_env FLOW_IN build/$block/final/$block.odb]]
 read_spef -corner slow [flow_need [handoff_spef slow]]
 read_spef -corner fast [flow_need [handoff_spef fast]]
 flow_read_sdc constraints/${block}_$mode.sdc 1
+if {$block eq "tlk_top" && $mode in {func bist}} {
+  read_sdc [flow_need constraints/tlk_top_static.sdc]
+}
 set_propagated_clock [all_clocks]
 
 # The written file names the slow library in every set_driving_cell, which

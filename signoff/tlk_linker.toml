@@ -66,3 +66,21 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition holds no SRAM, so nothing inside it reads test_mode; the port keeps its scan interface equal to the top's"
+
+# Hand-off views, committed with their generator (make handoff-update) and held
+# equal to the ones that make handoff builds from the final layout
+[[rebuilt]]
+committed = "handoff/tlk_linker/*.lef"
+built = "build/handoff/tlk_linker/*.lef"
+
+[[rebuilt]]
+committed = "handoff/tlk_linker/*.lib"
+built = "build/handoff/tlk_linker/*.lib"
+
+[[rebuilt]]
+committed = "handoff/tlk_linker/*.sdc"
+built = "build/handoff/tlk_linker/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/tlk_linker/*.csv"
+built = "build/handoff/tlk_linker/*.csv"

@@ -57,3 +57,21 @@ reason = "scan_in carries data only in shift; in func and bist scan_en is 0, so 
 [power]
 sources.VDD = [["met5", 123.62, 152.58], ["met5", 297.02, 152.58], ["met5", 470.42, 152.58], ["met5", 643.82, 152.58], ["met5", 817.22, 152.58], ["met5", 990.62, 152.58], ["met5", 1164.02, 152.58], ["met5", 1337.42, 152.58], ["met5", 1510.82, 152.58], ["met5", 1684.22, 152.58], ["met5", 1857.62, 152.58], ["met5", 2031.02, 152.58], ["met5", 2204.42, 152.58], ["met5", 2377.82, 152.58], ["met5", 2551.22, 152.58], ["met5", 2724.62, 152.58], ["met5", 2898.02, 152.58], ["met5", 3071.42, 152.58], ["met5", 3244.82, 152.58], ["met5", 3418.22, 152.58], ["met5", 3591.62, 152.58], ["met5", 3765.02, 152.58], ["met5", 3938.42, 152.58], ["met5", 4111.82, 152.58], ["met5", 4285.22, 152.58], ["met5", 4458.62, 152.58], ["met5", 4632.02, 152.58], ["met5", 4805.42, 152.58], ["met5", 4978.82, 152.58], ["met5", 5152.22, 152.58], ["met5", 5325.62, 152.58], ["met5", 5499.02, 152.58], ["met5", 123.62, 1192.98], ["met5", 297.02, 1192.98], ["met5", 470.42, 1192.98], ["met5", 643.82, 1192.98], ["met5", 817.22, 1192.98], ["met5", 990.62, 1192.98], ["met5", 1164.02, 1192.98], ["met5", 1337.42, 1192.98], ["met5", 1510.82, 1192.98], ["met5", 1684.22, 1192.98], ["met5", 1857.62, 1192.98], ["met5", 2031.02, 1192.98], ["met5", 2204.42, 1192.98], ["met5", 2377.82, 1192.98], ["met5", 2551.22, 1192.98], ["met5", 2724.62, 1192.98], ["met5", 2898.02, 1192.98], ["met5", 3071.42, 1192.98], ["met5", 3244.82, 1192.98], ["met5", 3418.22, 1192.98], ["met5", 3591.62, 1192.98], ["met5", 3765.02, 1192.98], ["met5", 3938.42, 1192.98], ["met5", 4111.82, 1192.98], ["met5", 4285.22, 1192.98], ["met5", 4458.62, 1192.98], ["met5", 4632.02, 1192.98], ["met5", 4805.42, 1192.98], ["met5", 4978.82, 1192.98], ["met5", 5152.22, 1192.98], ["met5", 5325.62, 1192.98], ["met5", 5499.02, 1192.98]]
 sources.VSS = [["met5", 109.82, 65.88], ["met5", 283.22, 65.88], ["met5", 456.62, 65.88], ["met5", 630.02, 65.88], ["met5", 803.42, 65.88], ["met5", 976.82, 65.88], ["met5", 1150.22, 65.88], ["met5", 1323.62, 65.88], ["met5", 1497.02, 65.88], ["met5", 1670.42, 65.88], ["met5", 1843.82, 65.88], ["met5", 2017.22, 65.88], ["met5", 2190.62, 65.88], ["met5", 2364.02, 65.88], ["met5", 2537.42, 65.88], ["met5", 2710.82, 65.88], ["met5", 2884.22, 65.88], ["met5", 3057.62, 65.88], ["met5", 3231.02, 65.88], ["met5", 3404.42, 65.88], ["met5", 3577.82, 65.88], ["met5", 3751.22, 65.88], ["met5", 3924.62, 65.88], ["met5", 4098.02, 65.88], ["met5", 4271.42, 65.88], ["met5", 4444.82, 65.88], ["met5", 4618.22, 65.88], ["met5", 4791.62, 65.88], ["met5", 4965.02, 65.88], ["met5", 5138.42, 65.88], ["met5", 5311.82, 65.88], ["met5", 5485.22, 65.88], ["met5", 109.82, 1279.68], ["met5", 283.22, 1279.68], ["met5", 456.62, 1279.68], ["met5", 630.02, 1279.68], ["met5", 803.42, 1279.68], ["met5", 976.82, 1279.68], ["met5", 1150.22, 1279.68], ["met5", 1323.62, 1279.68], ["met5", 1497.02, 1279.68], ["met5", 1670.42, 1279.68], ["met5", 1843.82, 1279.68], ["met5", 2017.22, 1279.68], ["met5", 2190.62, 1279.68], ["met5", 2364.02, 1279.68], ["met5", 2537.42, 1279.68], ["met5", 2710.82, 1279.68], ["met5", 2884.22, 1279.68], ["met5", 3057.62, 1279.68], ["met5", 3231.02, 1279.68], ["met5", 3404.42, 1279.68], ["met5", 3577.82, 1279.68], ["met5", 3751.22, 1279.68], ["met5", 3924.62, 1279.68], ["met5", 4098.02, 1279.68], ["met5", 4271.42, 1279.68], ["met5", 4444.82, 1279.68], ["met5", 4618.22, 1279.68], ["met5", 4791.62, 1279.68], ["met5", 4965.02, 1279.68], ["met5", 5138.42, 1279.68], ["met5", 5311.82, 1279.68], ["met5", 5485.22, 1279.68]]
+
+# Hand-off views, committed with their generator (make handoff-update) and held
+# equal to the ones that make handoff builds from the final layout
+[[rebuilt]]
+committed = "handoff/tlk_top/*.lef"
+built = "build/handoff/tlk_top/*.lef"
+
+[[rebuilt]]
+committed = "handoff/tlk_top/*.lib"
+built = "build/handoff/tlk_top/*.lib"
+
+[[rebuilt]]
+committed = "handoff/tlk_top/*.sdc"
+built = "build/handoff/tlk_top/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/tlk_top/*.csv"
+built = "build/handoff/tlk_top/*.csv"

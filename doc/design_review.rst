@@ -178,22 +178,29 @@ bench runs are named by their ``+test`` argument.
      - medium
      - A tree with a trunk along each band and a tap per 345 um tile, gate
        copies per tile and a 0.18 ns sink slew took the misses to 1,070 but
-       did not route (4,374 markers at the S2-P2 channel mouth). Open.
-     - run record *Top clock tree*
+       did not route (4,374 markers at the S2-P2 channel mouth). The
+       quarter-tap tree built to a sink slew of 0.25 ns at slow (0.2 ns
+       behind clock gates), with the blocks kept off the weak delay cells,
+       routes and leaves 327 pins over at 245 ps. Open.
+     - run records *Top clock tree*, *Top closure*
    * - C3
      - 832 slew and 121 capacitance misses at ss, the partitions'
        ``scan_out`` and ``cand_data`` nets at 4.47 ns.
      - medium
-     - None yet; no repeater plan. The fence fix of C5 took them to 741
-       and 116.
-     - sign-off ``electrical``
+     - Repair of the limits on the global route (at any margin), a repeater
+       plan at 1,000 um and repair on the routed database all flooded the
+       bands or left thousands of router markers. Open at 893 and 146,
+       worst on the partitions' ``scan_out`` pins.
+     - sign-off ``electrical``, run record *Top closure*
    * - C4
      - One shift end misses hold by 7.8 ps, and hold buffers are 2.79% of the
        top's cell area.
      - medium
      - The ECO stage pads the ends that miss on the routed database, and the
        tree's buffers now stand in their registers' fences (C5). Hold is met
-       in every mode; the hold-buffer share is still 2.79%.
+       in every mode. The tighter tree of C2 took the hold-buffer share to
+       3.28%, most of it at the merge's inputs from the partitions, whose
+       clock pins stand 0.74 ns ahead of the top's registers. Open.
      - sign-off ``slack``, ``make check-hold-share``
    * - C5
      - VDD drops 2.11% because the south VDD edge strap is left out, and the
@@ -201,10 +208,10 @@ bench runs are named by their ``+test`` argument.
      - medium
      - The hold breaks came from the tree builder's buffers, which join no
        fence and were legalised 300 to 700 um from the merge's registers;
-       they now join their loads' fence. A grid that draws all four edge
-       straps passes IR, but its layout missed setup at one collar end, so
-       the grid stays and IR (2.10%) stays open.
-     - run record *Top clock tree*, sign-off ``ir``
+       they now join their loads' fence. The grid now draws all four edge
+       straps (met5 straps at 55 um), and IR passes. Setup is met by
+       sizing in the ECO stage, which times on the kit's own extraction.
+     - run records *Top clock tree*, *Top closure*, sign-off ``ir``
    * - C6
      - The SRAM reads as differing from its own GDS.
      - high
@@ -217,17 +224,23 @@ bench runs are named by their ``+test`` argument.
        and the SRAM's inputs carry no gate area in its LEF.
      - medium
      - A diode beside every input on the trunk; sign-off reads the SRAM's
-       run-time LEF with gate areas. Six data nets remain.
-     - sign-off ``antenna``
+       run-time LEF with gate areas. Six data nets remained on layout J; the
+       route of the tighter tree (C2) leaves 49, and diodes on the routed
+       database left router markers. Open.
+     - sign-off ``antenna``, run record *Top closure*
    * - C8
      - Every repair on the routed top set the router off to thousands of
        markers, so the flow had no working ECO stage.
      - medium
      - ``flow/tlk_top/eco.tcl`` locks the routed cells, pads the hold ends
        that miss, reroutes only the touched nets, and stops on any marker
-       left. On the final route it added 4 hold cells in 15 s with 0
-       markers.
-     - top flow stage ``eco``
+       left. It now times on the kit's extraction decks, which read within
+       0.09 ns of sign-off where the flow's deck read 0.46 ns optimistic,
+       and repairs setup by sizing alone: 34 cells and 0 markers took
+       sign-off's setup from -0.420 to -0.042 ns. The three ends left start
+       at the sampled copy of ``test_mode``, which func and bist now hold at
+       0 as they hold the port.
+     - top flow stage ``eco``, run record *Top closure*
    * - C9
      - Top mutants 92, 93 and 107 were called equivalent by reasoning alone.
      - low

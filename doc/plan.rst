@@ -136,9 +136,13 @@ quadrants see the same insertion delay. SRAM and partition clock pins hang on
 the register tree, with the partitions' own insertion delay allowed for. The
 spine and the H are the clock script's own nets, held from repair, so every
 input on them has an antenna diode beside it. The builder's buffers join
-the fence of their registers, as the merge slices and queues have one. A tree designed for the strip's
-two bands gave far sharper clock edges but did not route (run record *Top
-clock tree*).
+the fence of their registers, as the merge slices and queues have one. The
+trees under the quarter taps are built to a slew of 0.25 ns at the register
+pins at ss, 0.2 ns behind clock gates, which stands for about 150 ps at the
+typical corner. That doubles the clock cells against a tree built to
+0.5 ns, and leaves 327 of 10,449 pins over 150 ps (run record *Top
+closure*). A tree designed for the strip's two bands gave sharper clock
+edges still but did not route (run record *Top clock tree*).
 
 ==========  ===========  ===========================================  ====================
 mode        clock        case analysis                                timed
@@ -310,11 +314,11 @@ met4 reaches the partitions only through the channels, so two met5 straps
 8 um wide lie just inside each partition's south and north edges, over the
 partition's own met4 straps, and carry the current in over the whole width.
 The partition's met4 then takes it to the middle (run record *Top routing*).
-In the current layout the south VDD edge strap overlaps a regular VSS strap,
-and the grid generator leaves it out, so VDD drops 2.10% against the top's
-2%. With the regular straps started 55 um above the core's edge instead of
-40 um, every strap clears both edge pairs and the drop passes, but that
-layout missed setup at one collar end (run record *Top clock tree*).
+The regular met5 straps start 55 um above the core's edge, so that no
+regular strap overlaps an edge strap. Started at 40 um, one of them
+overlapped the south VDD edge strap, the grid generator left that one out,
+and VDD dropped 2.10% against the top's 2% (run records *Top clock tree*
+and *Top closure*).
 
 Timing budgets
 --------------

@@ -44,3 +44,10 @@ top-e,eaa49dc,tlk_top,detailed route,0.520,0,0.023,24271,13026,,,"o3 with the ti
 top-d4,f6da2aa,tlk_top,detailed route,0.488,0,-0.056,25898,4374,,,"190 um band, tile clock tree without non-default rules, met5 straps at 55 um; 1,070 clock pins over 150 ps at typical (b7 6,368); router gave up after 5 rounds"
 top-h,f6da2aa,tlk_top,sign-off,0.030,0,-0.083,,0,564830,,"quarter-tap tree with trunk diodes, met5 straps at 55 um, ECO stage; IR and lvs pass, antenna 12 nets; hold -0.083 ns at ss in merge slice 2's history (a gate 1.3 ns late); dropped"
 top-j,58c831f,tlk_top,sign-off,0.058,0,0.003,10812,0,562281,,"quarter-tap tree with trunk diodes and its buffers in their loads' fences, ECO stage (4 hold cells); slack and lvs pass, antenna 6 nets, IR 2.10%, one m4.7 hole; the layout that stands"
+top-l1,56846eb,tlk_top,detailed route,-2.684,-79.307,-0.030,37298,51948,,,"met5 straps at 55 um, hole rule, hold margin 0.05 ns, repair_design at 40% slew margin on the global route (5,191 buffers); router gave up; stopped (run record Top closure)"
+top-l2,56846eb,tlk_top,sign-off,-0.420,,0.021,14500,0,,,"l1 without that repair, tree to a sink slew of 0.25 ns (0.2 behind gates); IR passes, 327 clock pins over 150 ps, antenna 39 nets, setup -0.420 func and -0.356 bist in sign-off (+0.039 on the flow's deck)"
+top-n,56846eb,tlk_top,detailed route,-0.194,-0.237,0.063,10492,0,,,"l2 with layout J's tree; its ECO with repair_design (620 buffers) left 13,899 markers; stopped"
+top-m,56846eb,tlk_top,detailed route,,,,14500,124,,,"l2 without the hole rule; 124 markers after 25 rounds where l2 had 60 to 90; stopped"
+top-p,56846eb,tlk_top,global route,-3.620,-116.656,-0.004,30332,,,,"l2 with repair_design at no margin on the global route (2,251 buffers); stopped"
+top-q,56846eb,tlk_top,detailed route,0.107,0,-0.096,19340,12204,,,"l2 with repeaters every 1,000 um at placement (1,085 more buffers) and 0.5 ns setup margin; 12,204 markers after 6 rounds; stopped"
+top-r,68140bd,tlk_top,sign-off,,,,14500,0,,,"l2 with the ECO stage on the kit's extraction decks and sizing alone (34 cells); the layout that stands"

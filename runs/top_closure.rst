@@ -1,0 +1,172 @@
+Top closure: clock slew, IR, holes and the routed repair
+=========================================================
+
+Layout J (run record *Top sign-off*) left the top with clock-pin slew,
+IR, one m4.7 hole, six antenna nets and the electrical limits open. These
+runs took the tree, the grid, the router's rules and the ECO stage on in
+turn. Each layout ran from the floorplan at the Makefile's thread counts
+(four up to the tree, eight behind it); placement came out the same at four
+and eight threads. The layout that stands is R.
+
+Clock tree to the sink slew
+---------------------------
+
+The tree builder takes ``-max_sink_slew``, a limit on the slew at the
+register pins, beside ``-max_slew``. We tried it on the quarter-tap tree
+of layout J, in runs of the clock stage alone (20 to 30 s each) on one
+placement, with the typical corner's slew estimated on placement wires
+(4,561 pins over on J's own clock stage, where sign-off later read 5,113).
+
+==========================  =======  =======  ==================  =============
+tree                        pins     clock    register arrival    hold after
+                            over     cells    1% to 99%, slow     repair, slow
+                            150 ps            (ns)                (ns)
+==========================  =======  =======  ==================  =============
+J's, 0.5 ns at ss           4,245    1,142    6.889 to 7.506      -0.02
+0.2 ns sink slew            47       2,318    quarters 0.8 apart  -0.29
+same, blocks off delay      47       2,318    7.277 to 7.703      -0.29
+cells
+same, gates moved to        75       2,247    7.651 to 8.288      -0.19
+their loads
+0.25 ns everywhere          387      2,040    7.471 to 7.913      +0.01
+0.2 ns gated, 0.25 ns       34       2,232    7.286 to 7.756      -0.09
+rest (kept)
+==========================  =======  =======  ==================  =============
+
+Two faults of the tree came out on the way. With the tighter trees, an SRAM
+pair and a partition's pin buffer were hung on one of the ``clkbuf_4`` delay
+cells in front of an early quarter tap, which made that whole quarter 0.8 ns
+late; the blocks are now hung on the trunk and the quarter taps only. And
+the gate of quadrant 2's station parameters stands in the south band while
+its 33 registers lie in the S2-P2 channel, which gave them 0.77 ns of extra
+latency and the shift port-skew miss of J. The tighter gated trees took
+that to 0.3 ns. Moving every gate to its loads' centre made the tree worse
+(2,247 cells, arrivals up to 8.7 ns), since most station gates drive
+registers spread over 1 to 2 mm of the north band, and was dropped.
+
+A third step, delay cells in front of the partitions' pin buffers to bring
+their clock pins to the registers' mean less their own insertion, took the
+clock stage's hold cells from 70 to 34. It also makes every
+partition-to-merge path 0.3 to 0.7 ns shorter in time, and those paths set
+the worst setup (below), so it was not kept.
+
+Layouts
+-------
+
+====  =============================================  ==========  ===========  =================
+run   change                                         global      detailed     outcome
+                                                     route       route
+                                                     overflow
+====  =============================================  ==========  ===========  =================
+J     the layout of run record *Top sign-off*        10,812      0 markers,   kept until now
+                                                                 457 s
+L1    met5 straps at 55 um, hole rule, hold margin   37,298      51,948       stopped
+      0.05 ns, ``repair_design`` at 40% slew
+      margin on the global route
+L2    L1 without that repair, tree to 0.25/0.2 ns    14,500      0 markers,   sign-off below
+                                                                 2,088 s
+N     L2 with J's tree                               10,492      0 markers,   ECO stopped
+                                                                 1,327 s at
+                                                                 4 threads
+M     L2 without the hole rule                       14,500      124 after    stopped, no
+                                                                 25 rounds    faster than L2
+                                                                 (L2: 60 to
+                                                                 90)
+P     L2 with ``repair_design`` at no margin on      30,332      not run      stopped
+      the global route (2,251 buffers)
+Q     L2 with repeaters every 1,000 um at placement  19,340      12,204 after stopped
+      (1,085 more buffers) and 0.5 ns setup margin               6 rounds (L2:
+                                                                 1,326)
+R     L2 with the ECO stage below                    14,500      0 markers    kept
+====  =============================================  ==========  ===========  =================
+
+The tighter tree doubles the clock cells (2,193 against 1,045) and took the
+detailed route from 457 s to 2,088 s on eight threads, 5,390 s of CPU. The
+hole rule cost nothing that M could show. Repair of the limits on the
+global route floods the bands whatever the margin (L1, P), and so does a
+repeater plan at 1,000 um (Q); none of them reached a routed layout.
+
+The routed repair
+-----------------
+
+The flow's own extraction deck read L2 at +0.039 ns of setup, and sign-off
+at -0.420 ns in func and -0.356 ns in bist. The kit's extraction decks
+(``rules.openrcx.sky130A.{max,min}.calibre``) with the kit's via
+resistances read -0.505 ns, so the ECO stage now times on them. On L2's
+routed database:
+
+===============================================  ==============  =========  ==================
+ECO                                              slow setup      markers    outcome
+                                                 after (kit)     left
+===============================================  ==============  =========  ==================
+``repair_design`` (690 buffers in 596 nets),     not reached     18,034     failed
+first pass and small windows
+the same, with the router's full passes          not reached     22,428     stopped after
+                                                                 after 6    6 passes
+diodes for 60 antenna nets left by the route     +0.034          304        failed
+setup repair with buffers and rebuilt logic      taken back by   --         --
+                                                 the repair
+                                                 (-2.075)
+sizing only, 0.05 ns margin (34 cells), no       +0.003          0          kept (R)
+diodes
+sizing only, 0.1 ns margin                       -0.012          0          not kept
+sizing only, 0.15 ns margin                      --              2          failed
+===============================================  ==============  =========  ==================
+
+Sign-off read R at -0.042 ns in func, on 3 ends, all from
+``u_config_decoder.test_mode_sampled``, the register that samples
+``test_mode`` into the input stage's seed acceptance. Func and bist hold
+``test_mode`` at 0, and that register then holds 0 too, so sign-off,
+flat timing and the hand-off SDC now hold its output at 0 in those modes
+(``constraints/tlk_top_static.sdc``).
+
+Sign-off of layout R
+--------------------
+
+The whole sign-off run of R, before the rows of ``signoff/pending`` were
+brought up to date (so its verdict read FAIL on stale rows for ir and
+m4.7):
+
+=====================================  =================  =================
+figure                                 J                  R
+=====================================  =================  =================
+worst setup, func, ss (ns)             +0.058             +0.142
+worst hold, every mode (ns)            +0.003             +0.052
+register clock pins over 150 ps, tt    5,113              327
+worst clock-pin slew, tt (ps)          413                245
+port skew, shift, ss (ns, at most      1.249              met
+1.2)
+static IR drop VDD / VSS (%)           2.10 / 1.60        0.72 / 0.78
+antenna nets                           6                  49
+slew / capacitance misses at ss        741 / 116          893 / 146
+DRC markers (kit's deck)               1 (m4.7)           0
+hold-buffer share (own check)          2.79%              3.28%
+=====================================  =================  =================
+
+The kit's deck found two met4 holes, both of 0.2 um2 or more, where J had
+one under it. The run was stopped during lvs, which the recorded run
+repeats.
+
+The project's own checks on R: the floorplan check passes (27 and 96
+items), the scan-shift, four-state and gate-level BIST simulations pass on
+the routed netlists, and the hold-buffer share fails at 3.28%. Flat timing
+passes across the partition boundary (+0.009 ns, from ``u_linker0`` into
+merge slice 3) and on the SRAM paths (+1.446 ns), and fails on the top's
+ports: -0.237 ns of setup into ``trk_data`` and ``bist_done`` and -0.059 ns
+of hold from ``rst_n`` and ``seg_data``. The flat session picks the ports'
+reference register nearest the mean clock arrival over every register, and
+the partitions' 33,500 registers arrive 0.74 ns ahead of the top's own
+(6.758 against 7.498 ns at ss), so the reference comes out about 0.55 ns
+earlier than the one sign-off takes from the top's registers, where these
+ports pass.
+
+Not checked or left open
+------------------------
+
+* The antenna nets, clock-pin slew, electrical limits, hold-buffer share and
+  the flat port paths stay open, each in ``signoff/pending`` with its figure.
+* The partition-to-merge paths set the worst setup, and the partitions'
+  early clock pins are what keeps them met. Aiming the partitions' pins at
+  the registers' mean would cut the merge's hold cells, but was not routed.
+* Q, the repeater plan, was stopped before its route converged, so its
+  effect on the electrical limits was not measured.

@@ -13,35 +13,38 @@ removal, memory BIST and scan.
 
 ![Routed top level: SRAM stacks in grey, partitions in green, the top's cells by unit, merge slices in violet](runs/tlk_top_final.png)
 
-The design is **not signed off**. The partition `tlk_linker` is routed and
-gives SIGNOFF PASS on its own (`runs/signoff.csv`). The top level is routed
-and streamed to GDS; its whole sign-off run passes timing, lvs and routing,
-and leaves antenna, clocks, electrical, ir, one drc item and the area goal
-open (`runs/top_signoff.rst`). Every miss stands in `signoff/pending` with
-its figure. The RTL is frozen at commit c7ecd43.
+The design is **not signed off**. The partition `tlk_linker` gives SIGNOFF
+PASS on its own (`runs/signoff.csv`). The top level `tlk_top` is routed and
+streamed to GDS from layout R; its whole sign-off run passes timing in every
+mode, IR, DRC and routing, and leaves antenna, clock-pin slew, the
+electrical limits and the area goal open (`runs/top_closure.rst`). The
+project's own checks leave the top's hold-buffer share and the flat port
+timing open. Every miss stands in `signoff/pending` with its figure and
+cause. The RTL is frozen at commit c7ecd43.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 9.615 ns at ss_100C_1v60, 0.3 ns setup uncertainty, 5% OCV | setup +0.086 ns at ss, hold +0.071 ns at ff | sign-off, `runs/signoff.csv` |
-| clock, top level | as above | setup +0.058 ns, hold +0.003 ns in every mode | sign-off, `runs/top_signoff.rst` |
-| flat timing of both levels | extracted parasitics, three modes, slow and fast | func setup +0.028 ns, shift +7.552 ns, hold +0.012 ns | `make check-flat`, `runs/top_signoff.rst` |
+| clock, partition | 9.615 ns at ss_100C_1v60, 0.3 ns setup uncertainty, 5% OCV | setup +0.086 ns at ss, hold +0.071 ns at ff | sign-off of the partition, `runs/signoff.csv` |
+| clock, top level | as above | setup +0.142 ns, hold +0.052 ns in every mode | sign-off of layout R, `runs/signoff.csv` |
+| flat timing of both levels | extracted parasitics, three modes, slow and fast | across the partition boundary +0.009 ns; shift +7.579 ns; func and bist -0.237 ns setup and -0.059 ns hold on top ports only, against a reference that the partitions' registers pull 0.55 ns early (open) | `make check-flat` on layout R, `runs/top_closure.rst` |
 | seed latency | at most 20 cycles | 20 cycles | bench `workload`, sign-off |
 | throughput | one seed per quadrant per clock | 1.0000 | bench `workload`, sign-off |
 | memory BIST | under 25,000 cycles, all eight macros, both ports | 12,303 cycles, also on the routed netlist | bench `bist`, `make sim-bist-gates` |
 | BIST fail flag | per macro | flags 8'h69 with faults in SRAMs 0, 3, 5 and 6, two of them seen only through port 1 | bench `bist_fault` |
-| scan chains | at most 1,000 flops, balanced within 10% | partition 7 x 945 to 946, top 11 x 949 to 950; all 39 shift on the routed netlists | `make scan-chains`, `make sim-scan` |
+| scan chains | at most 1,000 flops, balanced within 10% | partition 7 x 945 to 946, top 11 x 949 to 950; all 39 shift on the routed netlists | `make scan-chains`, `make sim-scan` on layout R |
 | channels | at most 50 um | 43 to 48.3 um | floorplan check on the final layout |
 | utilization at RTL freeze | 58% partition, 54% top rows | 57.4% and 20.4% at synthesis (the top's bands are sized by wiring) | floorplan check, `doc/plan.rst` |
-| die area | top at most 6,100,000 um2, partition 512,000 | top 7,362,190 (three outlines nearer the goal failed), partition 510,830 | sign-off `goals`, `runs/top_outline.rst` |
+| die area | top at most 6,100,000 um2, partition 512,000 | top 7,362,232 (three outlines nearer the goal failed, open), partition 510,830 | sign-off `goals`, `runs/top_outline.rst` |
 | cells | about 21,000 per partition, 22,000 top | 27,041 and 33,383 at SECTORS = 64 | synthesis, c7ecd43 |
-| hold buffers | under 2% of cell area | partition 0.24%, top 2.79% | `make check-hold-share` |
-| functional SRAM paths | 0.5 ns setup slack | +1.909 ns (typical-only SRAM view) | `make check-flat` |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.016%; top 2.10% VDD | sign-off |
-| routing and DRC | no violation | partition 0; top 0 router markers, one met4 hole (m4.7) in the kit's DRC | sign-off `routing`, `drc` |
-| antennas | none | partition 0; top 6 nets | sign-off `antenna` |
-| clock-pin slew | 150 ps at the typical corner | partition met; top 413 ps | sign-off `clocks` |
+| hold buffers | under 2% of cell area | partition 0.24%, top 3.28% (open) | `make check-hold-share` on layout R |
+| functional SRAM paths | 0.5 ns setup slack | +1.446 ns (typical-only SRAM view) | `make check-flat` on layout R |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.016%; top 0.72% VDD, 0.78% VSS | sign-off |
+| routing and DRC | no violation | partition 0; top 0 router markers, no violation in the kit's DRC | sign-off `routing`, `drc` |
+| antennas | none | partition 0; top 49 nets (open) | sign-off `antenna` |
+| clock-pin slew | 150 ps at the typical corner | partition met; top 245 ps, 327 of 10,449 pins over (open) | sign-off `clocks` |
+| slew and capacitance | the cells' and views' limits | partition met; top 893 slew and 146 capacitance misses at ss (open) | sign-off `electrical` |
 
 Every SRAM timing figure rests on the macro's typical-only Liberty view with
 a 10% derate, so it is an estimate. The outline is 5,535.18 x 1,330.08 um
@@ -55,6 +58,8 @@ for the top and 581.44 x 878.56 um for the partition.
   the derivation of the main sizes.
 * `doc/design_review.rst`: the review findings with their fixes and the runs
   that cover them.
+* `doc/integration.rst`: the integration notes for the chip, with the
+  hand-off views.
 * `runs/`: the table of runs (`runs.csv`) and a record of each run that
   decided something.
 
@@ -70,12 +75,15 @@ through routing to its GDS and its views, places, routes and repairs the top
 to its GDS, runs the sign-off command's early checks on each placed level and
 its layout and timing groups on each routed one, holds the placed levels to
 the floorplan and scan targets, proves both levels' final netlists equal to
-the RTL, runs the four-state, scan-shift and gate-level BIST simulations, and
-runs the sign-off groups lock, design, bench, coverage and mutants on both
-levels. Stages redo only when the content of their inputs changes. From a
-clean checkout it takes about 40 minutes (2,492 s at commit 58c831f), most of it in the top's
-detailed routing. CI also runs `make formal-mutants`, the proofs that the
-three surviving mutants of the top change no output.
+the RTL, runs the four-state, scan-shift and gate-level BIST simulations and
+the partition's own bench at its pins (`make sim-linker`), and runs the
+sign-off groups lock, design, bench, coverage and mutants on both levels.
+Stages redo only when the content of their inputs changes. From a clean
+checkout it took 2,492 s at commit 58c831f, most of it in the top's detailed
+routing, which the tighter clock tree of layout R makes about 27 minutes
+longer (run record *Top closure*).
+CI also runs `make formal-mutants`, the proofs that the three surviving
+mutants of the top change no output.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off command on
 the partition and then on the top, and then the project's own checks:
@@ -83,8 +91,17 @@ flat timing of both levels with each level's extracted parasitics in the
 three modes at the slow and fast corners, the functional SRAM paths, skew at
 the partition ports, the hold-fix share, the floorplan check on the final
 layouts, the scan-shift, four-state and BIST simulations on the routed
-netlists, and the mutant proofs. Every step runs whatever the others gave, and
-`build/check/signoff/summary.txt` lists them.
+netlists, and the mutant proofs. It builds the hand-off views first, since
+the sign-off configurations hold the committed ones to them. Every step runs
+whatever the others gave, and `build/check/signoff/summary.txt` lists them.
+
+`make handoff` writes the hand-off views of both levels from their final
+layouts into `build/handoff/` (GDS, LEF, Liberty at three corners, timing and
+LVS netlists, SPEF at three corners, SDC by mode, the partition's port
+budgets measured on the routed top, and the pin, chain and BIST-flag lists),
+with sizes and checksums in `build/handoff/manifest.csv`. `make
+handoff-update` copies the small views into `handoff/`, where they are
+committed. `doc/integration.rst` describes them for the chip integrator.
 
 Tools the project needs, all installed on the build machine: the sign-off
 command `signoff` (its verdict is the project's sign-off), the synthesis,
@@ -99,7 +116,8 @@ sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 | `rtl/` | SystemVerilog, one module per file; `tlk_pkg.sv` holds `SECTORS` |
 | `tb/` | the top-level testbench and simulation models |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | the generated bench cases |
+| `tests/cases/`, `tests/linker/` | the generated cases of the top's bench and of the partition's |
+| `handoff/` | the committed hand-off views, made by `make handoff-update` |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout scripts, per level and stage |
 | `tools/` | the tool include, the synthesis script and the tool notes |

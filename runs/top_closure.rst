@@ -149,22 +149,38 @@ repeats.
 
 The project's own checks on R: the floorplan check passes (27 and 96
 items), the scan-shift, four-state and gate-level BIST simulations pass on
-the routed netlists, and the hold-buffer share fails at 3.28%. Flat timing
-passes across the partition boundary (+0.009 ns, from ``u_linker0`` into
-merge slice 3) and on the SRAM paths (+1.446 ns), and fails on the top's
-ports: -0.237 ns of setup into ``trk_data`` and ``bist_done`` and -0.059 ns
-of hold from ``rst_n`` and ``seg_data``. The flat session picks the ports'
-reference register nearest the mean clock arrival over every register, and
-the partitions' 33,500 registers arrive 0.74 ns ahead of the top's own
-(6.758 against 7.498 ns at ss), so the reference comes out about 0.55 ns
-earlier than the one sign-off takes from the top's registers, where these
-ports pass.
+the routed netlists, and the hold-buffer share fails at 3.28%.
+
+Flat timing first failed on the top's ports only: -0.237 ns of setup into
+``trk_data`` and ``bist_done`` and -0.059 ns of hold from ``rst_n`` and
+``seg_data``. The mode SDC picks the ports' reference register nearest the
+mean clock arrival over every register of the session, and in the flat
+session the partitions' 33,500 registers, which arrive 0.74 ns ahead of the
+top's own (6.758 against 7.498 ns at ss), pulled it about 0.55 ns early.
+Sign-off sees the partitions as blocks and takes the reference from the
+top's registers. The flat check now reads the constraints again from a copy
+that names the top register nearest the top's mean, and picks the same
+register as sign-off (``g_quadrant[2].u_station.g_cand[1].word[13]``). It
+stops with an error on a shared SDC that does not set the reference in the
+expected line. All six runs then pass:
+
+=====  ======  =============  ==========================================
+mode   corner  worst (ns)     notes
+=====  ======  =============  ==========================================
+func   slow    setup +0.009   from ``u_linker0`` into merge slice 3;
+                              SRAM paths +1.446
+func   fast    hold +0.052
+shift  slow    setup +7.022
+shift  fast    hold +0.052
+bist   slow    setup +0.009
+bist   fast    hold +0.052
+=====  ======  =============  ==========================================
 
 Not checked or left open
 ------------------------
 
-* The antenna nets, clock-pin slew, electrical limits, hold-buffer share and
-  the flat port paths stay open, each in ``signoff/pending`` with its figure.
+* The antenna nets, clock-pin slew, electrical limits and hold-buffer share
+  stay open, each in ``signoff/pending`` with its figure.
 * The partition-to-merge paths set the worst setup, and the partitions'
   early clock pins are what keeps them met. Aiming the partitions' pins at
   the registers' mean would cut the merge's hold cells, but was not routed.

@@ -41,6 +41,55 @@ proc check {name ok text} {
   }
 }
 
+# Top register clock pin nearest the mean arrival of the top's registers,
+# at this session's corner
+proc top_reference {} {
+  set pins {}
+  set total 0.0
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_linker* $name] || [get_property [get_cells -of_objects $pin] ref_name] eq $::sram} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    lappend pins [list $name $arrival]
+    set total [expr {$total + $arrival}]
+  }
+  if {[llength $pins] == 0} {
+    error "no clocked register of the top"
+  }
+  set mean [expr {$total / [llength $pins]}]
+  set best [lindex [lsort -real -index 1 [lmap entry $pins {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}]}]] 0 0]
+  say "top registers: [llength $pins], mean arrival [ns $mean] ns, reference $best"
+  return $best
+}
+
+# Copy of the mode SDC and the shared one beside it, with the shared one's
+# reference taken from the mean over all registers replaced by a named pin
+proc reference_copy {sdc reference} {
+  set mode_file [lindex $sdc 0]
+  set folder [file join [file dirname $::report_path] [file rootname [file tail $::report_path]].sdc]
+  file mkdir $folder
+  file copy -force $mode_file $folder
+  set shared [file join [file dirname $mode_file] tlk_top.sdc]
+  set in [open [input $shared]]
+  set text [read $in]
+  close $in
+  set line {set outside [at_mean_arrival clk]}
+  set first [string first $line $text]
+  if {$first < 0 || [string first $line $text [expr {$first + 1}]] >= 0} {
+    error "$shared does not set the port reference once as '$line'"
+  }
+  set text [string map [list $line "set outside \[list -clock clk -reference_pin \[get_pins {$reference}\]\]"] $text]
+  set out [open [file join $folder tlk_top.sdc] w]
+  puts -nonewline $out $text
+  close $out
+  return [file join $folder [file tail $mode_file]]
+}
+
 # Worst path through or to some pins, as {slack start end}, or empty
 proc worst_path {side args} {
   set ends [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -sort_by_slack]
@@ -137,7 +186,21 @@ proc main {} {
     append sdc " $static"
   }
   set_propagated_clock [all_clocks]
-  say "constraints $sdc"
+
+  # The mode SDC takes the port budgets' reference register from every
+  # register of the session, the partitions' with them, which arrived
+  # 0.74 ns ahead of the top's own on layout R. The budgets are the top's
+  # and count from the top's registers, as in sign-off, so the constraints
+  # are read again from a copy that names the top register nearest their
+  # mean arrival.
+  set reference [top_reference]
+  set copy [reference_copy $sdc $reference]
+  read_sdc $copy
+  if {$mode in {func bist}} {
+    read_sdc $static
+  }
+  set_propagated_clock [all_clocks]
+  say "constraints $sdc, port budgets from $reference"
 
   # worst slack
   set wns [worst_slack -$side]

@@ -50,4 +50,4 @@ top-n,56846eb,tlk_top,detailed route,-0.194,-0.237,0.063,10492,0,,,"l2 with layo
 top-m,56846eb,tlk_top,detailed route,,,,14500,124,,,"l2 without the hole rule; 124 markers after 25 rounds where l2 had 60 to 90; stopped"
 top-p,56846eb,tlk_top,global route,-3.620,-116.656,-0.004,30332,,,,"l2 with repair_design at no margin on the global route (2,251 buffers); stopped"
 top-q,56846eb,tlk_top,detailed route,0.107,0,-0.096,19340,12204,,,"l2 with repeaters every 1,000 um at placement (1,085 more buffers) and 0.5 ns setup margin; 12,204 markers after 6 rounds; stopped"
-top-r,68140bd,tlk_top,sign-off,,,,14500,0,,,"l2 with the ECO stage on the kit's extraction decks and sizing alone (34 cells); the layout that stands"
+top-r,9532a5c,tlk_top,sign-off,0.142,0,0.052,14500,0,588479,,"l2 with the ECO stage on the kit's extraction decks and sizing alone (34 cells) and test_mode's sampled copy held at 0 in func and bist; SIGNOFF OPEN (antenna 49 nets, clocks 327 pins, electrical 893/146, area goal); the layout that stands"

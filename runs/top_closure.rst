@@ -123,9 +123,7 @@ flat timing and the hand-off SDC now hold its output at 0 in those modes
 Sign-off of layout R
 --------------------
 
-The whole sign-off run of R, before the rows of ``signoff/pending`` were
-brought up to date (so its verdict read FAIL on stale rows for ir and
-m4.7):
+The whole sign-off run of R, recorded in ``runs/signoff.csv``:
 
 =====================================  =================  =================
 figure                                 J                  R
@@ -136,7 +134,7 @@ register clock pins over 150 ps, tt    5,113              327
 worst clock-pin slew, tt (ps)          413                245
 port skew, shift, ss (ns, at most      1.249              met
 1.2)
-static IR drop VDD / VSS (%)           2.10 / 1.60        0.72 / 0.78
+static IR drop VDD / VSS (%)           2.10 / 1.60        1.65 / 1.69
 antenna nets                           6                  49
 slew / capacitance misses at ss        741 / 116          893 / 146
 DRC markers (kit's deck)               1 (m4.7)           0
@@ -144,8 +142,50 @@ hold-buffer share (own check)          2.79%              3.28%
 =====================================  =================  =================
 
 The kit's deck found two met4 holes, both of 0.2 um2 or more, where J had
-one under it. The run was stopped during lvs, which the recorded run
-repeats.
+one under it. An earlier run of R, made while the partition's own sign-off
+ran again and had emptied its report, counted the partitions without power
+and read 0.72% and 0.78% of drop; the recorded run counts each partition
+with the 54.74 mW of its own run.
+
+The run's verdict lines (``signoff run signoff/tlk_top.toml -j 6 --record``
+at commit 9532a5c; power 423.5 mW on the workload at typical, each partition
+counted at the 54.74 mW of its own run)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      11 of 11 items passed, 4 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  design       14 of 14 items passed, 11 s
+    PASS  structure    6 of 6 items passed, 34 s
+    PASS  bench        15 of 15 items passed, 114 s
+    PASS  crossings    7 of 7 items passed, 181 s
+    PASS  coverage     3 of 3 items passed, 221 s
+    PASS  placement    4 of 4 items passed, 238 s
+    PASS  equiv        6 of 6 items passed, 284 s
+    PASS  grid         7 of 7 items passed, 317 s
+    PASS  power        3 of 3 items passed, 397 s
+    PASS  rtl          6 of 6 items passed, 466 s
+    OPEN  antenna      0 of 1 items passed, 466 s
+    PASS  parasitics   3 of 3 items passed, 494 s
+    OPEN  electrical   10 of 28 items passed, 505 s
+    PASS  corners      15 of 15 items passed, 506 s
+    PASS  slack        54 of 54 items passed, 513 s
+    PASS  routing      6 of 6 items passed, 670 s
+    PASS  macros       11 of 11 items passed, 683 s
+    PASS  exceptions   3 of 3 items passed, 854 s
+    OPEN  clocks       12 of 15 items passed, 860 s
+    PASS  constrained  26 of 26 items passed, 860 s
+    PASS  sdc          29 of 29 items passed, 862 s
+    PASS  ir           2 of 2 items passed, 863 s
+    PASS  gatesim      24 of 24 items passed, 910 s
+    PASS  lvs          11 of 11 items passed, 1146 s
+    PASS  mutants      2 of 2 items passed, 1315 s
+    PASS  drc          3 of 3 items passed, 1781 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        3 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tlk_top (not signed off): 27 passed; open: antenna, clocks, electrical, goals; not applicable: frozen, faults, record
 
 The project's own checks on R: the floorplan check passes (27 and 96
 items), the scan-shift, four-state and gate-level BIST simulations pass on

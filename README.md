@@ -15,8 +15,8 @@ removal, memory BIST and scan.
 
 The design is **not signed off**. The partition `tlk_linker` gives SIGNOFF
 PASS on its own (`runs/signoff.csv`). The top level `tlk_top` is routed and
-streamed to GDS from layout R; its whole sign-off run passes timing in every
-mode, IR, DRC and routing, and leaves antenna, clock-pin slew, the
+streamed to GDS from layout R; its whole sign-off run (SIGNOFF OPEN) passes timing in every
+mode, IR, DRC, lvs and routing, and leaves antenna, clock-pin slew, the
 electrical limits and the area goal open (`runs/top_closure.rst`). Of the
 project's own checks, the top's hold-buffer share stays open. Every miss stands in `signoff/pending` with its figure and
 cause. The RTL is frozen at commit c7ecd43.
@@ -39,7 +39,7 @@ cause. The RTL is frozen at commit c7ecd43.
 | cells | about 21,000 per partition, 22,000 top | 27,041 and 33,383 at SECTORS = 64 | synthesis, c7ecd43 |
 | hold buffers | under 2% of cell area | partition 0.24%, top 3.28% (open) | `make check-hold-share` on layout R |
 | functional SRAM paths | 0.5 ns setup slack | +1.446 ns (typical-only SRAM view) | `make check-flat` on layout R |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.016%; top 0.72% VDD, 0.78% VSS | sign-off |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.016%; top 1.65% VDD, 1.69% VSS | sign-off |
 | routing and DRC | no violation | partition 0; top 0 router markers, no violation in the kit's DRC | sign-off `routing`, `drc` |
 | antennas | none | partition 0; top 49 nets (open) | sign-off `antenna` |
 | clock-pin slew | 150 ps at the typical corner | partition met; top 245 ps, 327 of 10,449 pins over (open) | sign-off `clocks` |

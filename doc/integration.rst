@@ -12,10 +12,9 @@ hardened partition ``tlk_linker``, eight 512x32 table SRAMs
 functions and cycle rules are given in *Bidarka-TLK interface specification*
 and are not repeated here.
 
-The block is not signed off. Its current layout is layout J, whose sign-off run
-is recorded in run record *Top sign-off*. The figures below are those of layout
-J and will change with the final layout. The items that are still open are
-listed at the end.
+The final layout is layout R, made by the runs of run record *Top closure*,
+and the figures below are those of layout R and its sign-off run. The block is
+not signed off, and the items that are still open are listed at the end.
 
 Outline and pins
 ----------------
@@ -25,7 +24,7 @@ origin at the south-west corner. It blocks all layers from li1 to met5 over the
 whole outline, and the chip cannot route across the block. Signal pins are on
 met2 (0.14 x 0.49 um) on the north and south edges and on met3 (0.8 x 0.3 um)
 on the west edge. The east edge has no pins. Positions are pin centres taken
-from the abstract of layout J, and bit indices rise from west to east and from
+from the abstract of layout R, and bit indices rise from west to east and from
 south to north.
 
 North edge, segments from the finders. Superlayer 2 sits at the centre of the
@@ -87,10 +86,11 @@ Hand-off views
 databases and GDS as they stand and stops where one is missing. Each written
 SDC is then read back once on the layout it was written for.
 ``make handoff-update`` copies the small views into ``handoff/`` in the
-repository, and ``make signoff`` builds the views before it runs sign-off. The
-views described here come from the hand-off run on layout J and on the
-partition layout of its passing sign-off run. Both GDS files match the
-checksums that the two sign-off runs read.
+repository, and ``make signoff`` builds the views before it runs sign-off,
+which holds the committed views equal to the built ones at both levels. The
+views described here come from the hand-off run on layout R and on the
+partition layout of its passing sign-off run, which R leaves unchanged. Both
+GDS files match the checksums that the two sign-off runs read.
 
 .. list-table::
    :header-rows: 1
@@ -150,18 +150,18 @@ checksums that the two sign-off runs read.
 The partition's folder ``tlk_linker/`` holds the same views, with SDC for the
 func and shift modes only, no BIST flags, and ``tlk_linker_budgets.csv``, the
 port budgets measured on the routed top (``scripts/handoff_budgets.py``,
-described under Port budgets). The built views of the hand-off run on layout J
+described under Port budgets). The built views of the hand-off run on layout R
 are these (full checksums in the manifest):
 
 =============================================  ============  ====================
 built view                                     bytes         SHA-256, first digits
 =============================================  ============  ====================
-``tlk_top/tlk_top.gds``                        177,543,522   ``1f0b5ae0d90825e7``
-``tlk_top/tlk_top.v``                          20,540,264    ``8c66e06366a3bddf``
-``tlk_top/tlk_top.lvs.v``                      34,412,720    ``4f8b4da3f1d56ef8``
-``tlk_top/parasitics/ss_100C_1v60.spef``       146,947,201   ``737fbb7fd79f03fc``
-``tlk_top/parasitics/tt_025C_1v80.spef``       139,482,136   ``58080cac3aeba334``
-``tlk_top/parasitics/ff_n40C_1v95.spef``       131,890,749   ``b62e7706d0a3b7a6``
+``tlk_top/tlk_top.gds``                        185,187,716   ``9710ed20153a3e05``
+``tlk_top/tlk_top.v``                          20,704,987    ``a210aa0bffc9fbbd``
+``tlk_top/tlk_top.lvs.v``                      34,497,411    ``c816216d875fc97a``
+``tlk_top/parasitics/ss_100C_1v60.spef``       156,344,758   ``ee37c829e6610e43``
+``tlk_top/parasitics/tt_025C_1v80.spef``       148,220,856   ``6d1b0157279fb670``
+``tlk_top/parasitics/ff_n40C_1v95.spef``       139,968,670   ``80852bc2cf7c8ffc``
 ``tlk_linker/tlk_linker.gds``                  48,235,234    ``37dfbd2fcac80ae8``
 ``tlk_linker/tlk_linker.v``                    7,369,773     ``0b4103ce1da9a16c``
 ``tlk_linker/tlk_linker.lvs.v``                10,993,089    ``a91155932683761d``
@@ -177,23 +177,27 @@ top's views therefore carry no timing arcs on ``bist_en``, ``bist_start`` and
 by the SDC alone. The SPEF take the kit's rule decks, maximum RC with the slow
 cells, nominal with the typical and minimum RC with the fast ones.
 
-In the hand-off run on layout J the read-back of each SDC reported these
+In the hand-off run on layout R the read-back of each SDC reported these
 slacks, which the hand-off does not judge:
 
 ==============  =====  ======================  ==================
 level           mode   setup, slow (ns)        hold, fast (ns)
 ==============  =====  ======================  ==================
-``tlk_top``     func   +0.061                  +0.021
-``tlk_top``     shift  +7.055                  +0.021
-``tlk_top``     bist   +0.061                  +0.021
-``tlk_linker``  func   -0.027 (TNS -0.068)     +0.087
-``tlk_linker``  shift  +7.013                  +0.106
+``tlk_top``     func   -0.122 (TNS -0.789)     +0.039
+``tlk_top``     shift  +6.881                  +0.039
+``tlk_top``     bist   -0.122 (TNS -0.789)     +0.039
+``tlk_linker``  func   -0.686 (TNS -2.455)     +0.088
+``tlk_linker``  shift  +6.842                  +0.110
 ==============  =====  ======================  ==================
 
-The partition's functional SDC carries the budgets measured on the top, and
-with them the partition layout misses setup by 0.027 ns. Timed flat, with the
-parasitics of both levels, the same layouts meet setup by 0.028 ns
-(``make check-flat``, run record *Top sign-off*).
+The functional misses at both levels lie on the paths from the partitions'
+track keys (``trk_key_index``, ``trk_key_tag``) into the merge. The top's
+read-back times them through the partition's slow Liberty view and misses by
+up to 0.122 ns into merge slice 3. The partition's functional SDC carries the
+budgets measured on the top, and with them the partition layout misses by
+0.686 ns at ``trk_key_tag[0]``. Timed flat, with the netlists and parasitics
+of both levels, the same paths meet setup by 0.009 ns (``make check-flat``,
+run record *Top closure*).
 
 Clock and modes
 ---------------
@@ -212,18 +216,27 @@ shift   40 ns     live         1              0
 bist    9.615 ns  0            0              1
 ======  ========  ===========  =============  ===========
 
+In func and bist the constraints also hold the output of
+``u_config_decoder.test_mode_sampled``, the register that samples
+``test_mode`` every cycle, at 0 as they hold the port
+(``constraints/tlk_top_static.sdc``). Its paths into the input stage's seed
+acceptance never switch in these modes. Sign-off, the flat timing and the
+hand-off SDC of both modes include this setting.
+
 A spine takes the clock from the pin to the middle of the strip, and a balanced
-tree spreads it to the four quadrants. The sign-off run of layout J (run record
-*Top sign-off*) gives the mean clock arrival at the block's registers and the
-skew among the registers at the ports as follows:
+tree spreads it to the four quadrants, built to a slew of 0.25 ns at the
+register clock pins at the slow corner (0.2 ns behind clock gates). The
+sign-off run of layout R (run record *Top closure*) gives the mean clock
+arrival at the block's registers and the skew among the registers at the ports
+as follows:
 
 =============  ============  ==========================  ==========================
 corner         mean arrival  port skew, func (limit      port skew, shift (limit
                              0.5 ns, 538 registers)      1.2 ns, 10,449 registers)
 =============  ============  ==========================  ==========================
-ss_100C_1v60   7.123 ns      0.333 ns                    1.249 ns, open
-tt_025C_1v80   3.853 ns      0.166 ns                    0.632 ns
-ff_n40C_1v95   2.504 ns      0.110 ns                    0.398 ns
+ss_100C_1v60   7.497 ns      0.475 ns                    0.727 ns
+tt_025C_1v80   4.075 ns      0.311 ns                    0.395 ns
+ff_n40C_1v95   2.666 ns      0.206 ns                    0.236 ns
 =============  ============  ==========================  ==========================
 
 Every port budget of the top counts from that mean arrival. The chip's clock
@@ -231,7 +244,7 @@ must therefore reach the finders' and the decision block's registers at the
 same time as the mean of the block's registers, about one insertion delay after
 it reaches ``clk``. The hand-off SDC names the register nearest the mean at
 both the slow and fast corners as its reference
-(``u_input_stage.g_cand[14].stored[7]$_DFF_P_/CLK``).
+(``u_input_stage.segment[229]$_DFF_P_/CLK``).
 
 Port budgets
 ------------
@@ -274,53 +287,53 @@ cycles (see Scan), and ``scan_in`` is a false path in func and bist, where
 is 1.5 ns.
 
 The partition's budgets in ``tlk_linker_budgets.csv`` were measured at its pins
-on the routed top by the hand-off run on layout J. Each is that of the instance
+on the routed top by the hand-off run on layout R. Each is that of the instance
 that the top leaves the least slack, the maximum at the slow corner and the
 minimum at the fast one. Each counts from the clock at that instance's ``clk``
-pin, which, midway between its early and late arrival, lies at 4.359 to
-4.487 ns at the slow corner (skew 0.128 ns among the four instances) and at
-1.505 to 1.543 ns at the fast one (skew 0.039 ns). The partition's SDC sets a
-source latency of 4.4233 ns, the slow mean, which drops out of all checks and
-only puts its times on the top's scale. The uncertainty is the top's.
-Functional mode:
+pin, which, midway between its early and late arrival, lies at 4.253 to
+5.196 ns at the slow corner (skew 0.943 ns among the four instances, latest at
+``u_linker2``) and at 1.477 to 1.780 ns at the fast one (skew 0.304 ns). The
+partition's SDC sets a source latency of 4.6631 ns, the slow mean, which drops
+out of all checks and only puts its times on the top's scale. The uncertainty
+is the top's. Functional mode:
 
 ===================  ====  ===============  ===============  ==================
 inputs               bits  max delay (ns)   min delay (ns)   max transition (ns)
 ===================  ====  ===============  ===============  ==================
-``cand_data``        272   8.592            0.998            3.048
-``cand_tag``         6     4.197            1.135            0.431
-``seed_valid``       1     5.057            1.248            0.248
-``seed_index``       5     4.804            1.169            0.669
-``seed_drift``       10    5.127            1.170            0.615
-``seed_arrival``     9     5.089            1.167            0.633
-``seed_window``      32    6.855            1.191            1.726
-``seed_offset``      32    6.068            1.114            0.621
-``cfg_valid``        1     5.977            1.190            0.260
-``cfg_select``       1     7.242            1.128            0.252
-``cfg_data``         32    7.433            1.097            1.618
-``rst_n``            1     6.400            1.077            0.409
+``cand_data``        272   8.883            0.932            3.330
+``cand_tag``         6     4.626            0.993            0.281
+``seed_valid``       1     4.987            1.308            0.225
+``seed_index``       5     5.065            1.259            0.708
+``seed_drift``       10    5.085            1.250            0.586
+``seed_arrival``     9     5.378            1.285            0.712
+``seed_window``      32    6.675            1.269            0.566
+``seed_offset``      32    6.120            1.106            0.665
+``cfg_valid``        1     6.333            1.231            0.254
+``cfg_select``       1     7.386            1.222            0.247
+``cfg_data``         32    7.880            1.202            1.721
+``rst_n``            1     7.551            1.055            0.402
 ===================  ====  ===============  ===============  ==================
 
 ===================  ====  ===============  ===============  ==================
 outputs              bits  max delay (ns)   min delay (ns)   max load (pF)
 ===================  ====  ===============  ===============  ==================
-``trk_valid``        1     2.719            -0.693           0.0148
-``trk_index``        5     -0.155           -0.756           0.0184
-``trk_time``         14    -0.458           -0.757           0.0255
-``trk_mask``         4     5.282            -0.759           0.0199
-``trk_refit``        1     -0.603           -0.731           0.0230
-``trk_lr``           4     -0.447           -0.845           0.0261
-``trk_key_index``    20    5.450            -0.911           0.0745
-``trk_key_tag``      24    5.362            -0.868           0.0899
+``trk_valid``        1     3.530            -0.676           0.0116
+``trk_index``        5     1.059            -0.796           0.0440
+``trk_time``         14    1.260            -0.834           0.0476
+``trk_mask``         4     5.638            -0.876           0.0279
+``trk_refit``        1     1.086            -0.787           0.0193
+``trk_lr``           4     1.103            -0.788           0.0251
+``trk_key_index``    20    5.642            -0.957           0.0739
+``trk_key_tag``      24    5.671            -0.914           0.1393
 ===================  ====  ===============  ===============  ==================
 
-An output budget below zero means that the top clocks the capturing register
-later than the partition's ``clk`` pin by more than the path outside the pin
-takes. In shift mode the data ports have the same budgets, and the scan ports
-take ``scan_en`` 30.510 and 2.624 ns, ``scan_in`` 29.119 and 1.183 ns and
-``scan_out`` 23.291 and -0.507 ns (maximum and minimum). In func the top times
-no path through the scan ports, and in neither mode a path through
-``test_mode``. These keep the budgets of the partition's constraints
+A minimum output budget below zero means that the top clocks the capturing
+register later than the partition's ``clk`` pin by more than the shortest path
+outside the pin takes. In shift mode the data ports have the same budgets, and
+the scan ports take ``scan_en`` 30.694 and 2.529 ns, ``scan_in`` 29.204 and
+1.277 ns and ``scan_out`` 24.487 and -0.706 ns (maximum and minimum). In func
+the top times no path through the scan ports, and in neither mode a path
+through ``test_mode``. These keep the budgets of the partition's constraints
 (``constraints/tlk_linker.sdc``) of 70% of the period, 6.73 ns in func and
 28 ns in shift, with a minimum of 0.15 ns at inputs and 0 ns at outputs.
 
@@ -360,7 +373,7 @@ The block has 39 mux-D chains. ``scan_in[n]`` feeds chain ``n``, which ends at
 ``scan_out[n]``. Chains 0 to 10 hold the top's 10,449 flops, and chains
 ``11 + 7q`` to ``17 + 7q`` run straight through partition ``q`` with no top
 flop on them. No chain inverts its data. The lengths, from
-``tlk_top_scan_chains.csv`` of the hand-off run on layout J, are:
+``tlk_top_scan_chains.csv`` of the hand-off run on layout R, are:
 
 ================================  ====================================  ======
 chains                            flops of                              length
@@ -371,9 +384,9 @@ chains                            flops of                              length
 ``13 + 7q`` to ``17 + 7q``        partition ``q``, its chains 2 to 6    946
 ================================  ====================================  ======
 
-A full load takes 950 shift cycles. On layout J all 39 chains shift through
+A full load takes 950 shift cycles. On layout R all 39 chains shift through
 their traced lengths in the scan shift simulation of the routed netlists (run
-record *Top sign-off*).
+record *Top closure*).
 
 ``test_mode`` is held at 1 for the whole scan test. It keeps both ports of each
 SRAM deselected, clears the quadrant enables and ignores enable writes. Table
@@ -382,9 +395,9 @@ is sent in test mode. With ``scan_en`` at 1 the chains shift on ``clk`` at up
 to 25 MHz (40 ns). The shift mode's constraints time shift and capture at 40 ns
 with ``test_mode`` at 1. Capture at 104 MHz with ``test_mode`` at 1 is not
 timed. ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have the west
-pins' budget of half the period, 20 ns in shift. On layout J, shift meets setup
-with 7.552 ns to spare in the flat timing, and hold is met in all modes (run
-record *Top sign-off*).
+pins' budget of half the period, 20 ns in shift. On layout R, shift meets setup
+with 7.022 ns to spare in the flat timing, and sign-off meets hold in every mode
+(run record *Top closure*).
 
 Each ``scan_out`` is its chain's output ANDed with ``scan_en`` at the pin, so
 it is held at 0 whenever ``scan_en`` is 0, in all three modes. The path from
@@ -409,7 +422,7 @@ port 1 while port 0 writes each background. A run goes as follows:
    1 starts the run. ``bist_start`` is ignored in the reset's cycles ``f`` to
    ``r + 3`` and outside BIST mode.
 3. Wait for ``bist_done``. It rises 12,303 cycles after the start (bench run
-   ``bist``, in the sign-off run of layout J and on the gate-level netlist),
+   ``bist``, in the sign-off run of layout R and on the gate-level netlist),
    about 118 us at 104 MHz, and stays at 1 until reset.
 4. Read ``bist_fail[7:0]``. Each bit is sticky and valid once ``bist_done`` is
    1.
@@ -444,14 +457,18 @@ The block runs on one supply pair, ``VDD`` and ``VSS``, at 1.8 V. Its supply
 pins are met4 straps 1.6 um wide that run to the north and south die edges,
 where the chip's grid meets the strip. Each net has a strap every 27.6 um, so
 199 ``VDD`` and 200 ``VSS`` straps reach each of the two edges, and 14 and 13
-of them cross the full height (top layout settings and abstract of layout J).
-Inside, met5 straps 3.2 um wide at a pitch of 173.4 um join the met4 straps to
-the SRAMs and the partitions, and 8 um met5 straps just inside each partition's
-north and south edges carry the current in over its whole width.
+of them cross the full height (top layout settings and abstract of layout R).
+Inside, met5 straps 3.2 um wide at a pitch of 173.4 um, the first 55 um from
+the core's edge, join the met4 straps to the SRAMs and the partitions. A
+``VDD`` and a ``VSS`` met5 strap 8 um wide just inside each partition's north
+and south edges carry the current in over its whole width, and all four are
+drawn over every partition. The regular straps start at 55 um because at 40 um
+the south ``VDD`` edge strap overlapped a regular ``VSS`` strap and the grid
+generator left it out (top layout settings).
 
 Sign-off's static IR analysis feeds each supply at 64 points, 173.4 um apart
 along its northernmost and southernmost full-width met5 strap. These straps lie
-at y = 137.58 and 1,177.98 um for ``VDD`` and at y = 50.88 and 1,264.68 um for
+at y = 152.58 and 1,192.98 um for ``VDD`` and at y = 65.88 and 1,279.68 um for
 ``VSS`` (power sources in the top's sign-off configuration). The drop between
 the met4 edge pins and those straps is not in the figures. The 3% limit per
 rail is split into 2% (36 mV) for the top and 1% (18 mV) for the partition,
@@ -461,27 +478,26 @@ because the drops of the two levels add (limits of both levels, and
 ==============  ======  =================  =====  ==========================================  ===============================
 level           rail    static drop        limit  worst point                                 run
 ==============  ======  =================  =====  ==========================================  ===============================
-``tlk_top``     VDD     2.103% (37.9 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout J, open
-``tlk_top``     VSS     1.598% (28.8 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout J
+``tlk_top``     VDD     1.654% (29.8 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout R
+``tlk_top``     VSS     1.692% (30.4 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout R
 ``tlk_linker``  VDD     0.016% (0.29 mV)   1%                                                 partition sign-off
 ``tlk_linker``  VSS     0.0093% (0.17 mV)  1%                                                 partition sign-off
 ==============  ======  =================  =====  ==========================================  ===============================
 
-``VDD`` misses at the top because the grid generator leaves out the south
-``VDD`` edge strap over the partitions, where it overlaps a regular ``VSS``
-strap (run record *Top clock tree*). The partition figures are from its passing
+Both rails pass at both levels. The partition figures are from its passing
 sign-off run (run record *Partition back end: clock tree, routing and
 sign-off*).
 
-The block draws 413.2 mW in functional mode on the bench run ``workload`` at
-tt_025C_1v80 (sign-off run of layout J, run record *Top sign-off*). That figure
-counts each partition at the 54.7 mW of its sign-off run, of which 12.2 mW is
-in its clock network, and each SRAM at what its Liberty gives. For the IR
+The block draws 423.5 mW in functional mode on the bench run ``workload`` at
+tt_025C_1v80 (sign-off run of layout R, run record *Top closure*), 29.4 mW of
+it in the top's clock network. That figure counts each partition at the
+54.7 mW of its sign-off run, of which 12.2 mW is in its clock network, and
+each SRAM at what its Liberty gives. For the IR
 analysis each SRAM is taken at 5 mW (power of the macro in the top's sign-off
 configuration). The activity comes from a simulation without cell delays, so
 glitch power is left out, and both power and IR drop are estimates. No run
 gives supply currents. At 1.8 V the functional power corresponds to about
-230 mA. Power in shift and BIST mode was not measured.
+235 mA. Power in shift and BIST mode was not measured.
 
 SRAM timing view
 ----------------
@@ -492,9 +508,9 @@ sign-off, in the flat timing and in the top's hand-off Liberty. To stand for
 the missing corners, the top's constraints derate the macro's cell delays by
 10% each way (0.90 early, 1.10 late) in place of the 5% of the other cells
 (``constraints/tlk_top.sdc``). Timing figures through an SRAM are therefore
-estimates. On layout J the functional SRAM paths (read address, read data and
-configuration writes) keep 1.909 ns of setup slack at the slow corner against
-the 0.5 ns required (``make check-flat``, run record *Top sign-off*). The kit's
+estimates. On layout R the functional SRAM paths (read address, read data and
+configuration writes) keep 1.446 ns of setup slack at the slow corner against
+the 0.5 ns required (``make check-flat``, run record *Top closure*). The kit's
 Liberty gives the macro's address and mask pins a 0.04 ns transition limit that
 no kit cell meets. The constraints hold them to the 1.5 ns design limit
 instead, and sign-off excepts them.
@@ -502,35 +518,34 @@ instead, and sign-off excepts them.
 Open items
 ----------
 
-The sign-off run of layout J passes timing (setup +0.058 ns and hold +0.003 ns
-over all modes and corners), lvs and routing. These items stay open and are
-listed with their figures in ``signoff/pending``. The figures are from the
-sign-off run of layout J and the checks of the same layout in run record *Top
-sign-off*.
+The sign-off run of layout R passes timing (setup +0.142 ns and hold
++0.052 ns over all modes and corners), IR drop, DRC, lvs and routing. Its
+verdict stays open on four checks, and the project's own checks add one
+item. All five are listed with their figures among sign-off's pending items.
+The figures are from the sign-off run of layout R and the checks of the same
+layout in run record *Top closure*.
 
 ==================  ==============================================================  ==========================
-item                figure on layout J                                              limit
+item                figure on layout R                                              limit
 ==================  ==============================================================  ==========================
-antenna             6 data nets on met5 over the ratio, worst ``net40429`` into     no violation
-                    merge slice 3's history at 17,807 against 3,236, next
-                    ``g_quadrant[0].u_command_pipe._002_`` at 8,876 against 2,970
-clock-pin slew      413 ps at tt_025C_1v80, 5,113 of 10,449 register clock pins     150 ps
-                    over
-port skew, shift    1.249 ns at ss_100C_1v60, 33 registers over (quadrant 2's       1.2 ns
-                    station configuration registers)
-electrical          741 slew and 116 capacitance misses at ss_100C_1v60, worst      the pins' limits
-                    ``u_linker1/scan_out[6]`` at 3.69 ns against 0.75 ns and a
-                    repair buffer at 633 fF
-static IR drop      ``VDD`` 2.10% (37.9 mV) in the middle of ``u_linker2``          2%
+antenna             49 data nets on met5 over the ratio, worst ``_2543_`` into      no violation
+                    ``load_slew43438`` at 11,932 against 2,778
+clock-pin slew      245 ps at tt_025C_1v80, 327 of 10,449 register clock pins       150 ps
+                    over, worst in quadrant 3's offset collar
+electrical          893 slew and 146 capacitance misses at ss_100C_1v60, worst      the pins' limits
+                    ``u_linker1/scan_out[4]`` at 4.76 ns against 0.75 ns and
+                    260 fF against 81 fF
 die area            7,362,232 um2 (5,535.18 x 1,330.08 um)                          6,100,000 um2
-hold-fix share      2.79% of the top's standard-cell area (2,304 cells,             under 2%
-                    15,675 um2), partition 0.24%
-DRC rule m4.7       one met4 hole under 0.2 um2 at (2,771.96, 963.14) in the route  no violation
-                    of ``net39821``, in the channel between S1 and S2
+hold-fix share      3.28% of the top's standard-cell area (2,707 cells,             under 2%
+                    19,291 um2), partition 0.24%
 ==================  ==============================================================  ==========================
 
-Beyond that list, the partition's functional hand-off SDC reads back at
--0.027 ns of setup on the partition layout (see Hand-off views). Sign-off did not
-check metal density, and it takes the SRAMs' layouts as the kit's black
-boxes. Supply currents, power in shift and BIST mode and the SRAM timing at
-the slow and fast corners were not measured.
+Most of the hold-fix cells pad the merge's inputs from the partitions, whose
+clock pins stand 0.74 ns ahead of the top's registers. Flat timing of both
+levels passes in every mode and corner (setup +0.009 ns, hold +0.052 ns).
+
+Beyond that list, the functional hand-off SDC reads back at -0.122 ns of setup
+on the top and at -0.686 ns on the partition layout (see Hand-off views).
+Sign-off did not check metal density, and it takes the SRAMs' layouts as the
+kit's black boxes. Supply currents, power in shift and BIST mode and the SRAM
+timing at the slow and fast corners were not measured.

@@ -1,0 +1,55 @@
+Hand-off views of layout R
+==========================
+
+``make -j2 handoff-update`` built the hand-off views of both levels from the
+final layouts of commit 9532a5c (layout R of run record *Top closure*) in
+71 s of wall time, three threads a session, and copied the small views into
+``handoff/``. Each Liberty view was written in a session of its own corner.
+A second clean run of the same scripts on layout J gave byte-identical
+views, and both sign-off configurations now hold the committed views equal to
+the rebuilt ones (``rebuilt``: 10 of 10 items for the partition, 11 of 11
+for the top, in the recorded runs).
+
+The large views are built and not committed:
+
+=======================================  ===========  ================================================================
+view                                           bytes  sha256
+=======================================  ===========  ================================================================
+tlk_linker/parasitics/ff_n40C_1v95.spef   59,925,535  5405abdc85a8c119ca4af984fa87be54af4d6ab1cdc6f3089900f42db6729a03
+tlk_linker/parasitics/ss_100C_1v60.spef   63,304,870  fea3ea837f53cac13e51c54cc5122276f8dd75a0328473b8fdc8c05feadbf4a3
+tlk_linker/parasitics/tt_025C_1v80.spef   62,110,758  1161a6a2a28baa28f9d199720a63d5f1a726814c5e501bcc2f87e065580ab351
+tlk_linker/tlk_linker.gds                 48,235,234  37dfbd2fcac80ae89acb2974404177876fc2724513a8ee8910b06066da5f5417
+tlk_linker/tlk_linker.lvs.v               10,993,089  a91155932683761d0a3196e72db547fc4e64ca5c352ec34bbf89cfd3cc18f3ba
+tlk_linker/tlk_linker.v                    7,369,773  0b4103ce1da9a16c1b7093ec5f16d3fdd917bd55a41501a8d414486dc8c05bf5
+tlk_top/parasitics/ff_n40C_1v95.spef     139,968,670  80852bc2cf7c8ffca5dfe7e59b25809037ed26fdec79972a1698e254d08e1703
+tlk_top/parasitics/ss_100C_1v60.spef     156,344,758  ee37c829e6610e43aa2aaa2fc47b277ae4f1aeb5ac99bdb7290c707f5b58c611
+tlk_top/parasitics/tt_025C_1v80.spef     148,220,856  6d1b0157279fb6708e1a2fade9aa15f8c920ba056e8bd9698f9ab06c08b919a7
+tlk_top/tlk_top.gds                      185,187,716  9710ed20153a3e059a8e559dc73afd61e0292eac090cae33a4a8d1c7f68a54eb
+tlk_top/tlk_top.lvs.v                     34,497,411  c816216d875fc97ac4f63cce9e1e3ef210cbceb040c4c60b79312c65876129e9
+tlk_top/tlk_top.v                         20,704,987  a210aa0bffc9fbbd7c2543eeb30d4912896571d485fbea601586a38459ee8fe2
+=======================================  ===========  ================================================================
+
+Every written SDC is read back on its own level with the hand-off parasitics,
+setup at slow and hold at fast. The slack is reported and not judged:
+
+==========  =====  =================  ================
+level       mode   setup, slow (ns)   hold, fast (ns)
+==========  =====  =================  ================
+tlk_top     func   -0.122             +0.039
+tlk_top     shift  +6.881             +0.039
+tlk_top     bist   -0.122             +0.039
+tlk_linker  func   -0.686             +0.088
+tlk_linker  shift  +6.842             +0.110
+==========  =====  =================  ================
+
+Both setup misses come from the views' own assumptions, where sign-off and
+flat timing of the same layouts pass. The top's read-back times the
+partitions with their Liberty views and the SPEF of the hand-off extraction,
+which reads some long nets slower than sign-off's. The partition's misses
+lie on ``trk_key_tag`` and ``trk_key_index`` outputs (worst
+``trk_key_tag[0]``, -0.69 ns): each port's budget is the worst instance's
+required time measured on the routed top, with that instance's wire lumped
+as a load at the port. Flat timing of both levels passes the same paths by
+0.009 ns (run record *Top closure*). An integrator who hardens the partition
+again against these budgets must expect to close those outputs with some
+margin beyond the budget.

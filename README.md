@@ -78,9 +78,8 @@ the RTL, runs the four-state, scan-shift and gate-level BIST simulations and
 the partition's own bench at its pins (`make sim-linker`), and runs the
 sign-off groups lock, design, bench, coverage and mutants on both levels.
 Stages redo only when the content of their inputs changes. From a clean
-checkout it took 2,492 s at commit 58c831f, most of it in the top's detailed
-routing, which the tighter clock tree of layout R makes about 27 minutes
-longer (run record *Top closure*).
+checkout of v1.0 (commit 9532a5c) it took 3,988 s, most of it in the top's
+detailed routing (run record *Release 1.0*).
 CI also runs `make formal-mutants`, the proofs that the three surviving
 mutants of the top change no output.
 

@@ -15,10 +15,11 @@ removal, memory BIST and scan.
 
 The design is **not signed off**. The partition `tlk_linker` gives SIGNOFF
 PASS on its own (`runs/signoff.csv`). The top level `tlk_top` is routed and
-streamed to GDS from layout R; its whole sign-off run (SIGNOFF OPEN) passes timing in every
-mode, IR, DRC, lvs and routing, and leaves antenna, clock-pin slew, the
-electrical limits and the area goal open (`runs/top_closure.rst`). Of the
-project's own checks, the top's hold-buffer share stays open. Every miss stands in `signoff/pending` with its figure and
+streamed to GDS from layout R; its whole sign-off run gives SIGNOFF OPEN:
+it passes timing in every mode, IR, DRC, lvs and routing, and leaves
+antenna, clock-pin slew, the electrical limits and the area goal open
+(`runs/top_closure.rst`). Of the project's own checks, the top's hold-buffer
+share stays open. Every miss stands in `signoff/pending` with its figure and
 cause. The RTL is frozen at commit c7ecd43.
 
 ## Targets and results
@@ -45,9 +46,26 @@ cause. The RTL is frozen at commit c7ecd43.
 | clock-pin slew | 150 ps at the typical corner | partition met; top 245 ps, 327 of 10,449 pins over (open) | sign-off `clocks` |
 | slew and capacitance | the cells' and views' limits | partition met; top 893 slew and 146 capacitance misses at ss (open) | sign-off `electrical` |
 
-Every SRAM timing figure rests on the macro's typical-only Liberty view with
-a 10% derate, so it is an estimate. The outline is 5,535.18 x 1,330.08 um
+The figures of layout R and of the partition come from runs at commit
+9532a5c, tagged v1.0, whose clean rebuild gave the same final layout (run
+record *Release 1.0*). Every SRAM timing figure rests on the macro's
+typical-only Liberty view with a 10% derate, so it is an estimate. The outline is 5,535.18 x 1,330.08 um
 for the top and 581.44 x 878.56 um for the partition.
+
+## Release 1.0
+
+Bidarka-TLK 1.0 is tag `v1.0`, commit 9532a5c. From a clean checkout of it,
+`make ci` passed in 3,994 s and `make handoff` rebuilt all 33 hand-off views
+with the recorded checksums. `make signoff` gave SIGNOFF PASS for the
+partition and SIGNOFF FAIL for the top, whose only failing check beyond the
+four open items was `record`: the tag's `runs/signoff.csv` still held layout
+J's figures, and layout R's were committed after the tag. `signoff run
+--release` gives SIGNOFF PASS for the partition and SIGNOFF FAIL for the
+top, on antenna, clock-pin slew, the electrical limits, the area goal and
+that record. The project's own checks all pass except the top's hold-buffer
+share (3.28%). The release is therefore not signed off. Run record *Release
+1.0* gives the verdicts and the two figures that the tag's documents had
+wrong (the top's IR drop and the integration notes' layout).
 
 ## Documents
 

@@ -55,9 +55,9 @@ for the top and 581.44 x 878.56 um for the partition.
 ## Release 1.0
 
 Bidarka-TLK 1.0 is tag `v1.0`, commit 9532a5c. From a clean checkout of it,
-`.ci/run` passed in 3,994 s and `make handoff` rebuilt all 33 hand-off views
-with the recorded checksums. `make signoff` gave SIGNOFF PASS for the
-partition and SIGNOFF FAIL for the top, whose only failing check beyond the
+`.ci/run` passed in 3,994 s. `make signoff` built all 33 hand-off views
+with the recorded checksums (so `make handoff` had nothing left to do),
+gave the same layouts, and gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose only failing check beyond the
 four open items was `record`: the tag's `runs/signoff.csv` still held layout
 J's figures, and layout R's were committed after the tag. `signoff run
 --release` gives SIGNOFF PASS for the partition and SIGNOFF FAIL for the

@@ -181,7 +181,10 @@ bench runs are named by their ``+test`` argument.
        did not route (4,374 markers at the S2-P2 channel mouth). The
        quarter-tap tree built to a sink slew of 0.25 ns at slow (0.2 ns
        behind clock gates), with the blocks kept off the weak delay cells,
-       routes and leaves 327 pins over at 245 ps. Open.
+       routes and leaves 327 pins over at 245 ps. Layout S moved each leaf
+       buffer to the middle of its registers, which the builder had left
+       at the fences' edges; 25 pins stayed over at 154.1 ps, but S missed
+       setup in bist and was not kept. Open.
      - run records *Top clock tree*, *Top closure*
    * - C3
      - 832 slew and 121 capacitance misses at ss, the partitions'
@@ -189,8 +192,11 @@ bench runs are named by their ``+test`` argument.
      - medium
      - Repair of the limits on the global route (at any margin), a repeater
        plan at 1,000 um and repair on the routed database all flooded the
-       bands or left thousands of router markers. Open at 893 and 146,
-       worst on the partitions' ``scan_out`` pins.
+       bands or left thousands of router markers, and so did the router's
+       own routed repair loop. Held ``buf_12`` output buffers in the
+       partition (layout S) took its pins off the list, but S was not
+       kept. Open at 893 and 146, worst on the partitions' ``scan_out``
+       pins.
      - sign-off ``electrical``, run record *Top closure*
    * - C4
      - One shift end misses hold by 7.8 ps, and hold buffers are 2.79% of the
@@ -200,7 +206,9 @@ bench runs are named by their ``+test`` argument.
        tree's buffers now stand in their registers' fences (C5). Hold is met
        in every mode. The tighter tree of C2 took the hold-buffer share to
        3.28%, most of it at the merge's inputs from the partitions, whose
-       clock pins stand 0.74 ns ahead of the top's registers. Open.
+       clock pins stand 0.74 ns ahead of the top's registers. The leaf
+       move of layout S added about 600 hold cells, and the held port
+       buffers of S0 removed about 600 after routing. Open.
      - sign-off ``slack``, ``make check-hold-share``
    * - C5
      - VDD drops 2.11% because the south VDD edge strap is left out, and the
@@ -226,7 +234,9 @@ bench runs are named by their ``+test`` argument.
      - A diode beside every input on the trunk; sign-off reads the SRAM's
        run-time LEF with gate areas. Six data nets remained on layout J; the
        route of the tighter tree (C2) leaves 49, and diodes on the routed
-       database left router markers. Open.
+       database left router markers. Bridges, then diodes with every cell
+       locked, in the ECO stage left 8 nets on layout S at sign-off, which
+       was not kept for its setup miss in bist. Open.
      - sign-off ``antenna``, run record *Top closure*
    * - C8
      - Every repair on the routed top set the router off to thousands of

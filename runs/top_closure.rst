@@ -74,8 +74,9 @@ M     L2 without the hole rule                       14,500      124 after    st
                                                                  90)
 P     L2 with ``repair_design`` at no margin on      30,332      not run      stopped
       the global route (2,251 buffers)
-Q     L2 with repeaters every 1,000 um at placement  19,340      12,204 after stopped
-      (1,085 more buffers) and 0.5 ns setup margin               6 rounds (L2:
+Q     L2 with repeaters every 1,000 um at placement  19,340      12,204       stopped
+      (1,085 more buffers) and 0.5 ns setup margin               after 6
+                                                                 rounds (L2:
                                                                  1,326)
 R     L2 with the ECO stage below                    14,500      0 markers    kept
 ====  =============================================  ==========  ===========  =================
@@ -216,6 +217,124 @@ bist   slow    setup +0.009
 bist   fast    hold +0.052
 =====  ======  =============  ==========================================
 
+Layout S: held port buffers, leaf buffers at their loads, antenna rounds
+------------------------------------------------------------------------
+
+A later round took the open items of R on at their causes, read from R's
+sign-off database: the electrical misses by driver, the clock pins by leaf
+net, the antenna nets and the hold cells by the registers on either side.
+
+* Electrical. The partition's output buffers, placed as ``buf_4``, had been
+  sized down to ``clkbuf_1`` (81 fF) against the SDC's 10 fF, so its
+  ``scan_out`` and ``trk_`` pins could not drive the top's wires of 100 to
+  260 fF. Of R's 275 nets over 1.5 ns, 78 carry the input stage's
+  candidates to the four stations and most others cross the strip; their
+  routes are up to three times their bounding box, which follows the
+  global route's overflow of 14,500 tracks around the central stacks.
+* Clock slew. The tree builder places its buffers clear of every fence,
+  since they belong to none, so a merge slice's leaf buffer stood at the
+  fence's edge, 200 to 450 um from its registers. 375 leaf nets of R's
+  clock stage spanned over 250 um.
+* Hold cells. R's route holds 2,234; their chains pad 220 segment inputs,
+  204 ends of the merge's history shift and 111 paths out of the
+  partitions.
+
+Trials of the clock stage alone on R's placement (typical corner on
+placement wires, as above):
+
+============================================  =======  =======  ======  ======
+tree                                          over     over     leaf    clock
+                                              150 ps   130 ps   nets    cells
+                                                                over
+                                                                250 um
+============================================  =======  =======  ======  ======
+R's                                           34       334      375     2,232
+gated clusters at most 100 um                 69       149      418     3,021
+gated 60 um, taps 150 um                      114      167      618     3,782
+leaf buffers moved to their loads' middle     33       187      58      2,232
+the same, tap clusters at most 200 um         52       88       60      2,216
+the same, tap clusters at most 120 um         83       136      57      2,238
+============================================  =======  =======  ======  ======
+
+Moving each leaf buffer to the middle of its loads before legalising
+(1,069 buffers, 197,191 um in all) was taken into S; cluster limits were
+not, since they added cells and pins over 150 ps.
+
+Trials on R's routed database, each measured with the kit's max deck:
+
+=============================================  =========  ========  =======  =======
+ECO                                            slew/cap   setup     antenna  markers
+                                               misses,    slow      nets
+                                               ss         (ns)      (flow)
+=============================================  =========  ========  =======  =======
+R's ECO output, as it stands                   956 / 163  0.00      74       0
+the router's own routed repair loop,           1,089 /    -0.55     38       0
+three rounds (539 buffers in 421 nets)         143
+metal bridges only, full route                 942 / 159  -0.71     24       0
+bridges, then diodes with every cell locked    1,020 /    -0.74     14       0
+                                               158
+bridges and diodes inside the ECO stage on     --         -0.022    38       0
+R's route, then sizing and hold
+=============================================  =========  ========  =======  =======
+
+After the bridges, the worst path ran from partition 0 over the merge's
+cross-strip net of ``u_merge._0790_`` (681 fF) into slice 3, and setup lost
+0.7 ns. Inside the ECO stage, with sizing
+after the antenna rounds, setup came back to -0.022 ns.
+
+Layout S took the held ``buf_12`` output buffers (partition: final setup
++0.286 ns where R's had +0.003, hold +0.091 ns, 0 markers, 385,089 um2 of
+cells), the leaf buffers at their loads, and an ECO stage with a first
+round of repair, bridges and diodes, and a second round of repair, which
+also grew the clock buffers of slow register pins a step. S0 was S without
+the leaf move.
+
+=====================================  ==========  =========  ==========
+figure                                 R           S          S0
+=====================================  ==========  =========  ==========
+global route overflow (tracks)         14,500      13,610     17,048
+detailed route, 8 threads (s)          2,088       724        1,725
+router antenna nets after route        63          22         17
+hold cells after route                 2,234       2,823      1,611
+=====================================  ==========  =========  ==========
+
+S0's ECO stage was stopped, unfinished, when S had to be judged. Sign-off's
+slack, electrical, antenna and clocks groups on S (``signoff run --only``):
+
+=====================================  ==========  ===========  ===========
+figure                                 R           S, ECO       S, ECO
+                                       (recorded)  grows 14     grows 5
+                                                   buffers      (none that
+                                                                clocks an
+                                                                SRAM)
+=====================================  ==========  ===========  ===========
+worst setup (ns)                       +0.142      -0.232,      -0.190,
+                                                   bist         bist
+worst hold (ns)                        +0.052      +0.003       +0.0005
+antenna nets                           49          8            9
+clock pins over 150 ps, tt             327         25           57
+worst clock-pin slew, tt (ps)          245         154.1        251.3
+port skew, func, ss (ns, at most 0.5)  0.475       met          0.520
+slew / capacitance misses at ss        893 / 146   1,434 / 209  1,423 / 210
+worst slew at ss (ns)                  4.76        3.67         3.91
+hold-buffer share (own check)          3.28%       3.98%        --
+=====================================  ==========  ===========  ===========
+
+The partitions' pins left the electrical list, but the other misses grew in
+number. The setup miss is a table write in bist, from quadrant 3's command
+pipe into its offset SRAM's ``din0`` on the falling edge, which the ECO
+stage does not time: it reads the flow's SDC, and bist's paths into the
+collars are timed by sign-off only. Not growing the buffers that clock an
+SRAM did not mend it. S was not kept, and the partition's held buffers
+were taken back with it, so R stands with its own partition.
+
+What S showed for the next layout: the leaf move cuts the detailed route to
+a third and closes most clock pins, but adds about 600 hold cells, with
+chains in front of 322 history-shift ends where R had 204 and of 362
+segment inputs where R had 220; without it (S0) the held port buffers came
+with 623 fewer hold cells than R; and the ECO stage has to time bist as
+well as the flow's mode before it can take the antenna rounds.
+
 Not checked or left open
 ------------------------
 
@@ -226,3 +345,7 @@ Not checked or left open
   the registers' mean would cut the merge's hold cells, but was not routed.
 * Q, the repeater plan, was stopped before its route converged, so its
   effect on the electrical limits was not measured.
+* S's ECO stage and the partition built for it are not in the flow; S0's
+  ECO stage and sign-off were not run. The hold-cell counts of S and S0
+  are the route stage's, and the S columns come from sign-off groups run
+  alone, not a whole run.

@@ -11,7 +11,8 @@ step                                                       time        verdict
 ``.ci/run`` (``make ci``)                                  3,994 s     pass
 ``make signoff``                                           2,221 s     see below; make exits 2
 ``make handoff``                                           1 s         33 views, nothing left to build
-``signoff run signoff/tlk_linker.toml --release``          about 740 s     SIGNOFF PASS
+``signoff run signoff/tlk_linker.toml --release``          about 740   SIGNOFF PASS
+                                                           s
 ``signoff run signoff/tlk_top.toml --release``             1,419 s     SIGNOFF FAIL
 =========================================================  ==========  ================================
 

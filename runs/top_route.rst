@@ -100,9 +100,9 @@ floorplan (north band, south band, channel)    netlist   overflow    note
 240, 120, 40 um, 110 um of station rows        HIST 16   11,755      less room for the bus
 240, 120, 40 um                                HIST 27   17,129      south band full
 240, 150, 40 um                                HIST 27   7,963
-280, 150, 40 um                                HIST 27   8,127      more met2 overflow in channels
+280, 150, 40 um                                HIST 27   8,127       more met2 overflow in channels
 240, 150, 40 um, queues 60 um into channels    HIST 27   8,762
-240, 150, 43 um                                HIST 27   6,509      chosen
+240, 150, 43 um                                HIST 27   6,509       chosen
 =============================================  ========  ==========  ===========================
 
 The die grows from 5,528.28 x 1,199.52 um to the outline in the result
@@ -153,7 +153,7 @@ repair on the routed database                    markers   antenna nets   setup 
 none (as routed)                                 51        1,902          -2.81 ns
 timing on extracted wires, diodes, router        1,857     156            -2.23 ns
 diodes, router                                   2,762     177            -2.33 ns
-metal bridges, router                            7,182 in its second round, stopped
+metal bridges, router, stopped in round 2        7,182     --             --
 marker windows alone (``finish_route``)          39        1,902          -2.81 ns
 ===============================================  ========  =============  ==========
 

@@ -322,9 +322,10 @@ hold-buffer share (own check)          3.28%       3.98%        --
 
 The partitions' pins left the electrical list, but the other misses grew in
 number. The setup miss is a table write in bist, from quadrant 3's command
-pipe into its offset SRAM's ``din0`` on the falling edge, which the ECO
-stage does not time: it reads the flow's SDC, and bist's paths into the
-collars are timed by sign-off only. Not growing the buffers that clock an
+pipe into its offset SRAM's ``din0`` on the falling edge, through the
+collar as bist sets it. The flow's mode holds ``bist_en`` at 0, so no
+stage of the flow, the ECO stage included, times bist's paths; in func
+the same SRAM ends are not among the five worst. Not growing the buffers that clock an
 SRAM did not mend it. S was not kept, and the partition's held buffers
 were taken back with it, so R stands with its own partition.
 

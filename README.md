@@ -20,7 +20,10 @@ it passes timing in every mode, IR, DRC, lvs and routing, and leaves
 antenna, clock-pin slew, the electrical limits and the area goal open
 (`runs/top_closure.rst`). Of the project's own checks, the top's hold-buffer
 share stays open. Every miss stands in `signoff/pending` with its figure and
-cause. The RTL is frozen at commit c7ecd43.
+cause. A later layout, S, brought sign-off's antenna nets down to 8 and the
+clock pins over 150 ps to 25, but missed setup in bist by 0.19 ns, since the
+flow never times that mode, and was not kept (run record *Top closure*).
+The RTL is frozen at commit c7ecd43.
 
 ## Targets and results
 

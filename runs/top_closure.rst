@@ -325,7 +325,10 @@ number. The setup miss is a table write in bist, from quadrant 3's command
 pipe into its offset SRAM's ``din0`` on the falling edge, through the
 collar as bist sets it. The flow's mode holds ``bist_en`` at 0, so no
 stage of the flow, the ECO stage included, times bist's paths; in func
-the same SRAM ends are not among the five worst. Not growing the buffers that clock an
+the same SRAM ends are not among the five worst. Timed afterwards on S's
+final database with bist's constraints and the kit's max deck, the ends
+read -0.37 ns, and sizing alone (one cell up) took them to +0.09 ns in that
+session; the layout was not rerouted or signed off so. Not growing the buffers that clock an
 SRAM did not mend it. S was not kept, and the partition's held buffers
 were taken back with it, so R stands with its own partition.
 

@@ -94,6 +94,6 @@ set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # placement
-set output_buffer sky130_fd_sc_hd__buf_4
+set output_buffer sky130_fd_sc_hd__buf_12
 set place_density 0.74
 set place_seed [flow_env FLOW_SEED 1]

@@ -204,6 +204,51 @@ foreach inst [$top_block getInsts] {
   }
 }
 puts "tree buffers joined to their loads' groups: $joined"
+
+# The builder places its buffers clear of every fence, since they belong to
+# none, so a leaf buffer of a fenced block stood at the fence's edge, up to
+# 450 um from its registers (layout R: 0.25 ns at typical on the merge's
+# history leaves). Each buffer that drives only clock pins now starts from
+# the middle of its loads, and legalising finds it a site there.
+set centred 0
+set moved_um 0.0
+foreach inst [$top_block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      set leaf 0
+      break
+    }
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$leaf || ![llength $xs]} {
+    continue
+  }
+  set x [expr {round([mean $xs] - [[$inst getMaster] getWidth] / 2)}]
+  set y [expr {round([mean $ys] - [[$inst getMaster] getHeight] / 2)}]
+  lassign [$inst getLocation] x0 y0
+  set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double([flow_dbu 1.0])}]
+  if {$distance > $clock_leaf_recentre} {
+    $inst setLocation $x $y
+    incr centred
+    set moved_um [expr {$moved_um + $distance}]
+  }
+}
+puts [format "leaf buffers moved to the middle of their loads: %d, %.0f um in all" $centred $moved_um]
 flow_legalise
 estimate_parasitics -placement
 

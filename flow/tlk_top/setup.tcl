@@ -183,6 +183,9 @@ set clock_max_slew 0.5
 # Trees behind clock gates get the tighter figure, because their registers
 # spread along the strip and their branches came out slowest.
 set clock_sink_slew 0.25
+# A leaf buffer more than this far from the middle of its loads is moved there
+# before legalising (microns).
+set clock_leaf_recentre 20.0
 set clock_gated_sink_slew 0.2
 set hold_margin 0.05
 set repair_corners {slow fast}

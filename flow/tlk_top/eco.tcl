@@ -219,60 +219,162 @@ puts "hold ends missed before: [dict size $hold_before]"
 set antennas_before [check_antennas -report_file $out/reports/antenna.before.rpt]
 set antenna_nets_before [eco_report_nets $out/reports/antenna.before.rpt]
 eco_lap before
-
-# slew, capacitance and hold repair
 remove_fillers
 set original [eco_snapshot]
-global_route -start_incremental -allow_congestion
 
-# Slew and capacitance are repaired here only when few pins miss. With 690
-# buffers in 596 nets the router's first pass left 13,000 markers, which the
-# small windows of finish_route could not clear.
+# Clock buffers whose register pins come out slow on the routed wires grow
+# a step. Sign-off holds these pins to 150 ps at typical, about 0.23 ns at
+# ss with this tree.
+set eco_clock_pin_slew 0.23
+set eco_clock_steps {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+proc eco_grow_clock_buffers {} {
+  set grown {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::eco_clock_pin_slew} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[dict exists $::eco_clock_steps $master] && [$driver getName] ni $grown} {
+        $driver swapMaster [[ord::get_db] findMaster [dict get $::eco_clock_steps $master]]
+        $driver setPlacementStatus PLACED
+        lappend grown [$driver getName]
+      }
+    }
+  }
+  puts "clock buffers grown for pin slew: [llength $grown] {$grown}"
+}
+
+# One round of repair: slew and capacitance where few pins miss, setup by
+# sizing, hold on the ends that miss, then the touched nets rerouted.
+proc eco_repair_round {tag grow_clocks} {
+  set before [eco_snapshot]
+  global_route -start_incremental -allow_congestion
+  if {$grow_clocks} {
+    eco_grow_clock_buffers
+  }
+
+  # Slew and capacitance are repaired here only when few pins miss. With
+  # 690 buffers in 596 nets the router's first pass left 13,000 markers,
+  # which the small windows of finish_route could not clear.
+  set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "$tag: slew and capacitance misses: $design_misses"
+  if {$design_misses <= $::eco_design_max} {
+    repair_design
+    eco_lap "$tag design repair"
+  }
+
+  # Sizing keeps every net as it is routed, where buffers and rebuilt logic
+  # had the repair's own timing end 2 ns worse and taken back.
+  repair_timing -setup -setup_margin $::eco_setup_margin -sequence size -skip_cell_moves -skip_placing_again
+  eco_lap "$tag setup repair"
+
+  # The flow's mode holds bist_en at 0, so bist's paths get a sizing pass of
+  # their own: on layout S a table write into an SRAM, through the collar,
+  # missed setup by 0.19 ns in bist alone.
+  set_case_analysis 1 [get_ports bist_en]
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $::eco_setup_margin -sequence size -skip_cell_moves -skip_placing_again
+  set_case_analysis 0 [get_ports bist_en]
+  unset_case_analysis [get_ports scan_en]
+  eco_lap "$tag bist setup repair"
+
+  # Only ends that miss are padded, to the margin. Without -hold_missed_only
+  # repair also pads ends that meet hold narrowly, 45 cells for one miss.
+  repair_timing -hold -hold_margin 0 -hold_beyond $::eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+  eco_lap "$tag hold repair"
+
+  # Repair can stop short of a few ends (RSZ-0064). Each one left gets a
+  # delay cell ahead of its pin.
+  set hold_left [eco_hold_ends $::repair_corners 0.0]
+  puts "$tag: hold ends left by repair: [dict size $hold_left]"
+  dict for {name pin} $hold_left {
+    insert_buffer -buffer_cell $::hold_delay_cell -load_pins $pin \
+      -buffer_name hold_end -net_name hold_end
+  }
+
+  eco_legalise $before
+  set touched [eco_reroute $before $tag]
+  set markers [finish_route]
+  eco_lap "$tag finish route"
+
+  # What the small windows leave goes to the router's full passes, which
+  # closed each antenna round's route.
+  if {$markers > 0} {
+    puts "$tag: $markers markers after the small windows"
+    detailed_route -output_drc $::out/reports/$tag.full.drc.rpt -verbose 1
+    set markers [finish_route]
+    eco_lap "$tag full route"
+  }
+  puts "$tag: markers left: $markers"
+  return [list $markers [dict keys $touched]]
+}
+
+# Antennas left by the route: bridges, which move no cell, then diodes
+# with every routed cell locked, each with the router's full passes. Nets
+# that stay over the ratio run over the blocks, far from any row.
+proc eco_antenna_round {} {
+  repair_antennas $::diode_cell -jumper_only -ratio_margin $::eco_antenna_margin
+  detailed_route -output_drc $::out/reports/bridges.drc.rpt -verbose 1
+  eco_lap "antenna bridges"
+  set bridged [check_antennas -report_file $::out/reports/antenna.bridges.rpt]
+  if {$bridged > 0} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    repair_antennas $::diode_cell -diode_only -ratio_margin $::eco_antenna_margin
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    detailed_placement
+    check_placement -verbose
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_connect
+    detailed_route -output_drc $::out/reports/diodes.drc.rpt -verbose 1
+    eco_lap "antenna diodes"
+  }
+  set markers [finish_route]
+  set left [check_antennas -report_file $::out/reports/antenna.diodes.rpt]
+  puts "antenna nets after bridges $bridged, after diodes $left, markers left: $markers"
+  return $markers
+}
+
 set eco_design_max 60
-set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "slew and capacitance misses: $design_misses"
-if {$design_misses <= $eco_design_max} {
-  repair_design
-  eco_lap "design repair"
-}
-
-# Setup ends that miss on the kit's parasitics get bigger or smaller cells
-# only. Sizing keeps every net as it is routed, where buffers and rebuilt
-# logic had the repair's own timing end 2 ns worse and taken back.
 set eco_setup_margin 0.05
-repair_timing -setup -setup_margin $eco_setup_margin -sequence size -skip_cell_moves -skip_placing_again
-eco_lap "setup repair"
-
-# Only ends that miss are padded, to the margin. Without -hold_missed_only
-# repair also pads ends that meet hold narrowly, 45 cells for one miss.
 set eco_hold_margin 0.02
-repair_timing -hold -hold_margin 0 -hold_beyond $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
-eco_lap "hold repair"
-
-# Repair can stop short of a few ends (RSZ-0064). Each one left gets a
-# delay cell ahead of its pin.
+set eco_antenna_margin 10
 set hold_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
-set hold_left [eco_hold_ends $repair_corners 0.0]
-puts "hold ends left by repair: [dict size $hold_left]"
-dict for {name pin} $hold_left {
-  insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin \
-    -buffer_name hold_end -net_name hold_end
+
+# Repair, then the antennas, then repair again for what the antenna
+# rounds cost: on layout R's routed database the rounds took the router's
+# antenna count from 63 nets to 28 and setup from -0.505 to -0.511 ns.
+lassign [eco_repair_round repair 1] markers rerouted
+if {$markers == 0 && [check_antennas -report_file $out/reports/antenna.repair.rpt] > 0} {
+  set markers [eco_antenna_round]
+  if {$markers == 0} {
+    eco_extract
+    flow_report_corners eco.antennas $repair_corners
+    set antenna_nets_before [eco_report_nets $out/reports/antenna.diodes.rpt]
+    lassign [eco_repair_round again 0] markers rerouted
+
+    # Antennas on the nets that this round rerouted are counted, not
+    # repaired. Diodes beside the pins of five such nets, legalised into the
+    # routed rows, left nine nets over the ratio and markers that
+    # finish_route took minutes to clear.
+    check_antennas -report_file $out/reports/antenna.again.rpt
+    set antenna_nets [eco_new_antennas $out/reports/antenna.again.rpt $antenna_nets_before $rerouted]
+    puts "new antenna violations: [llength $antenna_nets] {$antenna_nets}"
+  }
 }
-
-eco_legalise $original
-set touched [eco_reroute $original hold]
-
-# Antennas on the rerouted nets are counted, not repaired. Diodes beside
-# the pins of five such nets, legalised into the routed rows, left nine
-# nets over the ratio and markers that finish_route took minutes to clear.
-check_antennas -report_file $out/reports/antenna.hold.rpt
-set antenna_nets [eco_new_antennas $out/reports/antenna.hold.rpt $antenna_nets_before [dict keys $touched]]
-puts "new antenna violations: [llength $antenna_nets] {$antenna_nets}"
-
-# last markers
-set markers [finish_route]
-eco_lap "finish route"
-puts "markers left: $markers"
 set antennas_after [check_antennas -report_file $out/reports/antenna.rpt]
 
 # after

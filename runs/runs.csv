@@ -50,7 +50,7 @@ top-n,56846eb,tlk_top,detailed route,-0.194,-0.237,0.063,10492,0,,,"l2 with layo
 top-m,56846eb,tlk_top,detailed route,,,,14500,124,,,"l2 without the hole rule; 124 markers after 25 rounds where l2 had 60 to 90; stopped"
 top-p,56846eb,tlk_top,global route,-3.620,-116.656,-0.004,30332,,,,"l2 with repair_design at no margin on the global route (2,251 buffers); stopped"
 top-q,56846eb,tlk_top,detailed route,0.107,0,-0.096,19340,12204,,,"l2 with repeaters every 1,000 um at placement (1,085 more buffers) and 0.5 ns setup margin; 12,204 markers after 6 rounds; stopped"
-top-r,9532a5c,tlk_top,sign-off,0.142,0,0.052,14500,0,588479,,"l2 with the ECO stage on the kit's extraction decks and sizing alone (34 cells) and test_mode's sampled copy held at 0 in func and bist; SIGNOFF OPEN (antenna 49 nets, clocks 327 pins, electrical 893/146, area goal); the layout that stands"
+top-r,9532a5c,tlk_top,sign-off,0.142,0,0.052,14500,0,588479,,"l2 with the ECO stage on the kit's extraction decks and sizing alone (34 cells) and test_mode's sampled copy held at 0 in func and bist; SIGNOFF OPEN (antenna 49 nets, clocks 327 pins, electrical 893/146, area goal); stood until layout T"
 eco-rrt,4cc5517,tlk_top,eco trial,-0.55,-5.77,,,0,,,"on R's routed database: the router's own routed repair loop, three rounds, 539 buffers in 421 nets; slew/cap misses 956/163 to 1,089/143 (kit's max deck), 38 antenna nets; not kept"
 eco-bridges,4cc5517,tlk_top,eco trial,-0.71,-7.89,,,0,,,"on R's ECO output: metal bridges for antennas and the full route; flow's antenna count 74 to 24; not kept"
 eco-diodes,4cc5517,tlk_top,eco trial,-0.74,-8.42,,,0,,,"bridges, then diodes with every cell locked; antenna count 14; not kept"
@@ -58,3 +58,7 @@ eco-antenna-r,4cc5517,tlk_top,eco trial,-0.022,,0.041,,0,,,"antenna rounds insid
 top-s,4cc5517,tlk_top,sign-off groups,-0.232,,0.003,13610,0,,,"held buf_12 partition outputs, leaf buffers at their loads, ECO with antenna rounds and 14 clock buffers grown; antenna 8 nets, clocks 25 pins (154.1 ps), electrical 1,434/209, hold share 3.98%; bist setup miss; not kept"
 top-s3,4cc5517,tlk_top,sign-off groups,-0.190,,0.0005,13610,0,,,"S with no grown buffer that clocks an SRAM (5 grown); antenna 9, clocks 57 pins (251.3 ps), func port skew 0.520 ns, electrical 1,423/210; bist setup miss; not kept"
 top-s0,4cc5517,tlk_top,detailed route,0.788,0,-0.450,17048,0,,,"S without the leaf move; 1,611 hold cells after route (R 2,234); detailed route 1,725 s; ECO stopped unfinished"
+top-u,4cc5517,tlk_top,eco,,,,13610,12,,,"T with two passes of clock-buffer growth at 0.21 ns in the ECO stage; 12 router markers left after the full passes; stopped"
+top-v,4cc5517,tlk_top,sign-off groups,,,-0.081,13069,0,,,"T with drivers over 0.18 ns at ss on placement wires grown in the clock stage (14); hold miss at ss from seg_data, 1,667 slew misses; not kept"
+top-t,1e56829,tlk_top,sign-off,0.215,0,0.005,13610,0,587929,,"S with a bist sizing pass in each ECO round; SIGNOFF OPEN (antenna 8 nets, clocks 25 pins at 153.75 ps, electrical 1,333/204, area goal); hold share 3.98%; the layout that stands"
+linker-held,de682b1,tlk_linker,sign-off,0.229,0,0.095,,0,376805,,"output port buffers held at buf_12 (80); SIGNOFF PASS; 55.24 mW; IR 0.012% and 0.0096%"

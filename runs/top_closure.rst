@@ -6,7 +6,7 @@ IR, one m4.7 hole, six antenna nets and the electrical limits open. These
 runs took the tree, the grid, the router's rules and the ECO stage on in
 turn. Each layout ran from the floorplan at the Makefile's thread counts
 (four up to the tree, eight behind it); placement came out the same at four
-and eight threads. The layout that stands is R.
+and eight threads. The layout that stands is T (the last section).
 
 Clock tree to the sink slew
 ---------------------------
@@ -328,9 +328,8 @@ stage of the flow, the ECO stage included, times bist's paths; in func
 the same SRAM ends are not among the five worst. Timed afterwards on S's
 final database with bist's constraints and the kit's max deck, the ends
 read -0.37 ns, and sizing alone (one cell up) took them to +0.09 ns in that
-session; the layout was not rerouted or signed off so. Not growing the buffers that clock an
-SRAM did not mend it. S was not kept, and the partition's held buffers
-were taken back with it, so R stands with its own partition.
+session; the layout was not rerouted or signed off so. Not growing the
+buffers that clock an SRAM did not mend it. S was not kept as it stood.
 
 What S showed for the next layout: the leaf move cuts the detailed route to
 a third and closes most clock pins, but adds about 600 hold cells, with
@@ -339,17 +338,134 @@ segment inputs where R had 220; without it (S0) the held port buffers came
 with 623 fewer hold cells than R; and the ECO stage has to time bist as
 well as the flow's mode before it can take the antenna rounds.
 
+Layout T: bist in the ECO stage
+-------------------------------
+
+T is S with one more step in each repair round of the ECO stage: after
+sizing on the flow's mode, a second sizing pass with ``bist_en`` at 1 and
+``scan_en`` at 0, as bist sets them. The stage again grows every clock
+buffer whose register pins are over 0.23 ns at ss on the routed wires, a
+step (14 buffers on T). It takes S's route as it stands. Two
+variants of T failed:
+
+====  ===============================================  ===============================
+run   change against T                                 outcome
+====  ===============================================  ===============================
+U     two passes of buffer growth in the ECO stage,    12 router markers left after
+      at 0.21 ns                                       the full passes; stopped
+V     drivers of pins over 0.18 ns at ss on            hold -0.081 ns at ss from
+      placement wires grown in the clock stage (14),   ``seg_data`` into the input
+      then routed again                                stage, 21 ends; 1,667 slew
+                                                       misses; not kept
+====  ===============================================  ===============================
+
+The run of ``make final-top`` on the committed scripts reran T's ECO stage
+and gave the same final DEF (SHA-256 ``3c8b2a4b925499c2...``).
+
+Sign-off of layout T, recorded in ``runs/signoff.csv``, against R:
+
+=====================================  =================  =================
+figure                                 R                  T
+=====================================  =================  =================
+worst setup, every mode (ns)           +0.142             +0.215
+worst hold, every mode (ns)            +0.052             +0.005
+register clock pins over 150 ps, tt    327                25
+worst clock-pin slew, tt (ps)          245                153.75
+port skew, func, ss (ns, at most 0.5)  0.475              0.482
+port skew, shift, ss (ns, at most      0.727              0.846
+1.2)
+static IR drop VDD / VSS (%)           1.65 / 1.69        1.66 / 1.70
+power, workload at tt (mW)             423.5              421.5
+antenna nets                           49                 8
+slew / capacitance misses at ss        893 / 146          1,333 / 204
+worst slew at ss (ns)                  4.76 (partition    2.53 (partition
+                                       output)            input)
+DRC markers (kit's deck)               0                  0
+detailed route, 8 threads (s)          2,088              724
+hold-buffer share (own check)          3.28%              3.98%
+=====================================  =================  =================
+
+The partition, with its held output buffers, gives SIGNOFF PASS (setup
++0.229 ns, hold +0.095 ns, 55.24 mW, IR 0.012% and 0.0096%). The run's
+verdict lines (``signoff run signoff/tlk_top.toml -j 6 --record``; power
+counts each partition at the 55.24 mW of its own run)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      11 of 11 items passed, 2 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  structure    6 of 6 items passed, 24 s
+    OPEN  antenna      0 of 1 items passed, 116 s
+    PASS  crossings    7 of 7 items passed, 137 s
+    PASS  grid         7 of 7 items passed, 142 s
+    PASS  placement    4 of 4 items passed, 142 s
+    PASS  equiv        6 of 6 items passed, 182 s
+    PASS  bench        15 of 15 items passed, 221 s
+    PASS  rtl          6 of 6 items passed, 285 s
+    PASS  coverage     3 of 3 items passed, 287 s
+    PASS  macros       11 of 11 items passed, 301 s
+    PASS  parasitics   3 of 3 items passed, 398 s
+    OPEN  electrical   10 of 28 items passed, 401 s
+    PASS  corners      15 of 15 items passed, 405 s
+    PASS  slack        54 of 54 items passed, 410 s
+    PASS  power        3 of 3 items passed, 420 s
+    PASS  routing      6 of 6 items passed, 589 s
+    PASS  ir           2 of 2 items passed, 605 s
+    PASS  gatesim      24 of 24 items passed, 617 s
+    PASS  exceptions   3 of 3 items passed, 700 s
+    PASS  constrained  26 of 26 items passed, 700 s
+    OPEN  clocks       12 of 15 items passed, 700 s
+    PASS  sdc          29 of 29 items passed, 701 s
+    PASS  lvs          11 of 11 items passed, 936 s
+    PASS  mutants      2 of 2 items passed, 1016 s
+    PASS  drc          3 of 3 items passed, 1270 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        3 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tlk_top (not signed off): 27 passed; open: antenna, clocks, electrical, goals; not applicable: frozen, faults, record
+
+The eight antenna nets break the rule on met5, into registers and
+hold cells and into partition inputs (the worst
+``g_quadrant[0].u_command_pipe._002_`` at 17,734 against 2,970); on T the
+ECO stage's bridges and diodes took the router's own count only from 22
+nets to 21. The clock pins over 150
+ps are on leaves that are already ``clkbuf_16`` or that the one growth step
+left just over. The electrical misses are fewer at the partitions' pins and
+more elsewhere: the worst are now the partitions' ``cand_data`` inputs
+(2.53 ns against 0.75 ns), which the top drives from the stations.
+
+Flat timing on T, all six runs pass:
+
+=====  ======  =============  ==========================================
+mode   corner  worst (ns)     notes
+=====  ======  =============  ==========================================
+func   slow    setup +0.053   functional SRAM paths +0.635
+func   fast    hold +0.004
+shift  slow    setup +3.562
+shift  fast    hold +0.004
+bist   slow    setup +0.053
+bist   fast    hold +0.004
+=====  ======  =============  ==========================================
+
+The floorplan check passes (27 and 96 items), the scan-shift (7 and 39
+chains), four-state and gate-level BIST simulations pass on the routed
+netlists, and the mutant proofs pass. The hold-buffer share fails at 3.98%
+(3,267 cells, 23,389 um2).
+
 Not checked or left open
 ------------------------
 
 * The antenna nets, clock-pin slew, electrical limits and hold-buffer share
-  stay open, each in ``signoff/pending`` with its figure.
+  stay open on T, each in ``signoff/pending`` with its figure.
+* T's hold slack at the fast corner is 5 ps, and the flat timing's 4 ps; the
+  ECO stage pads only the ends that miss.
 * The partition-to-merge paths set the worst setup, and the partitions'
   early clock pins are what keeps them met. Aiming the partitions' pins at
   the registers' mean would cut the merge's hold cells, but was not routed.
 * Q, the repeater plan, was stopped before its route converged, so its
   effect on the electrical limits was not measured.
-* S's ECO stage and the partition built for it are not in the flow; S0's
-  ECO stage and sign-off were not run. The hold-cell counts of S and S0
-  are the route stage's, and the S columns come from sign-off groups run
+* S0's ECO stage and sign-off were not run. The hold-cell counts of S and
+  S0 are the route stage's, and the S columns come from sign-off groups run
   alone, not a whole run.

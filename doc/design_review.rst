@@ -181,10 +181,11 @@ bench runs are named by their ``+test`` argument.
        did not route (4,374 markers at the S2-P2 channel mouth). The
        quarter-tap tree built to a sink slew of 0.25 ns at slow (0.2 ns
        behind clock gates), with the blocks kept off the weak delay cells,
-       routes and leaves 327 pins over at 245 ps. Layout S moved each leaf
-       buffer to the middle of its registers, which the builder had left
-       at the fences' edges; 25 pins stayed over at 154.1 ps, but S missed
-       setup in bist and was not kept. Open.
+       routes and leaves 327 pins over at 245 ps. Each leaf buffer now
+       starts from the middle of its registers, where the builder had left
+       fenced leaves at the fences' edges, and the ECO stage grows the
+       buffers of slow pins a step: layout T leaves 25 pins over at
+       153.75 ps. Open.
      - run records *Top clock tree*, *Top closure*
    * - C3
      - 832 slew and 121 capacitance misses at ss, the partitions'
@@ -192,11 +193,11 @@ bench runs are named by their ``+test`` argument.
      - medium
      - Repair of the limits on the global route (at any margin), a repeater
        plan at 1,000 um and repair on the routed database all flooded the
-       bands or left thousands of router markers, and so did the router's
-       own routed repair loop. Held ``buf_12`` output buffers in the
-       partition (layout S) took its pins off the list, but S was not
-       kept. Open at 893 and 146, worst on the partitions' ``scan_out``
-       pins.
+       bands or left thousands of router markers, and the router's own
+       routed repair loop added misses. The partition's output buffers are
+       now held at ``buf_12``, which took its pins off the list. Open on
+       layout T at 1,333 and 204, worst on the partitions' ``cand_data``
+       inputs at 2.53 ns.
      - sign-off ``electrical``, run record *Top closure*
    * - C4
      - One shift end misses hold by 7.8 ps, and hold buffers are 2.79% of the
@@ -207,8 +208,8 @@ bench runs are named by their ``+test`` argument.
        in every mode. The tighter tree of C2 took the hold-buffer share to
        3.28%, most of it at the merge's inputs from the partitions, whose
        clock pins stand 0.74 ns ahead of the top's registers. The leaf
-       move of layout S added about 600 hold cells, and the held port
-       buffers of S0 removed about 600 after routing. Open.
+       move added about 600 hold cells and the held port buffers took about
+       600 off (S0, after routing); layout T has 3.98%. Open.
      - sign-off ``slack``, ``make check-hold-share``
    * - C5
      - VDD drops 2.11% because the south VDD edge strap is left out, and the
@@ -234,9 +235,10 @@ bench runs are named by their ``+test`` argument.
      - A diode beside every input on the trunk; sign-off reads the SRAM's
        run-time LEF with gate areas. Six data nets remained on layout J; the
        route of the tighter tree (C2) leaves 49, and diodes on the routed
-       database left router markers. Bridges, then diodes with every cell
-       locked, in the ECO stage left 8 nets on layout S at sign-off, which
-       was not kept for its setup miss in bist. Open.
+       database left router markers. The ECO stage now tries metal bridges
+       and then diodes with every cell locked; layout T's route, with the
+       leaf buffers at their registers, leaves 8 nets at sign-off, all on
+       met5. Open.
      - sign-off ``antenna``, run record *Top closure*
    * - C8
      - Every repair on the routed top set the router off to thousands of
@@ -249,7 +251,9 @@ bench runs are named by their ``+test`` argument.
        and repairs setup by sizing alone: 34 cells and 0 markers took
        sign-off's setup from -0.420 to -0.042 ns. The three ends left start
        at the sampled copy of ``test_mode``, which func and bist now hold at
-       0 as they hold the port.
+       0 as they hold the port. The stage also sizes bist's paths, which the
+       flow's mode leaves out (a table write missed by 0.19 ns on layout
+       S), and runs the antenna rounds between two rounds of repair.
      - top flow stage ``eco``, run record *Top closure*
    * - C9
      - Top mutants 92, 93 and 107 were called equivalent by reasoning alone.

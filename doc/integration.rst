@@ -156,18 +156,18 @@ are these (full checksums in the manifest):
 =============================================  ============  ====================
 built view                                     bytes         SHA-256, first digits
 =============================================  ============  ====================
-``tlk_top/tlk_top.gds``                        185,187,716   ``9710ed20153a3e05``
-``tlk_top/tlk_top.v``                          20,704,987    ``a210aa0bffc9fbbd``
-``tlk_top/tlk_top.lvs.v``                      34,497,411    ``c816216d875fc97a``
-``tlk_top/parasitics/ss_100C_1v60.spef``       156,344,758   ``ee37c829e6610e43``
-``tlk_top/parasitics/tt_025C_1v80.spef``       148,220,856   ``6d1b0157279fb670``
-``tlk_top/parasitics/ff_n40C_1v95.spef``       139,968,670   ``80852bc2cf7c8ffc``
-``tlk_linker/tlk_linker.gds``                  48,235,234    ``37dfbd2fcac80ae8``
-``tlk_linker/tlk_linker.v``                    7,369,773     ``0b4103ce1da9a16c``
-``tlk_linker/tlk_linker.lvs.v``                10,993,089    ``a91155932683761d``
-``tlk_linker/parasitics/ss_100C_1v60.spef``    63,304,870    ``fea3ea837f53cac1``
-``tlk_linker/parasitics/tt_025C_1v80.spef``    62,110,758    ``1161a6a2a28baa28``
-``tlk_linker/parasitics/ff_n40C_1v95.spef``    59,925,535    ``5405abdc85a8c119``
+``tlk_top/tlk_top.gds``                        179,342,342   ``36cd830597cbc1df``
+``tlk_top/tlk_top.v``                          20,762,528    ``31e44ea53f141605``
+``tlk_top/tlk_top.lvs.v``                      34,603,098    ``b49817d3fc22c9b1``
+``tlk_top/parasitics/ss_100C_1v60.spef``       148,798,958   ``4d1efbbc1995d389``
+``tlk_top/parasitics/tt_025C_1v80.spef``       140,969,805   ``5a5b0bbe871b89a3``
+``tlk_top/parasitics/ff_n40C_1v95.spef``       133,092,251   ``dfce8a7a89139123``
+``tlk_linker/tlk_linker.gds``                  47,821,378    ``7e3b755a4a8eca07``
+``tlk_linker/tlk_linker.v``                    7,326,723     ``2e51ad39c4e37231``
+``tlk_linker/tlk_linker.lvs.v``                10,917,375    ``e17090966ba9d2e6``
+``tlk_linker/parasitics/ss_100C_1v60.spef``    62,377,414    ``7f1e6a74b9b81f86``
+``tlk_linker/parasitics/tt_025C_1v80.spef``    61,254,602    ``60e9af3d207bc827``
+``tlk_linker/parasitics/ff_n40C_1v95.spef``    59,111,939    ``95468a8a7df12c6c``
 =============================================  ============  ====================
 
 The Liberty views are written in the layout mode, with ``scan_en`` live at
@@ -183,21 +183,21 @@ slacks, which the hand-off does not judge:
 ==============  =====  ======================  ==================
 level           mode   setup, slow (ns)        hold, fast (ns)
 ==============  =====  ======================  ==================
-``tlk_top``     func   -0.122 (TNS -0.789)     +0.039
-``tlk_top``     shift  +6.881                  +0.039
-``tlk_top``     bist   -0.122 (TNS -0.789)     +0.039
-``tlk_linker``  func   -0.686 (TNS -2.455)     +0.088
-``tlk_linker``  shift  +6.842                  +0.110
+``tlk_top``     func   -0.046 (TNS -0.046)     +0.030
+``tlk_top``     shift  +3.446                  +0.030
+``tlk_top``     bist   -0.046 (TNS -0.046)     +0.030
+``tlk_linker``  func   -0.262 (TNS -0.536)     +0.039
+``tlk_linker``  shift  +3.406                  +0.039
 ==============  =====  ======================  ==================
 
 The functional misses at both levels lie on the paths from the partitions'
-track keys (``trk_key_index``, ``trk_key_tag``) into the merge. The top's
-read-back times them through the partition's slow Liberty view and misses by
-up to 0.122 ns into merge slice 3. The partition's functional SDC carries the
-budgets measured on the top, and with them the partition layout misses by
-0.686 ns at ``trk_key_tag[0]``. Timed flat, with the netlists and parasitics
-of both levels, the same paths meet setup by 0.009 ns (``make check-flat``,
-run record *Top closure*).
+track keys into the merge. The top's read-back times them through the
+partition's slow Liberty view and misses by 0.046 ns at one end of merge
+slice 1 (``right_flag[22]``). The partition's functional SDC carries the
+budgets measured on the top, and with them the partition layout misses by up
+to 0.262 ns at ``trk_key_tag[7]``, on five outputs. Timed flat, with the
+netlists and parasitics of both levels, the same paths meet setup (``make
+check-flat``, run record *Top closure*).
 
 Clock and modes
 ---------------
@@ -287,51 +287,51 @@ cycles (see Scan), and ``scan_in`` is a false path in func and bist, where
 is 1.5 ns.
 
 The partition's budgets in ``tlk_linker_budgets.csv`` were measured at its pins
-on the routed top by the hand-off run on layout R. Each is that of the instance
+on the routed top by the hand-off run on layout T. Each is that of the instance
 that the top leaves the least slack, the maximum at the slow corner and the
 minimum at the fast one. Each counts from the clock at that instance's ``clk``
-pin, which, midway between its early and late arrival, lies at 4.253 to
-5.196 ns at the slow corner (skew 0.943 ns among the four instances, latest at
-``u_linker2``) and at 1.477 to 1.780 ns at the fast one (skew 0.304 ns). The
-partition's SDC sets a source latency of 4.6631 ns, the slow mean, which drops
+pin, which, midway between its early and late arrival, lies at 4.499 to
+5.263 ns at the slow corner (skew 0.764 ns among the four instances, latest at
+``u_linker1``) and at 1.551 to 1.803 ns at the fast one (skew 0.253 ns). The
+partition's SDC sets a source latency of 4.7197 ns, the slow mean, which drops
 out of all checks and only puts its times on the top's scale. The uncertainty
 is the top's. Functional mode:
 
 ===================  ====  ===============  ===============  ==================
 inputs               bits  max delay (ns)   min delay (ns)   max transition (ns)
 ===================  ====  ===============  ===============  ==================
-``cand_data``        272   8.883            0.932            3.330
-``cand_tag``         6     4.626            0.993            0.281
-``seed_valid``       1     4.987            1.308            0.225
-``seed_index``       5     5.065            1.259            0.708
-``seed_drift``       10    5.085            1.250            0.586
-``seed_arrival``     9     5.378            1.285            0.712
-``seed_window``      32    6.675            1.269            0.566
-``seed_offset``      32    6.120            1.106            0.665
-``cfg_valid``        1     6.333            1.231            0.254
-``cfg_select``       1     7.386            1.222            0.247
-``cfg_data``         32    7.880            1.202            1.721
-``rst_n``            1     7.551            1.055            0.402
+``cand_data``        272   9.031            0.981            2.610
+``cand_tag``         6     4.507            1.083            0.330
+``seed_valid``       1     4.814            1.216            0.423
+``seed_index``       5     5.249            1.190            0.609
+``seed_drift``       10    5.609            1.185            0.578
+``seed_arrival``     9     5.584            1.187            0.633
+``seed_window``      32    7.299            1.248            0.941
+``seed_offset``      32    6.250            1.104            0.760
+``cfg_valid``        1     6.387            1.106            0.482
+``cfg_select``       1     6.866            1.054            0.527
+``cfg_data``         32    7.423            0.991            1.486
+``rst_n``            1     7.014            1.204            0.299
 ===================  ====  ===============  ===============  ==================
 
 ===================  ====  ===============  ===============  ==================
 outputs              bits  max delay (ns)   min delay (ns)   max load (pF)
 ===================  ====  ===============  ===============  ==================
-``trk_valid``        1     3.530            -0.676           0.0116
-``trk_index``        5     1.059            -0.796           0.0440
-``trk_time``         14    1.260            -0.834           0.0476
-``trk_mask``         4     5.638            -0.876           0.0279
-``trk_refit``        1     1.086            -0.787           0.0193
-``trk_lr``           4     1.103            -0.788           0.0251
-``trk_key_index``    20    5.642            -0.957           0.0739
-``trk_key_tag``      24    5.671            -0.914           0.1393
+``trk_valid``        1     2.593            -0.903           0.2018
+``trk_index``        5     1.241            -0.706           0.0406
+``trk_time``         14    -0.334           -0.758           0.0175
+``trk_mask``         4     5.670            -0.827           0.0787
+``trk_refit``        1     -0.353           -0.711           0.0084
+``trk_lr``           4     -0.388           -0.812           0.0145
+``trk_key_index``    20    5.134            -1.056           0.2895
+``trk_key_tag``      24    5.585            -0.950           0.2587
 ===================  ====  ===============  ===============  ==================
 
 A minimum output budget below zero means that the top clocks the capturing
 register later than the partition's ``clk`` pin by more than the shortest path
 outside the pin takes. In shift mode the data ports have the same budgets, and
-the scan ports take ``scan_en`` 30.694 and 2.529 ns, ``scan_in`` 29.204 and
-1.277 ns and ``scan_out`` 24.487 and -0.706 ns (maximum and minimum). In func
+the scan ports take ``scan_en`` 33.882 and 3.069 ns, ``scan_in`` 29.627 and
+1.058 ns and ``scan_out`` 22.652 and -0.798 ns (maximum and minimum). In func
 the top times no path through the scan ports, and in neither mode a path
 through ``test_mode``. These keep the budgets of the partition's constraints
 (``constraints/tlk_linker.sdc``) of 70% of the period, 6.73 ns in func and

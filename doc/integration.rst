@@ -12,8 +12,8 @@ hardened partition ``tlk_linker``, eight 512x32 table SRAMs
 functions and cycle rules are given in *Bidarka-TLK interface specification*
 and are not repeated here.
 
-The final layout is layout R, made by the runs of run record *Top closure*,
-and the figures below are those of layout R and its sign-off run. The block is
+The final layout is layout T, made by the runs of run record *Top closure*,
+and the figures below are those of layout T and its sign-off run. The block is
 not signed off, and the items that are still open are listed at the end.
 
 Outline and pins
@@ -24,7 +24,7 @@ origin at the south-west corner. It blocks all layers from li1 to met5 over the
 whole outline, and the chip cannot route across the block. Signal pins are on
 met2 (0.14 x 0.49 um) on the north and south edges and on met3 (0.8 x 0.3 um)
 on the west edge. The east edge has no pins. Positions are pin centres taken
-from the abstract of layout R, and bit indices rise from west to east and from
+from the abstract of layout T, and bit indices rise from west to east and from
 south to north.
 
 North edge, segments from the finders. Superlayer 2 sits at the centre of the
@@ -88,8 +88,8 @@ SDC is then read back once on the layout it was written for.
 ``make handoff-update`` copies the small views into ``handoff/`` in the
 repository, and ``make signoff`` builds the views before it runs sign-off,
 which holds the committed views equal to the built ones at both levels. The
-views described here come from the hand-off run on layout R and on the
-partition layout of its passing sign-off run, which R leaves unchanged. Both
+views described here come from the hand-off run on layout T and on the
+partition layout of its passing sign-off run. Both
 GDS files match the checksums that the two sign-off runs read.
 
 .. list-table::
@@ -150,7 +150,7 @@ GDS files match the checksums that the two sign-off runs read.
 The partition's folder ``tlk_linker/`` holds the same views, with SDC for the
 func and shift modes only, no BIST flags, and ``tlk_linker_budgets.csv``, the
 port budgets measured on the routed top (``scripts/handoff_budgets.py``,
-described under Port budgets). The built views of the hand-off run on layout R
+described under Port budgets). The built views of the hand-off run on layout T
 are these (full checksums in the manifest):
 
 =============================================  ============  ====================
@@ -177,7 +177,7 @@ top's views therefore carry no timing arcs on ``bist_en``, ``bist_start`` and
 by the SDC alone. The SPEF take the kit's rule decks, maximum RC with the slow
 cells, nominal with the typical and minimum RC with the fast ones.
 
-In the hand-off run on layout R the read-back of each SDC reported these
+In the hand-off run on layout T the read-back of each SDC reported these
 slacks, which the hand-off does not judge:
 
 ==============  =====  ======================  ==================
@@ -225,8 +225,9 @@ hand-off SDC of both modes include this setting.
 
 A spine takes the clock from the pin to the middle of the strip, and a balanced
 tree spreads it to the four quadrants, built to a slew of 0.25 ns at the
-register clock pins at the slow corner (0.2 ns behind clock gates). The
-sign-off run of layout R (run record *Top closure*) gives the mean clock
+register clock pins at the slow corner (0.2 ns behind clock gates), with
+each leaf buffer moved to the middle of its registers. The sign-off run of
+layout T (run record *Top closure*) gives the mean clock
 arrival at the block's registers and the skew among the registers at the ports
 as follows:
 
@@ -234,9 +235,9 @@ as follows:
 corner         mean arrival  port skew, func (limit      port skew, shift (limit
                              0.5 ns, 538 registers)      1.2 ns, 10,449 registers)
 =============  ============  ==========================  ==========================
-ss_100C_1v60   7.497 ns      0.475 ns                    0.727 ns
-tt_025C_1v80   4.075 ns      0.311 ns                    0.395 ns
-ff_n40C_1v95   2.666 ns      0.206 ns                    0.236 ns
+ss_100C_1v60   7.526 ns      0.482 ns                    0.846 ns
+tt_025C_1v80   4.095 ns      0.293 ns                    0.417 ns
+ff_n40C_1v95   2.666 ns      0.185 ns                    0.263 ns
 =============  ============  ==========================  ==========================
 
 Every port budget of the top counts from that mean arrival. The chip's clock
@@ -373,7 +374,7 @@ The block has 39 mux-D chains. ``scan_in[n]`` feeds chain ``n``, which ends at
 ``scan_out[n]``. Chains 0 to 10 hold the top's 10,449 flops, and chains
 ``11 + 7q`` to ``17 + 7q`` run straight through partition ``q`` with no top
 flop on them. No chain inverts its data. The lengths, from
-``tlk_top_scan_chains.csv`` of the hand-off run on layout R, are:
+``tlk_top_scan_chains.csv`` of the hand-off run on layout T, are:
 
 ================================  ====================================  ======
 chains                            flops of                              length
@@ -384,7 +385,7 @@ chains                            flops of                              length
 ``13 + 7q`` to ``17 + 7q``        partition ``q``, its chains 2 to 6    946
 ================================  ====================================  ======
 
-A full load takes 950 shift cycles. On layout R all 39 chains shift through
+A full load takes 950 shift cycles. On layout T all 39 chains shift through
 their traced lengths in the scan shift simulation of the routed netlists (run
 record *Top closure*).
 
@@ -395,8 +396,8 @@ is sent in test mode. With ``scan_en`` at 1 the chains shift on ``clk`` at up
 to 25 MHz (40 ns). The shift mode's constraints time shift and capture at 40 ns
 with ``test_mode`` at 1. Capture at 104 MHz with ``test_mode`` at 1 is not
 timed. ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have the west
-pins' budget of half the period, 20 ns in shift. On layout R, shift meets setup
-with 7.022 ns to spare in the flat timing, and sign-off meets hold in every mode
+pins' budget of half the period, 20 ns in shift. On layout T, shift meets setup
+with 3.562 ns to spare in the flat timing, and sign-off meets hold in every mode
 (run record *Top closure*).
 
 Each ``scan_out`` is its chain's output ANDed with ``scan_en`` at the pin, so
@@ -422,7 +423,7 @@ port 1 while port 0 writes each background. A run goes as follows:
    1 starts the run. ``bist_start`` is ignored in the reset's cycles ``f`` to
    ``r + 3`` and outside BIST mode.
 3. Wait for ``bist_done``. It rises 12,303 cycles after the start (bench run
-   ``bist``, in the sign-off run of layout R and on the gate-level netlist),
+   ``bist``, in the sign-off run of layout T and on the gate-level netlist),
    about 118 us at 104 MHz, and stays at 1 until reset.
 4. Read ``bist_fail[7:0]``. Each bit is sticky and valid once ``bist_done`` is
    1.
@@ -457,7 +458,7 @@ The block runs on one supply pair, ``VDD`` and ``VSS``, at 1.8 V. Its supply
 pins are met4 straps 1.6 um wide that run to the north and south die edges,
 where the chip's grid meets the strip. Each net has a strap every 27.6 um, so
 199 ``VDD`` and 200 ``VSS`` straps reach each of the two edges, and 14 and 13
-of them cross the full height (top layout settings and abstract of layout R).
+of them cross the full height (top layout settings and abstract of layout T).
 Inside, met5 straps 3.2 um wide at a pitch of 173.4 um, the first 55 um from
 the core's edge, join the met4 straps to the SRAMs and the partitions. A
 ``VDD`` and a ``VSS`` met5 strap 8 um wide just inside each partition's north
@@ -478,20 +479,20 @@ because the drops of the two levels add (limits of both levels, and
 ==============  ======  =================  =====  ==========================================  ===============================
 level           rail    static drop        limit  worst point                                 run
 ==============  ======  =================  =====  ==========================================  ===============================
-``tlk_top``     VDD     1.654% (29.8 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout R
-``tlk_top``     VSS     1.692% (30.4 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout R
-``tlk_linker``  VDD     0.016% (0.29 mV)   1%                                                 partition sign-off
-``tlk_linker``  VSS     0.0093% (0.17 mV)  1%                                                 partition sign-off
+``tlk_top``     VDD     1.663% (29.9 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout T
+``tlk_top``     VSS     1.705% (30.7 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout T
+``tlk_linker``  VDD     0.012% (0.22 mV)   1%                                                 partition sign-off
+``tlk_linker``  VSS     0.0096% (0.17 mV)  1%                                                 partition sign-off
 ==============  ======  =================  =====  ==========================================  ===============================
 
 Both rails pass at both levels. The partition figures are from its passing
 sign-off run (run record *Partition back end: clock tree, routing and
 sign-off*).
 
-The block draws 423.5 mW in functional mode on the bench run ``workload`` at
-tt_025C_1v80 (sign-off run of layout R, run record *Top closure*), 29.4 mW of
+The block draws 421.5 mW in functional mode on the bench run ``workload`` at
+tt_025C_1v80 (sign-off run of layout T, run record *Top closure*), 27.7 mW of
 it in the top's clock network. That figure counts each partition at the
-54.7 mW of its sign-off run, of which 12.2 mW is in its clock network, and
+55.2 mW of its sign-off run, of which 12.6 mW is in its clock network, and
 each SRAM at what its Liberty gives. For the IR
 analysis each SRAM is taken at 5 mW (power of the macro in the top's sign-off
 configuration). The activity comes from a simulation without cell delays, so
@@ -508,8 +509,8 @@ sign-off, in the flat timing and in the top's hand-off Liberty. To stand for
 the missing corners, the top's constraints derate the macro's cell delays by
 10% each way (0.90 early, 1.10 late) in place of the 5% of the other cells
 (``constraints/tlk_top.sdc``). Timing figures through an SRAM are therefore
-estimates. On layout R the functional SRAM paths (read address, read data and
-configuration writes) keep 1.446 ns of setup slack at the slow corner against
+estimates. On layout T the functional SRAM paths (read address, read data and
+configuration writes) keep 0.635 ns of setup slack at the slow corner against
 the 0.5 ns required (``make check-flat``, run record *Top closure*). The kit's
 Liberty gives the macro's address and mask pins a 0.04 ns transition limit that
 no kit cell meets. The constraints hold them to the 1.5 ns design limit
@@ -518,34 +519,35 @@ instead, and sign-off excepts them.
 Open items
 ----------
 
-The sign-off run of layout R passes timing (setup +0.142 ns and hold
-+0.052 ns over all modes and corners), IR drop, DRC, lvs and routing. Its
+The sign-off run of layout T passes timing (setup +0.215 ns and hold
++0.005 ns over all modes and corners), IR drop, DRC, lvs and routing. Its
 verdict stays open on four checks, and the project's own checks add one
 item. All five are listed with their figures among sign-off's pending items.
-The figures are from the sign-off run of layout R and the checks of the same
+The figures are from the sign-off run of layout T and the checks of the same
 layout in run record *Top closure*.
 
 ==================  ==============================================================  ==========================
-item                figure on layout R                                              limit
+item                figure on layout T                                              limit
 ==================  ==============================================================  ==========================
-antenna             49 data nets on met5 over the ratio, worst ``_2543_`` into      no violation
-                    ``load_slew43438`` at 11,932 against 2,778
-clock-pin slew      245 ps at tt_025C_1v80, 327 of 10,449 register clock pins       150 ps
-                    over, worst in quadrant 3's offset collar
-electrical          893 slew and 146 capacitance misses at ss_100C_1v60, worst      the pins' limits
-                    ``u_linker1/scan_out[4]`` at 4.76 ns against 0.75 ns and
-                    260 fF against 81 fF
+antenna             8 nets on met5 over the ratio, worst                            no violation
+                    ``g_quadrant[0].u_command_pipe._002_`` at 17,734 against 2,970
+clock-pin slew      153.75 ps at tt_025C_1v80, 25 of 10,449 register clock pins     150 ps
+                    over
+electrical          1,333 slew and 204 capacitance misses at ss_100C_1v60, worst    the pins' limits
+                    ``u_linker3/cand_data[0]`` at 2.53 ns against 0.75 ns
 die area            7,362,232 um2 (5,535.18 x 1,330.08 um)                          6,100,000 um2
-hold-fix share      3.28% of the top's standard-cell area (2,707 cells,             under 2%
-                    19,291 um2), partition 0.24%
+hold-fix share      3.98% of the top's standard-cell area (3,267 cells,             under 2%
+                    23,389 um2), partition 0.17%
 ==================  ==============================================================  ==========================
 
-Most of the hold-fix cells pad the merge's inputs from the partitions, whose
-clock pins stand 0.74 ns ahead of the top's registers. Flat timing of both
-levels passes in every mode and corner (setup +0.009 ns, hold +0.052 ns).
+Most of the hold-fix cells pad the merge's history shift, the segment
+inputs and the merge's inputs from the partitions, whose clock pins stand
+ahead of the top's registers. Flat timing of both levels passes in every
+mode and corner (setup +0.053 ns, hold +0.004 ns). The hold slack at the
+fast corner is thin, 5 ps at sign-off.
 
-Beyond that list, the functional hand-off SDC reads back at -0.122 ns of setup
-on the top and at -0.686 ns on the partition layout (see Hand-off views).
+Beyond that list, the functional hand-off SDC reads back at -0.046 ns of setup
+on the top and at -0.262 ns on the partition layout (see Hand-off views).
 Sign-off did not check metal density, and it takes the SRAMs' layouts as the
 kit's black boxes. Supply currents, power in shift and BIST mode and the SRAM
 timing at the slow and fast corners were not measured.

@@ -53,3 +53,36 @@ as a load at the port. Flat timing of both levels passes the same paths by
 0.009 ns (run record *Top closure*). An integrator who hardens the partition
 again against these budgets must expect to close those outputs with some
 margin beyond the budget.
+
+
+Hand-off views of layout T
+--------------------------
+
+``make handoff`` on the final layouts of layout T (scripts of commit
+1e56829, run record *Top closure*) rebuilt all 33 views in 88 s, and ``make
+handoff-update`` replaced the committed small views; both sign-off runs of T
+then held them equal to the rebuilt ones (``rebuilt``: 10 of 10 and 11 of
+11). The large views:
+
+========================================  ===========  ================================================================
+view                                            bytes  sha256
+========================================  ===========  ================================================================
+tlk_linker/parasitics/ff_n40C_1v95.spef    59,111,939  95468a8a7df12c6c3c39e522bbc7a13f09b8c4b4dd060850308a69e49d4c12f4
+tlk_linker/parasitics/ss_100C_1v60.spef    62,377,414  7f1e6a74b9b81f868c7d181e0540fb348c5a23193bdbc2c8ce0d5fb2abcce01f
+tlk_linker/parasitics/tt_025C_1v80.spef    61,254,602  60e9af3d207bc8277898f5a6518e86f1c0b40b4e8e287ca8269951133edf7fd0
+tlk_linker/tlk_linker.gds                  47,821,378  7e3b755a4a8eca07957eb11d648f165af41ad6d288507e27d8420b66d1ce8589
+tlk_linker/tlk_linker.lvs.v                10,917,375  e17090966ba9d2e66d08551611947a3c6c0e830097f43dc46b22457b69c4c929
+tlk_linker/tlk_linker.v                     7,326,723  2e51ad39c4e3723113cc4b8d39dea326f6de15724b4270d7af87d10b83697980
+tlk_top/parasitics/ff_n40C_1v95.spef      133,092,251  dfce8a7a891391238e0e223c54f4a5af401268cab042ba7e62f586d8f41d7ac2
+tlk_top/parasitics/ss_100C_1v60.spef      148,798,958  4d1efbbc1995d3892823754da7e22b168c6fd7b777151d82647d2a9ed2b2ea28
+tlk_top/parasitics/tt_025C_1v80.spef      140,969,805  5a5b0bbe871b89a350898417825bb9d36a157276e6abf1341bfc4354a4c65023
+tlk_top/tlk_top.gds                       179,342,342  36cd830597cbc1dfb3819eb1cf127a476b693a3d7ade33eb1a1a378513780576
+tlk_top/tlk_top.lvs.v                      34,603,098  b49817d3fc22c9b1921e02b180b7523921fde20811e147d68f0ed0fe5b4032a4
+tlk_top/tlk_top.v                          20,762,528  31e44ea53f1416058bacd12effb0f705b303387802baa3f48be64ba7f972e3f4
+========================================  ===========  ================================================================
+
+Read back on their own levels, the SDC give setup at the slow corner of
+-0.046 ns in func and bist and +3.446 ns in shift on the top, -0.262 ns in
+func and +3.406 ns in shift on the partition, and hold at the fast corner of
++0.030 ns on the top and +0.039 ns on the partition. The hand-off does not
+judge them; flat timing on T passes.

@@ -100,7 +100,9 @@ the partition's own bench at its pins (`make sim-linker`), and runs the
 sign-off groups lock, design, bench, coverage and mutants on both levels.
 Stages redo only when the content of their inputs changes. From a clean
 checkout of v1.0 (commit 9532a5c) it took 3,988 s, most of it in the top's
-detailed routing (run record *Release 1.0*).
+detailed routing (run record *Release 1.0*); from a clean checkout of commit
+f44aa43, which builds layout T and gave its final DEF again, `.ci/run`
+passed in 2,547 s.
 CI also runs `make formal-mutants`, the proofs that the three surviving
 mutants of the top change no output.
 

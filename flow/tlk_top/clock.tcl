@@ -421,9 +421,10 @@ hold_trunk
 puts "block clock pins hung on the tree: [llength $block_pins], $index of them behind buffers of their own"
 
 # Port budgets count from the mean arrival at the registers, which is known
-# only now, so the SDC is read again with the tree built.
-flow_read_sdc $sdc 1
-set_propagated_clock [all_clocks]
+# only now, so the SDC is read again with the tree built and its wires
+# estimated.
+estimate_parasitics -placement
+flow_reread_sdc $sdc
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

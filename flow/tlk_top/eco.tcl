@@ -209,6 +209,7 @@ proc eco_extract {} {
   foreach {corner deck} $::eco_decks {
     read_spef -corner $corner $::out/$corner.spef
   }
+  flow_reread_sdc $::sdc
 }
 
 # before

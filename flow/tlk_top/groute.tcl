@@ -20,6 +20,7 @@ foreach {layer adjustment} $layer_adjustments {
 # cannot clear shows in its own report.
 global_route -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
+flow_reread_sdc $sdc
 flow_report_corners groute $repair_corners
 flow_report_timing groute
 

@@ -222,3 +222,15 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 # placement
 set place_density 0.60
 set place_seed [flow_env FLOW_SEED 1]
+
+# The port budgets of the SDC count from a register whose clock arrives at
+# the mean, which the SDC picks from the timer's arrivals as it is read.
+# Read before a stage's wires were estimated, it took a reference that came
+# 0.17 ns before the mean at the fast corner on the routed layout, and the
+# input budgets grew the hold padding of the segment inputs from 618 to
+# 1,192 cells (layout W). A stage reads the SDC again once its wires are in
+# place.
+proc flow_reread_sdc {path} {
+  flow_read_sdc $path 1
+  set_propagated_clock [all_clocks]
+}

@@ -241,6 +241,10 @@ proc eco_grow_clock_buffers {} {
       }
       set driver [$iterm getInst]
       set master [[$driver getMaster] getName]
+      # The trunk's and the blocks' own buffers are held as they are.
+      if {[$driver isDoNotTouch]} {
+        continue
+      }
       if {[dict exists $::eco_clock_steps $master] && [$driver getName] ni $grown} {
         $driver swapMaster [[ord::get_db] findMaster [dict get $::eco_clock_steps $master]]
         $driver setPlacementStatus PLACED
@@ -349,6 +353,94 @@ proc eco_antenna_round {} {
   return $markers
 }
 
+# Pins in an antenna report that break the rule, each with how many times
+# over it the worst layer is
+proc eco_antenna_pins {report} {
+  set found [dict create]
+  set net ""
+  set pin ""
+  set ratio 0
+  set in [open $report]
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set net [string map {\\ {}} $net]
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      set pin [string map {\\ {}} $pin]
+    } elseif {[regexp {Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    } elseif {[regexp {Required ratio:\s+([0-9.]+).*\(VIOLATED\)} $line -> required]} {
+      if {$net eq "" || $pin eq "" || $required <= 0} {
+        error "eco: antenna report line not understood: $line"
+      }
+      set over [expr {$ratio / $required}]
+      if {![dict exists $found $net|$pin] || [dict get $found $net|$pin] < $over} {
+        dict set found $net|$pin $over
+      }
+    }
+  }
+  close $in
+  return $found
+}
+
+# A cell pin that stays over the ratio after the diode pass goes behind a
+# buffer with a wide input gate, which then carries the long wire alone.
+# The kit's diode adds diffusion only: on layout T four diodes beside a
+# flop's D pin raised the allowed met5 ratio from 2,970 to 3,665, against
+# 17,809, while buf_16's gate of 1.485 um2 takes that wire to about 1,900.
+# Pins of the blocks are left: the rows by the partitions' north pins are
+# full, and a buffer for one of them was legalised 680 um away.
+proc eco_antenna_buffers {report} {
+  set block [ord::get_db_block]
+  set count 0
+  dict for {key over} [eco_antenna_pins $report] {
+    lassign [split $key |] net_name pin_name
+    set net [$block findNet $net_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$net eq "NULL" || $inst eq "NULL"} {
+      error "eco: antenna pin $pin_name on $net_name not found"
+    }
+    if {[[$inst getMaster] isBlock] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+      puts [format "antenna pin %s: %.2f times the rule, left" $pin_name $over]
+      continue
+    }
+
+    # The wide gate loads the net's driver: behind a weak input delay cell
+    # of a segment input, whose path is padded for hold, it cost 0.59 ns
+    # of setup. Pins with less slack than this keep their violation.
+    set slack [get_property [get_pins $pin_name] slack_max]
+    if {$slack < $::eco_antenna_buffer_slack} {
+      puts [format "antenna pin %s: %.2f times the rule, left at %.3f ns of setup slack" $pin_name $over $slack]
+      continue
+    }
+    insert_buffer -buffer_cell $::eco_antenna_buffer -load_pins [get_pins $pin_name] \
+      -buffer_name eco_antenna -net_name eco_antenna
+    puts [format "antenna pin %s: %.2f times the rule, behind %s" $pin_name $over $::eco_antenna_buffer]
+    incr count
+  }
+  return $count
+}
+
+# One pass of those buffers, rerouted like a repair round
+proc eco_antenna_buffer_round {report} {
+  set before [eco_snapshot]
+  global_route -start_incremental -allow_congestion
+  set count [eco_antenna_buffers $report]
+  puts "antenna buffers: $count"
+  eco_legalise $before
+  eco_reroute $before buffers
+  set markers [finish_route]
+  if {$markers > 0} {
+    puts "buffers: $markers markers after the small windows"
+    detailed_route -output_drc $::out/reports/buffers.full.drc.rpt -verbose 1 -skip_antennas
+    set markers [finish_route]
+  }
+  eco_lap "antenna buffers"
+  puts "buffers: markers left: $markers"
+  return $markers
+}
+
+set eco_antenna_buffer sky130_fd_sc_hd__buf_16
+set eco_antenna_buffer_slack 1.5
 set eco_design_max 60
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
@@ -374,6 +466,9 @@ if {$markers == 0 && [check_antennas -report_file $out/reports/antenna.repair.rp
     check_antennas -report_file $out/reports/antenna.again.rpt
     set antenna_nets [eco_new_antennas $out/reports/antenna.again.rpt $antenna_nets_before $rerouted]
     puts "new antenna violations: [llength $antenna_nets] {$antenna_nets}"
+    if {$markers == 0} {
+      set markers [eco_antenna_buffer_round $out/reports/antenna.again.rpt]
+    }
   }
 }
 set antennas_after [check_antennas -report_file $out/reports/antenna.rpt]

@@ -294,11 +294,20 @@ proc eco_repair_round {tag grow_clocks} {
   repair_timing -hold -hold_margin 0 -hold_beyond $::eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
   eco_lap "$tag hold repair"
 
-  # Repair can stop short of a few ends (RSZ-0064). Each one left gets a
-  # delay cell ahead of its pin.
-  set hold_left [eco_hold_ends $::repair_corners 0.0]
-  puts "$tag: hold ends left by repair: [dict size $hold_left]"
+  # Repair can stop short of a few ends (RSZ-0064), and sign-off reads some
+  # ends worse than this stage does. Each end under its corner's guard gets
+  # a delay cell ahead of its pin, unless that would cost its setup.
+  set hold_left [dict create]
+  foreach {corner guard} $::eco_hold_guards {
+    set hold_left [dict merge $hold_left [eco_hold_ends $corner $guard]]
+  }
+  puts "$tag: hold ends under the guards: [dict size $hold_left]"
   dict for {name pin} $hold_left {
+    set setup [get_property $pin slack_max]
+    if {$setup < $::eco_hold_guard_setup} {
+      puts [format "%s: hold end %s kept as it is, setup slack %.3f ns" $tag $name $setup]
+      continue
+    }
     insert_buffer -buffer_cell $::hold_delay_cell -load_pins $pin \
       -buffer_name hold_end -net_name hold_end
   }
@@ -446,6 +455,17 @@ set eco_setup_margin 0.05
 set eco_hold_margin 0.02
 set eco_antenna_margin 10
 set hold_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
+
+# Hold guards by corner (ns). On layout X sign-off read hold 0.04 ns worse
+# than this stage at the fast corner on register paths (-0.022 ns at
+# ff_n40C_1v95 where the stage read +0.019), and about 0.2 ns worse at the
+# slow corner on the segment inputs (-0.085 ns at ss_100C_1v60): there each
+# corner has a reference register of its own at its mean, where the flow's
+# two-corner session takes one register for both, and the input budgets'
+# early clock path at ss is 0.14 ns earlier in sign-off. Only ends under a
+# guard get a delay cell: 12 at the slow corner and 10 at the fast one on X.
+set eco_hold_guards {slow 0.2 fast 0.06}
+set eco_hold_guard_setup 0.5
 
 # Repair, then the antennas, then repair again for what the antenna
 # rounds cost: on layout R's routed database the rounds took the router's

@@ -255,6 +255,36 @@ proc eco_grow_clock_buffers {} {
   puts "clock buffers grown for pin slew: [llength $grown] {$grown}"
 }
 
+# The specification asks 0.5 ns of setup slack on the functional SRAM
+# paths. On layout Y a read path from an offset SRAM's dout1 ran through a
+# buf_2 that capacitance repair had left on 480 fF (2.7 ns at ss), and flat
+# timing read 0.236 ns; the flow's sizing, at its 0.05 ns margin, left it.
+# Every buffer under buf_4 on a read path under this margin, at the slow
+# corner, grows to buf_4, which keeps the footprint small in routed rows.
+proc eco_grow_sram_read_paths {} {
+  set douts [get_pins -hierarchical *u_macro/dout*]
+  if {![llength $douts]} {
+    error "eco: no SRAM data outputs found"
+  }
+  set grown {}
+  set master [[ord::get_db] findMaster $::eco_sram_buffer]
+  foreach end [find_timing_paths -path_delay max -corner slow -from $douts -slack_max $::eco_sram_margin \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
+      set name [$inst getName]
+      if {$name in $grown || [$inst isDoNotTouch]} {
+        continue
+      }
+      if {[regexp {^sky130_fd_sc_hd__(clk)?buf_(\d+)$} [[$inst getMaster] getName] -> clk size] && $size < 4} {
+        $inst swapMaster $master
+        lappend grown $name
+      }
+    }
+  }
+  puts "buffers grown on SRAM read paths: [llength $grown] {$grown}"
+}
+
 # One round of repair: slew and capacitance where few pins miss, setup by
 # sizing, hold on the ends that miss, then the touched nets rerouted.
 proc eco_repair_round {tag grow_clocks} {
@@ -277,6 +307,7 @@ proc eco_repair_round {tag grow_clocks} {
   # Sizing keeps every net as it is routed, where buffers and rebuilt logic
   # had the repair's own timing end 2 ns worse and taken back.
   repair_timing -setup -setup_margin $::eco_setup_margin -sequence size -skip_cell_moves -skip_placing_again
+  eco_grow_sram_read_paths
   eco_lap "$tag setup repair"
 
   # The flow's mode holds bist_en at 0, so bist's paths get a sizing pass of
@@ -319,11 +350,13 @@ proc eco_repair_round {tag grow_clocks} {
 
   # What the small windows leave goes to the router's full passes, which
   # closed each antenna round's route.
-  if {$markers > 0} {
-    puts "$tag: $markers markers after the small windows"
+  # On layout Y with two buffers grown on an SRAM read path, one full pass
+  # left 10 markers, so the passes repeat while markers are left.
+  for {set pass 1} {$markers > 0 && $pass <= $::eco_full_passes} {incr pass} {
+    puts "$tag: $markers markers before full pass $pass"
     detailed_route -output_drc $::out/reports/$tag.full.drc.rpt -verbose 1
     set markers [finish_route]
-    eco_lap "$tag full route"
+    eco_lap "$tag full route $pass"
   }
   puts "$tag: markers left: $markers"
   return [list $markers [dict keys $touched]]
@@ -451,6 +484,9 @@ proc eco_antenna_buffer_round {report} {
 set eco_antenna_buffer sky130_fd_sc_hd__buf_16
 set eco_antenna_buffer_slack 1.5
 set eco_design_max 60
+set eco_sram_margin 0.6
+set eco_sram_buffer sky130_fd_sc_hd__buf_4
+set eco_full_passes 3
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
 set eco_antenna_margin 10
@@ -492,6 +528,9 @@ if {$markers == 0 && [check_antennas -report_file $out/reports/antenna.repair.rp
   }
 }
 set antennas_after [check_antennas -report_file $out/reports/antenna.rpt]
+if {$markers > 0} {
+  error "eco: $markers router markers left"
+}
 
 # after
 eco_extract

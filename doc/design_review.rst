@@ -185,7 +185,10 @@ bench runs are named by their ``+test`` argument.
        starts from the middle of its registers, where the builder had left
        fenced leaves at the fences' edges, and the ECO stage grows the
        buffers of slow pins a step: layout T leaves 25 pins over at
-       153.75 ps. Open.
+       153.75 ps. Layout Y, T's tree with the SDC read on each stage's
+       wires, leaves 17 at 151.56 ps, on leaves that also drive an SRAM
+       clock pin. Driving those SRAM pins from buffers of their own met the
+       slew, but the routes tried (W, X, Y2) then missed port skew. Open.
      - run records *Top clock tree*, *Top closure*
    * - C3
      - 832 slew and 121 capacitance misses at ss, the partitions'
@@ -196,8 +199,8 @@ bench runs are named by their ``+test`` argument.
        bands or left thousands of router markers, and the router's own
        routed repair loop added misses. The partition's output buffers are
        now held at ``buf_12``, which took its pins off the list. Open on
-       layout T at 1,333 and 204, worst on the partitions' ``cand_data``
-       inputs at 2.53 ns.
+       layout Y at 1,664 and 202 (T 1,333 and 204). Y2, with the SRAM
+       clock pins off the leaves, had 663 and 95 but missed setup.
      - sign-off ``electrical``, run record *Top closure*
    * - C4
      - One shift end misses hold by 7.8 ps, and hold buffers are 2.79% of the
@@ -209,7 +212,12 @@ bench runs are named by their ``+test`` argument.
        3.28%, most of it at the merge's inputs from the partitions, whose
        clock pins stand 0.74 ns ahead of the top's registers. The leaf
        move added about 600 hold cells and the held port buffers took about
-       600 off (S0, after routing); layout T has 3.98%. Open.
+       600 off (S0, after routing); layout T has 3.98%. The SDC, read
+       before a stage's wires were estimated, had taken a reference
+       register 0.17 ns before the mean at ff, which padded the segment
+       inputs twice over; each stage now reads it on its own wires, and the
+       ECO stage guards hold by corner where sign-off reads worse. Layout
+       Y: hold +0.053 ns, share 3.95% (Y2 2.89%, not kept). Open.
      - sign-off ``slack``, ``make check-hold-share``
    * - C5
      - VDD drops 2.11% because the south VDD edge strap is left out, and the
@@ -238,7 +246,10 @@ bench runs are named by their ``+test`` argument.
        database left router markers. The ECO stage now tries metal bridges
        and then diodes with every cell locked; layout T's route, with the
        leaf buffers at their registers, leaves 8 nets at sign-off, all on
-       met5. Open.
+       met5. A diode adds no gate area, so no number of them reaches those
+       ratios; cell pins over the ratio now go behind a ``buf_16`` in the
+       ECO stage. Layout Y leaves 2 nets, both partition inputs, where the
+       rows along the partitions' north edge are full. Open.
      - sign-off ``antenna``, run record *Top closure*
    * - C8
      - Every repair on the routed top set the router off to thousands of
@@ -253,7 +264,9 @@ bench runs are named by their ``+test`` argument.
        at the sampled copy of ``test_mode``, which func and bist now hold at
        0 as they hold the port. The stage also sizes bist's paths, which the
        flow's mode leaves out (a table write missed by 0.19 ns on layout
-       S), and runs the antenna rounds between two rounds of repair.
+       S), runs the antenna rounds between two rounds of repair, buffers
+       the antenna pins that are left, and puts a delay cell ahead of each
+       hold end under 0.2 ns at slow or 0.06 ns at fast (layout Y).
      - top flow stage ``eco``, run record *Top closure*
    * - C9
      - Top mutants 92, 93 and 107 were called equivalent by reasoning alone.

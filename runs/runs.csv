@@ -62,3 +62,11 @@ top-u,4cc5517,tlk_top,eco,,,,13610,12,,,"T with two passes of clock-buffer growt
 top-v,4cc5517,tlk_top,sign-off groups,,,-0.081,13069,0,,,"T with drivers over 0.18 ns at ss on placement wires grown in the clock stage (14); hold miss at ss from seg_data, 1,667 slew misses; not kept"
 top-t,1e56829,tlk_top,sign-off,0.215,0,0.005,13610,0,587929,,"S with a bist sizing pass in each ECO round; SIGNOFF OPEN (antenna 8 nets, clocks 25 pins at 153.75 ps, electrical 1,333/204, area goal); hold share 3.98%; the layout that stands"
 linker-held,de682b1,tlk_linker,sign-off,0.229,0,0.095,,0,376805,,"output port buffers held at buf_12 (80); SIGNOFF PASS; 55.24 mW; IR 0.012% and 0.0096%"
+top-w,1c12c7c,tlk_top,sign-off groups,-0.221,,-0.047,13184,0,,,"T's placement; every SRAM clock pin behind a clkbuf_8 of its own at its tap; antenna buffers in the ECO stage; clock-pin slew met; port skew 0.618 ns (169 of 538 over); 4 antenna nets; 1,192 hold cells on the segment inputs; not kept"
+top-x,1c12c7c,tlk_top,sign-off groups,0.227,,-0.085,13184,0,,,"W with the SDC read again on each stage's wires; route 2,302 hold cells (W 2,764); port skew 0.581 ns; 1 antenna net; hold misses at ss on seg_data and at ff; not kept"
+top-z,1c12c7c,tlk_top,clock,,,,,,,,"X with leaves of late port registers hung on an earlier tree net; the latest port leaf was 0.193 ns after the mean at the clock stage and one leaf moved; not routed"
+top-y0,1c12c7c,tlk_top,sign-off groups,0.234,0,0.053,11333,0,,,"T's clock stage, the SDC read again, antenna buffers, ECO hold guards by corner; 2 antenna nets, 17 clock pins at 151.56 ps, 1,664/202 electrical misses; flat timing's SRAM read path +0.236 ns against 0.5"
+top-y2,1c12c7c,tlk_top,sign-off groups,-0.091,,,11869,0,,,"Y0 with SRAM pins on leaves driven by a clkbuf_8 beside the leaf; 5 clock pins at 152.14 ps, 663/95 electrical misses, hold share 2.89%; setup miss on one reset path into a history gate, shift port skew 1.388 ns; not kept"
+top-y3,1c12c7c,tlk_top,eco,,,,11869,1,,,"Y2 with an ECO setup margin of 0.2 ns; one router marker left; stopped"
+top-y4,1c12c7c,tlk_top,sign-off groups,-0.064,,,11869,0,,,"Y2 with an ECO setup margin of 0.1 ns; the reset path still misses; not kept"
+top-y,7287044,tlk_top,sign-off,0.330,0,0.053,11333,0,587463,,"Y0's route with buffers grown on SRAM read paths in the ECO stage; SIGNOFF OPEN (antenna 2 nets, clocks 17 pins at 150.84 ps, electrical 1,749/207, area goal); flat timing setup +0.221, SRAM +0.848, hold +0.053; hold share 3.95%; the layout that stands"

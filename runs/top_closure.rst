@@ -6,7 +6,7 @@ IR, one m4.7 hole, six antenna nets and the electrical limits open. These
 runs took the tree, the grid, the router's rules and the ECO stage on in
 turn. Each layout ran from the floorplan at the Makefile's thread counts
 (four up to the tree, eight behind it); placement came out the same at four
-and eight threads. The layout that stands is T (the last section).
+and eight threads. The layout that stands is Y (section *Layouts W to Y*).
 
 Clock tree to the sink slew
 ---------------------------
@@ -454,13 +454,197 @@ chains), four-state and gate-level BIST simulations pass on the routed
 netlists, and the mutant proofs pass. The hold-buffer share fails at 3.98%
 (3,267 cells, 23,389 um2).
 
+Layouts W to Y: SRAM clock pins, the SDC's reference, antenna buffers
+---------------------------------------------------------------------
+
+These layouts start from T's placement (the same DEF) and rerun the top
+from the clock stage on. Each change comes from a reading of T's sign-off
+reports.
+
+* **Clock-pin slew.** T's 25 pins over 150 ps hang on two leaves,
+  ``clkbuf_leaf_45_clock_quarter_1`` (``clkbuf_8``, 341 um of wire) and
+  ``clkbuf_leaf_51_clock_quarter_3`` (``clkbuf_16``, 522 um). Each also
+  drives an SRAM clock pin 80 to 180 um away: the clock stage hangs the
+  SRAMs on the tree after the builder has sized the leaves for their
+  registers alone.
+* **Antennas.** A diode adds diffusion but no gate area to the rule's
+  ratio. In a trial on T's routed database four diodes beside
+  ``g_quadrant[0].u_command_pipe.stage[2][1]``'s D pin raised the allowed
+  met5 ratio from 2,970 to 3,665 against 17,809; the kit's curve ends at
+  11,600, so no number of diodes closes that net. A ``buf_16`` at the pin
+  puts 1.485 um2 of gate on the long wire instead of 0.159 um2, about
+  1,900. The same trial put the partitions' ``cand_data`` pins behind
+  buffers too, and one of those was legalised 680 um away: the rows along
+  the partitions' north edge are full.
+* **The SDC's reference register.** The port budgets count from a register
+  whose clock arrives at the mean, which the SDC picks as it is read. The
+  groute stage read it before the global route, and the ECO stage before
+  its extraction, so the register was chosen on other wires than the ones
+  timed.
+
+======  ====================================================  ==============================================
+run     change                                                outcome (sign-off groups slack, electrical,
+                                                              antenna and clocks)
+======  ====================================================  ==============================================
+W       every SRAM clock pin behind a ``clkbuf_8`` of its     clock-pin slew passes (0 pins over); port skew
+        own beside its tap, aimed 0.35 ns early; cell pins    0.618 ns at ss against 0.5 (169 of 538 over);
+        over the antenna ratio behind ``buf_16`` in the ECO   4 antenna nets; setup -0.221 ns and hold
+        stage, where the setup slack is 1.5 ns or more        -0.047 ns; 1,192 hold cells on the segment
+                                                              inputs (T 618)
+X       W, with the SDC read again on each stage's wires      port skew 0.581 ns (158 over); 1 antenna
+                                                              net; setup +0.227 ns; hold -0.085 ns at ss on
+                                                              ``seg_data[75]`` and -0.022 ns at ff; 704
+                                                              hold cells on the segment inputs
+Z       X, with leaves of late port registers hung on an      at the clock stage's estimates the latest
+        earlier tree net                                      port leaf was 0.193 ns after the mean and one
+                                                              leaf moved; not routed
+Y0      T's clock stage, the SDC read again, the antenna      slack passes (setup +0.234, hold +0.053 ns);
+        buffers, and hold guards by corner in the ECO stage   2 antenna nets; 17 clock pins over at
+                                                              151.56 ps; port skew 0.477 ns; 1,664 slew and
+                                                              202 capacitance misses at ss; flat timing
+                                                              reads an SRAM read path at +0.236 ns against
+                                                              the specification's 0.5
+Y2      Y0, with an SRAM pin whose tap is a leaf driven by a  5 clock pins over at 152.14 ps; 663 slew and
+        ``clkbuf_8`` beside that leaf, fed from the leaf's    95 capacitance misses; hold-buffer share
+        input                                                 2.89%; setup -0.091 ns on one reset path into
+                                                              a history clock gate; port skew in shift
+                                                              1.388 ns against 1.2
+Y3      Y2, ECO setup margin 0.2 ns                           one router marker left; the stage stopped
+Y4      Y2, ECO setup margin 0.1 ns                           setup -0.064 ns on the same reset path; 1
+                                                              antenna net; 731 and 100 misses
+Y       Y0's route; the ECO stage grows buffers under         the layout that stands (below); one buffer
+        ``buf_4`` on SRAM read paths under 0.6 ns at the      grown; the router's first full pass left
+        slow corner, and repeats the router's full passes     markers in the second repair round and the
+        while markers are left                                second pass cleared them
+======  ====================================================  ==============================================
+
+In X sign-off read hold 0.2 ns worse than the ECO stage on the segment
+inputs at ss, and 0.04 ns worse on register paths at ff. Sign-off loads one
+corner at a time, each with its own reference register at that corner's
+mean; the flow loads both and takes one register for both, and at ss the
+early clock path to sign-off's reference came 0.14 ns before the flow's.
+The ECO stage now puts a delay cell ahead of every end under 0.2 ns at the
+slow corner and 0.06 ns at the fast one, where its setup slack allows (25
+ends on X, 2 on Y0).
+
+With the SRAM pins off the leaves (W, X, Y2), the leaves' own registers met
+150 ps, but the route of the tree came out different: in W and X the input
+stage's and the config decoder's registers moved 0.1 to 0.28 ns later
+than on T against a mean 0.04 ns earlier (W), and port skew failed; in Y2 one net of the
+station's parameter gate tree in quadrant 3 took 0.40 pF where Y's took
+0.22, and a register behind it came 1.39 ns after the mean in shift. Y2's
+setup miss runs through a reset net of 686 fF whose next stage, a
+``buf_16``, takes 2.35 ns at ss; sign-off reads it 0.16 ns slower than the ECO stage, and
+sizing at a larger margin left router markers (Y3) or missed again (Y4).
+Y2 halved the electrical misses and took the hold share from 3.95% to
+2.89%, but was not kept with a failing slack.
+
+Y0's SRAM read path ran from ``g_quadrant[2].u_table.u_offset_sram``'s
+``dout1[20]`` through ``max_cap38178``, a ``buf_2`` that capacitance repair
+had left on 480 fF (2.70 ns at ss). The ECO stage read it at +0.119 ns,
+above its 0.05 ns sizing margin. Y reruns Y0's ECO stage with a step that
+grows the buffers on SRAM read paths under 0.6 ns; growing to ``buf_8``
+left 10 router markers after one full pass, and ``buf_4`` with the passes
+repeated closed with none. Y stands.
+
+Sign-off of layout Y, recorded in ``runs/signoff.csv``, against T:
+
+=====================================  =================  =================
+figure                                 T                  Y
+=====================================  =================  =================
+worst setup, every mode (ns)           +0.215             +0.330
+worst hold, every mode (ns)            +0.005             +0.053
+register clock pins over 150 ps, tt    25                 17
+worst clock-pin slew, tt (ps)          153.75             150.84
+port skew, func, ss (ns, at most 0.5)  0.482              0.471
+port skew, shift, ss (ns, at most      0.846              1.013
+1.2)
+static IR drop VDD / VSS (%)           1.66 / 1.70        1.66 / 1.70
+power, workload at tt (mW)             421.5              422.2
+antenna nets                           8                  2
+slew / capacitance misses at ss        1,333 / 204        1,749 / 207
+DRC markers (kit's deck)               0                  0
+hold-buffer share (own check)          3.98%              3.95%
+=====================================  =================  =================
+
+The partition is unchanged and its recorded SIGNOFF PASS stands. The run's
+verdict lines (``signoff run signoff/tlk_top.toml -j 12 --record``)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      11 of 11 items passed, 5 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  design       14 of 14 items passed, 12 s
+    PASS  structure    6 of 6 items passed, 31 s
+    PASS  bench        15 of 15 items passed, 50 s
+    PASS  grid         7 of 7 items passed, 67 s
+    PASS  equiv        6 of 6 items passed, 142 s
+    OPEN  antenna      0 of 1 items passed, 158 s
+    PASS  macros       11 of 11 items passed, 167 s
+    PASS  crossings    7 of 7 items passed, 170 s
+    PASS  placement    4 of 4 items passed, 173 s
+    PASS  parasitics   3 of 3 items passed, 209 s
+    OPEN  electrical   10 of 28 items passed, 212 s
+    PASS  corners      15 of 15 items passed, 217 s
+    PASS  slack        54 of 54 items passed, 219 s
+    PASS  coverage     3 of 3 items passed, 228 s
+    PASS  gatesim      24 of 24 items passed, 257 s
+    PASS  rtl          6 of 6 items passed, 324 s
+    PASS  exceptions   3 of 3 items passed, 473 s
+    PASS  constrained  26 of 26 items passed, 478 s
+    OPEN  clocks       12 of 15 items passed, 478 s
+    PASS  sdc          29 of 29 items passed, 486 s
+    PASS  power        3 of 3 items passed, 487 s
+    PASS  routing      6 of 6 items passed, 541 s
+    PASS  ir           2 of 2 items passed, 614 s
+    PASS  mutants      2 of 2 items passed, 677 s
+    PASS  lvs          11 of 11 items passed, 1028 s
+    PASS  drc          3 of 3 items passed, 1498 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        3 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tlk_top (not signed off): 27 passed; open: antenna, clocks, electrical, goals; not applicable: frozen, faults, record
+
+The two antenna nets are partition inputs on met5, and the clock pins over
+150 ps are the 17 registers of ``clkbuf_leaf_51_clock_quarter_3``, the leaf
+that also drives an SRAM clock pin. The electrical misses grew against T:
+the worst are now the router's diodes on long nets (3.88 ns at ss against
+1.5 ns) and the partitions' ``cand_data`` inputs.
+
+Flat timing on Y, all six runs pass:
+
+=====  ======  =============  ==========================================
+mode   corner  worst (ns)     notes
+=====  ======  =============  ==========================================
+func   slow    setup +0.221   functional SRAM paths +0.848
+func   fast    hold +0.053
+shift  slow    setup +5.176
+shift  fast    hold +0.053
+bist   slow    setup +0.221
+bist   fast    hold +0.053
+=====  ======  =============  ==========================================
+
+The scan-shift (39 chains of the top), four-state and gate-level BIST
+simulations pass on Y's routed netlist.
+
+Y's hold-buffer share is 3.95% (3,154 cells, 23,191 um2). The floorplan
+check passes (27 and 96 items).
+
 Not checked or left open
 ------------------------
 
 * The antenna nets, clock-pin slew, electrical limits and hold-buffer share
-  stay open on T, each in ``signoff/pending`` with its figure.
-* T's hold slack at the fast corner is 5 ps, and the flat timing's 4 ps; the
-  ECO stage pads only the ends that miss.
+  stay open on Y, each in ``signoff/pending`` with its figure.
+* W, X, Y2 and Y4 were judged by the sign-off groups slack, electrical,
+  antenna and clocks only; Y3 and Z were not signed off. Only Y had a whole
+  sign-off run.
+* The hold guards of the ECO stage are set from X's gap between the stage
+  and sign-off; Y's hold margin at the fast corner is 53 ps.
+* The flow's own two-corner session cannot pick sign-off's reference
+  register for each corner, so its input budgets differ from sign-off's by
+  up to 0.2 ns at ss; the guards cover that, and nothing measures it on
+  later layouts but sign-off.
 * The partition-to-merge paths set the worst setup, and the partitions'
   early clock pins are what keeps them met. Aiming the partitions' pins at
   the registers' mean would cut the merge's hold cells, but was not routed.

@@ -12,8 +12,8 @@ hardened partition ``tlk_linker``, eight 512x32 table SRAMs
 functions and cycle rules are given in *Bidarka-TLK interface specification*
 and are not repeated here.
 
-The final layout is layout T, made by the runs of run record *Top closure*,
-and the figures below are those of layout T and its sign-off run. The block is
+The final layout is layout Y, made by the runs of run record *Top closure*,
+and the figures below are those of layout Y and its sign-off run. The block is
 not signed off, and the items that are still open are listed at the end.
 
 Outline and pins
@@ -24,7 +24,7 @@ origin at the south-west corner. It blocks all layers from li1 to met5 over the
 whole outline, and the chip cannot route across the block. Signal pins are on
 met2 (0.14 x 0.49 um) on the north and south edges and on met3 (0.8 x 0.3 um)
 on the west edge. The east edge has no pins. Positions are pin centres taken
-from the abstract of layout T, and bit indices rise from west to east and from
+from the abstract of layout Y, and bit indices rise from west to east and from
 south to north.
 
 North edge, segments from the finders. Superlayer 2 sits at the centre of the
@@ -88,7 +88,7 @@ SDC is then read back once on the layout it was written for.
 ``make handoff-update`` copies the small views into ``handoff/`` in the
 repository, and ``make signoff`` builds the views before it runs sign-off,
 which holds the committed views equal to the built ones at both levels. The
-views described here come from the hand-off run on layout T and on the
+views described here come from the hand-off run on layout Y and on the
 partition layout of its passing sign-off run. Both
 GDS files match the checksums that the two sign-off runs read.
 
@@ -150,18 +150,18 @@ GDS files match the checksums that the two sign-off runs read.
 The partition's folder ``tlk_linker/`` holds the same views, with SDC for the
 func and shift modes only, no BIST flags, and ``tlk_linker_budgets.csv``, the
 port budgets measured on the routed top (``scripts/handoff_budgets.py``,
-described under Port budgets). The built views of the hand-off run on layout T
+described under Port budgets). The built views of the hand-off run on layout Y
 are these (full checksums in the manifest):
 
 =============================================  ============  ====================
 built view                                     bytes         SHA-256, first digits
 =============================================  ============  ====================
-``tlk_top/tlk_top.gds``                        179,342,342   ``36cd830597cbc1df``
-``tlk_top/tlk_top.v``                          20,762,528    ``31e44ea53f141605``
-``tlk_top/tlk_top.lvs.v``                      34,603,098    ``b49817d3fc22c9b1``
-``tlk_top/parasitics/ss_100C_1v60.spef``       148,798,958   ``4d1efbbc1995d389``
-``tlk_top/parasitics/tt_025C_1v80.spef``       140,969,805   ``5a5b0bbe871b89a3``
-``tlk_top/parasitics/ff_n40C_1v95.spef``       133,092,251   ``dfce8a7a89139123``
+``tlk_top/tlk_top.gds``                        183,837,444   ``96d6257392fe4a08``
+``tlk_top/tlk_top.v``                          20,756,497    ``c73216158f2d5f7b``
+``tlk_top/tlk_top.lvs.v``                      34,593,903    ``ccb44fc773fcee11``
+``tlk_top/parasitics/ss_100C_1v60.spef``       155,798,702   ``4f0ba72a4bebd151``
+``tlk_top/parasitics/tt_025C_1v80.spef``       147,767,868   ``2168d76f85e3d580``
+``tlk_top/parasitics/ff_n40C_1v95.spef``       139,440,226   ``be53c3c31e709366``
 ``tlk_linker/tlk_linker.gds``                  47,821,378    ``7e3b755a4a8eca07``
 ``tlk_linker/tlk_linker.v``                    7,326,723     ``2e51ad39c4e37231``
 ``tlk_linker/tlk_linker.lvs.v``                10,917,375    ``e17090966ba9d2e6``
@@ -177,27 +177,24 @@ top's views therefore carry no timing arcs on ``bist_en``, ``bist_start`` and
 by the SDC alone. The SPEF take the kit's rule decks, maximum RC with the slow
 cells, nominal with the typical and minimum RC with the fast ones.
 
-In the hand-off run on layout T the read-back of each SDC reported these
+In the hand-off run on layout Y the read-back of each SDC reported these
 slacks, which the hand-off does not judge:
 
 ==============  =====  ======================  ==================
 level           mode   setup, slow (ns)        hold, fast (ns)
 ==============  =====  ======================  ==================
-``tlk_top``     func   -0.046 (TNS -0.046)     +0.030
-``tlk_top``     shift  +3.446                  +0.030
-``tlk_top``     bist   -0.046 (TNS -0.046)     +0.030
-``tlk_linker``  func   -0.262 (TNS -0.536)     +0.039
-``tlk_linker``  shift  +3.406                  +0.039
+``tlk_top``     func   +0.030                  +0.067
+``tlk_top``     shift  +5.191                  +0.067
+``tlk_top``     bist   +0.030                  +0.067
+``tlk_linker``  func   +0.015                  +0.060
+``tlk_linker``  shift  +5.152                  +0.060
 ==============  =====  ======================  ==================
 
-The functional misses at both levels lie on the paths from the partitions'
-track keys into the merge. The top's read-back times them through the
-partition's slow Liberty view and misses by 0.046 ns at one end of merge
-slice 1 (``right_flag[22]``). The partition's functional SDC carries the
-budgets measured on the top, and with them the partition layout misses by up
-to 0.262 ns at ``trk_key_tag[7]``, on five outputs. Timed flat, with the
-netlists and parasitics of both levels, the same paths meet setup (``make
-check-flat``, run record *Top closure*).
+Both levels meet their read-back in every mode. The top's read-back times
+the partitions through their slow Liberty view; the partition's functional
+SDC carries the budgets measured on the top. Timed flat, with the netlists
+and parasitics of both levels, the block meets setup by 0.221 ns and hold by
+0.053 ns (``make check-flat``, run record *Top closure*).
 
 Clock and modes
 ---------------
@@ -227,7 +224,7 @@ A spine takes the clock from the pin to the middle of the strip, and a balanced
 tree spreads it to the four quadrants, built to a slew of 0.25 ns at the
 register clock pins at the slow corner (0.2 ns behind clock gates), with
 each leaf buffer moved to the middle of its registers. The sign-off run of
-layout T (run record *Top closure*) gives the mean clock
+layout Y (run record *Top closure*) gives the mean clock
 arrival at the block's registers and the skew among the registers at the ports
 as follows:
 
@@ -235,9 +232,9 @@ as follows:
 corner         mean arrival  port skew, func (limit      port skew, shift (limit
                              0.5 ns, 538 registers)      1.2 ns, 10,449 registers)
 =============  ============  ==========================  ==========================
-ss_100C_1v60   7.526 ns      0.482 ns                    0.846 ns
-tt_025C_1v80   4.095 ns      0.293 ns                    0.417 ns
-ff_n40C_1v95   2.666 ns      0.185 ns                    0.263 ns
+ss_100C_1v60   7.445 ns      0.471 ns                    1.013 ns
+tt_025C_1v80   4.039 ns      0.262 ns                    0.541 ns
+ff_n40C_1v95   2.636 ns      0.172 ns                    0.340 ns
 =============  ============  ==========================  ==========================
 
 Every port budget of the top counts from that mean arrival. The chip's clock
@@ -245,7 +242,7 @@ must therefore reach the finders' and the decision block's registers at the
 same time as the mean of the block's registers, about one insertion delay after
 it reaches ``clk``. The hand-off SDC names the register nearest the mean at
 both the slow and fast corners as its reference
-(``u_input_stage.segment[229]$_DFF_P_/CLK``).
+(``u_merge.g_slice[2].u_slice.track[23]$_SDFF_PP0_/CLK``).
 
 Port budgets
 ------------
@@ -288,51 +285,51 @@ cycles (see Scan), and ``scan_in`` is a false path in func and bist, where
 is 1.5 ns.
 
 The partition's budgets in ``tlk_linker_budgets.csv`` were measured at its pins
-on the routed top by the hand-off run on layout T. Each is that of the instance
+on the routed top by the hand-off run on layout Y. Each is that of the instance
 that the top leaves the least slack, the maximum at the slow corner and the
 minimum at the fast one. Each counts from the clock at that instance's ``clk``
-pin, which, midway between its early and late arrival, lies at 4.499 to
-5.263 ns at the slow corner (skew 0.764 ns among the four instances, latest at
-``u_linker1``) and at 1.551 to 1.803 ns at the fast one (skew 0.253 ns). The
-partition's SDC sets a source latency of 4.7197 ns, the slow mean, which drops
+pin, which, midway between its early and late arrival, lies at 4.342 to
+5.117 ns at the slow corner (skew 0.775 ns among the four instances, latest at
+``u_linker1``) and at 1.515 to 1.771 ns at the fast one (skew 0.256 ns). The
+partition's SDC sets a source latency of 4.6336 ns, the slow mean, which drops
 out of all checks and only puts its times on the top's scale. The uncertainty
 is the top's. Functional mode:
 
 ===================  ====  ===============  ===============  ==================
 inputs               bits  max delay (ns)   min delay (ns)   max transition (ns)
 ===================  ====  ===============  ===============  ==================
-``cand_data``        272   9.031            0.981            2.610
-``cand_tag``         6     4.507            1.083            0.330
-``seed_valid``       1     4.814            1.216            0.423
-``seed_index``       5     5.249            1.190            0.609
-``seed_drift``       10    5.609            1.185            0.578
-``seed_arrival``     9     5.584            1.187            0.633
-``seed_window``      32    7.299            1.248            0.941
-``seed_offset``      32    6.250            1.104            0.760
-``cfg_valid``        1     6.387            1.106            0.482
-``cfg_select``       1     6.866            1.054            0.527
-``cfg_data``         32    7.423            0.991            1.486
-``rst_n``            1     7.014            1.204            0.299
+``cand_data``        272   8.597            1.008            2.605
+``cand_tag``         6     4.450            1.058            0.345
+``seed_valid``       1     4.917            1.210            0.453
+``seed_index``       5     5.282            1.191            0.608
+``seed_drift``       10    5.691            1.188            0.622
+``seed_arrival``     9     5.713            1.191            0.642
+``seed_window``      32    7.846            1.274            0.787
+``seed_offset``      32    6.419            1.129            0.775
+``cfg_valid``        1     6.493            1.108            0.480
+``cfg_select``       1     6.980            1.055            0.530
+``cfg_data``         32    7.474            0.990            1.436
+``rst_n``            1     7.030            1.202            0.303
 ===================  ====  ===============  ===============  ==================
 
 ===================  ====  ===============  ===============  ==================
 outputs              bits  max delay (ns)   min delay (ns)   max load (pF)
 ===================  ====  ===============  ===============  ==================
-``trk_valid``        1     2.593            -0.903           0.2018
-``trk_index``        5     1.241            -0.706           0.0406
-``trk_time``         14    -0.334           -0.758           0.0175
-``trk_mask``         4     5.670            -0.827           0.0787
-``trk_refit``        1     -0.353           -0.711           0.0084
-``trk_lr``           4     -0.388           -0.812           0.0145
-``trk_key_index``    20    5.134            -1.056           0.2895
-``trk_key_tag``      24    5.585            -0.950           0.2587
+``trk_valid``        1     2.704            -0.889           0.2357
+``trk_index``        5     2.332            -0.711           0.0170
+``trk_time``         14    2.314            -0.716           0.0298
+``trk_mask``         4     5.547            -0.828           0.1263
+``trk_refit``        1     -0.088           -0.716           0.0298
+``trk_lr``           4     2.138            -0.716           0.0471
+``trk_key_index``    20    5.328            -1.088           0.3237
+``trk_key_tag``      24    5.514            -0.953           0.1919
 ===================  ====  ===============  ===============  ==================
 
 A minimum output budget below zero means that the top clocks the capturing
 register later than the partition's ``clk`` pin by more than the shortest path
 outside the pin takes. In shift mode the data ports have the same budgets, and
-the scan ports take ``scan_en`` 33.882 and 3.069 ns, ``scan_in`` 29.627 and
-1.058 ns and ``scan_out`` 22.652 and -0.798 ns (maximum and minimum). In func
+the scan ports take ``scan_en`` 32.143 and 2.618 ns, ``scan_in`` 29.429 and
+1.089 ns and ``scan_out`` 22.845 and -0.796 ns (maximum and minimum). In func
 the top times no path through the scan ports, and in neither mode a path
 through ``test_mode``. These keep the budgets of the partition's constraints
 (``constraints/tlk_linker.sdc``) of 70% of the period, 6.73 ns in func and
@@ -374,7 +371,7 @@ The block has 39 mux-D chains. ``scan_in[n]`` feeds chain ``n``, which ends at
 ``scan_out[n]``. Chains 0 to 10 hold the top's 10,449 flops, and chains
 ``11 + 7q`` to ``17 + 7q`` run straight through partition ``q`` with no top
 flop on them. No chain inverts its data. The lengths, from
-``tlk_top_scan_chains.csv`` of the hand-off run on layout T, are:
+``tlk_top_scan_chains.csv`` of the hand-off run on layout Y, are:
 
 ================================  ====================================  ======
 chains                            flops of                              length
@@ -385,7 +382,7 @@ chains                            flops of                              length
 ``13 + 7q`` to ``17 + 7q``        partition ``q``, its chains 2 to 6    946
 ================================  ====================================  ======
 
-A full load takes 950 shift cycles. On layout T all 39 chains shift through
+A full load takes 950 shift cycles. On layout Y all 39 chains shift through
 their traced lengths in the scan shift simulation of the routed netlists (run
 record *Top closure*).
 
@@ -396,8 +393,8 @@ is sent in test mode. With ``scan_en`` at 1 the chains shift on ``clk`` at up
 to 25 MHz (40 ns). The shift mode's constraints time shift and capture at 40 ns
 with ``test_mode`` at 1. Capture at 104 MHz with ``test_mode`` at 1 is not
 timed. ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have the west
-pins' budget of half the period, 20 ns in shift. On layout T, shift meets setup
-with 3.562 ns to spare in the flat timing, and sign-off meets hold in every mode
+pins' budget of half the period, 20 ns in shift. On layout Y, shift meets setup
+with 5.176 ns to spare in the flat timing, and sign-off meets hold in every mode
 (run record *Top closure*).
 
 Each ``scan_out`` is its chain's output ANDed with ``scan_en`` at the pin, so
@@ -423,7 +420,7 @@ port 1 while port 0 writes each background. A run goes as follows:
    1 starts the run. ``bist_start`` is ignored in the reset's cycles ``f`` to
    ``r + 3`` and outside BIST mode.
 3. Wait for ``bist_done``. It rises 12,303 cycles after the start (bench run
-   ``bist``, in the sign-off run of layout T and on the gate-level netlist),
+   ``bist``, in the sign-off run of layout Y and on the gate-level netlist),
    about 118 us at 104 MHz, and stays at 1 until reset.
 4. Read ``bist_fail[7:0]``. Each bit is sticky and valid once ``bist_done`` is
    1.
@@ -458,7 +455,7 @@ The block runs on one supply pair, ``VDD`` and ``VSS``, at 1.8 V. Its supply
 pins are met4 straps 1.6 um wide that run to the north and south die edges,
 where the chip's grid meets the strip. Each net has a strap every 27.6 um, so
 199 ``VDD`` and 200 ``VSS`` straps reach each of the two edges, and 14 and 13
-of them cross the full height (top layout settings and abstract of layout T).
+of them cross the full height (top layout settings and abstract of layout Y).
 Inside, met5 straps 3.2 um wide at a pitch of 173.4 um, the first 55 um from
 the core's edge, join the met4 straps to the SRAMs and the partitions. A
 ``VDD`` and a ``VSS`` met5 strap 8 um wide just inside each partition's north
@@ -479,8 +476,8 @@ because the drops of the two levels add (limits of both levels, and
 ==============  ======  =================  =====  ==========================================  ===============================
 level           rail    static drop        limit  worst point                                 run
 ==============  ======  =================  =====  ==========================================  ===============================
-``tlk_top``     VDD     1.663% (29.9 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout T
-``tlk_top``     VSS     1.705% (30.7 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout T
+``tlk_top``     VDD     1.663% (29.9 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout Y
+``tlk_top``     VSS     1.705% (30.7 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout Y
 ``tlk_linker``  VDD     0.012% (0.22 mV)   1%                                                 partition sign-off
 ``tlk_linker``  VSS     0.0096% (0.17 mV)  1%                                                 partition sign-off
 ==============  ======  =================  =====  ==========================================  ===============================
@@ -489,8 +486,8 @@ Both rails pass at both levels. The partition figures are from its passing
 sign-off run (run record *Partition back end: clock tree, routing and
 sign-off*).
 
-The block draws 421.5 mW in functional mode on the bench run ``workload`` at
-tt_025C_1v80 (sign-off run of layout T, run record *Top closure*), 27.7 mW of
+The block draws 422.2 mW in functional mode on the bench run ``workload`` at
+tt_025C_1v80 (sign-off run of layout Y, run record *Top closure*), 27.7 mW of
 it in the top's clock network. That figure counts each partition at the
 55.2 mW of its sign-off run, of which 12.6 mW is in its clock network, and
 each SRAM at what its Liberty gives. For the IR
@@ -509,8 +506,8 @@ sign-off, in the flat timing and in the top's hand-off Liberty. To stand for
 the missing corners, the top's constraints derate the macro's cell delays by
 10% each way (0.90 early, 1.10 late) in place of the 5% of the other cells
 (``constraints/tlk_top.sdc``). Timing figures through an SRAM are therefore
-estimates. On layout T the functional SRAM paths (read address, read data and
-configuration writes) keep 0.635 ns of setup slack at the slow corner against
+estimates. On layout Y the functional SRAM paths (read address, read data and
+configuration writes) keep 0.848 ns of setup slack at the slow corner against
 the 0.5 ns required (``make check-flat``, run record *Top closure*). The kit's
 Liberty gives the macro's address and mask pins a 0.04 ns transition limit that
 no kit cell meets. The constraints hold them to the 1.5 ns design limit
@@ -519,35 +516,33 @@ instead, and sign-off excepts them.
 Open items
 ----------
 
-The sign-off run of layout T passes timing (setup +0.215 ns and hold
-+0.005 ns over all modes and corners), IR drop, DRC, lvs and routing. Its
+The sign-off run of layout Y passes timing (setup +0.330 ns and hold
++0.053 ns over all modes and corners), IR drop, DRC, lvs and routing. Its
 verdict stays open on four checks, and the project's own checks add one
 item. All five are listed with their figures among sign-off's pending items.
-The figures are from the sign-off run of layout T and the checks of the same
+The figures are from the sign-off run of layout Y and the checks of the same
 layout in run record *Top closure*.
 
 ==================  ==============================================================  ==========================
-item                figure on layout T                                              limit
+item                figure on layout Y                                              limit
 ==================  ==============================================================  ==========================
-antenna             8 nets on met5 over the ratio, worst                            no violation
-                    ``g_quadrant[0].u_command_pipe._002_`` at 17,734 against 2,970
-clock-pin slew      153.75 ps at tt_025C_1v80, 25 of 10,449 register clock pins     150 ps
+antenna             2 nets on met5 over the ratio into partition inputs,            no violation
+                    ``u_linker0/cand_data[263]`` at 8,867 against 3,843
+clock-pin slew      150.84 ps at tt_025C_1v80, 17 of 10,449 register clock pins     150 ps
                     over
-electrical          1,333 slew and 204 capacitance misses at ss_100C_1v60, worst    the pins' limits
-                    ``u_linker3/cand_data[0]`` at 2.53 ns against 0.75 ns
+electrical          1,749 slew and 207 capacitance misses at ss_100C_1v60, worst    the pins' limits
+                    the router's diodes on long nets at 3.88 ns against 1.5 ns
 die area            7,362,232 um2 (5,535.18 x 1,330.08 um)                          6,100,000 um2
-hold-fix share      3.98% of the top's standard-cell area (3,267 cells,             under 2%
-                    23,389 um2), partition 0.17%
+hold-fix share      3.95% of the top's standard-cell area (3,154 cells,             under 2%
+                    23,191 um2), partition 0.17%
 ==================  ==============================================================  ==========================
 
 Most of the hold-fix cells pad the merge's history shift, the segment
 inputs and the merge's inputs from the partitions, whose clock pins stand
 ahead of the top's registers. Flat timing of both levels passes in every
-mode and corner (setup +0.053 ns, hold +0.004 ns). The hold slack at the
-fast corner is thin, 5 ps at sign-off.
+mode and corner (setup +0.221 ns, hold +0.053 ns).
 
-Beyond that list, the functional hand-off SDC reads back at -0.046 ns of setup
-on the top and at -0.262 ns on the partition layout (see Hand-off views).
-Sign-off did not check metal density, and it takes the SRAMs' layouts as the
+Beyond that list, the hand-off SDC read back with +0.030 ns of setup on the
+top and +0.015 ns on the partition layout (see Hand-off views). Sign-off did not check metal density, and it takes the SRAMs' layouts as the
 kit's black boxes. Supply currents, power in shift and BIST mode and the SRAM
 timing at the slow and fast corners were not measured.

@@ -86,3 +86,31 @@ Read back on their own levels, the SDC give setup at the slow corner of
 func and +3.406 ns in shift on the partition, and hold at the fast corner of
 +0.030 ns on the top and +0.039 ns on the partition. The hand-off does not
 judge them; flat timing on T passes.
+
+Hand-off views of layout Y
+--------------------------
+
+``make handoff`` on the final layouts of layout Y (scripts of commit
+7287044, run record *Top closure*) rebuilt all 33 views in about a minute,
+and ``make handoff-update`` replaced the committed small views; the top's
+recorded sign-off run of Y then held them equal to the rebuilt ones
+(``rebuilt``: 11 of 11). The partition's layout and its large views are
+those of T; its budgets and SDC, measured on the top, changed. The top's
+large views:
+
+========================================  ===========  ================================================================
+view                                            bytes  sha256
+========================================  ===========  ================================================================
+tlk_top/parasitics/ff_n40C_1v95.spef      139,440,226  be53c3c31e709366ab7568f24e991ad7113295f2c3fd6b5aaba5015e2591f12e
+tlk_top/parasitics/ss_100C_1v60.spef      155,798,702  4f0ba72a4bebd151527334aef3cb521392d87f9103b645d1e1f3dc67f0099cdd
+tlk_top/parasitics/tt_025C_1v80.spef      147,767,868  2168d76f85e3d580c2b469a91ab0d282f274bf1ee662bbb89513a6d214fc6be5
+tlk_top/tlk_top.gds                       183,837,444  96d6257392fe4a0875e8f2a9db25d2684f5a69a3a48f1370e47c5e5327811f3d
+tlk_top/tlk_top.lvs.v                      34,593,903  ccb44fc773fcee110f1cb74895b957a61b4857d52414b8ce08dd54ff933242fb
+tlk_top/tlk_top.v                          20,756,497  c73216158f2d5f7bee71b06ea501be5c437bb73312d5085831299ebdc9d723da
+========================================  ===========  ================================================================
+
+Read back on their own levels, the SDC give setup at the slow corner of
++0.030 ns in func and bist and +5.191 ns in shift on the top, +0.015 ns in
+func and +5.152 ns in shift on the partition, and hold at the fast corner of
++0.067 ns on the top and +0.060 ns on the partition. The hand-off does not
+judge them.

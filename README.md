@@ -101,7 +101,8 @@ Stages redo only when the content of their inputs changes. From a clean
 checkout of v1.0 (commit 9532a5c) it took 3,988 s, most of it in the top's
 detailed routing (run record *Release 1.0*); from a clean checkout of commit
 f44aa43, which builds layout T and gave its final DEF again, `.ci/run`
-passed in 2,547 s.
+passed in 2,547 s, and from one of commit 92bf9c9, which builds layout Y
+and gave its route and final DEF again, in 3,143 s.
 CI also runs `make formal-mutants`, the proofs that the three surviving
 mutants of the top change no output.
 

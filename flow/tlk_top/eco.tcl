@@ -255,6 +255,61 @@ proc eco_grow_clock_buffers {} {
   puts "clock buffers grown for pin slew: [llength $grown] {$grown}"
 }
 
+# A leaf whose register pins come out slow and that also drives an SRAM's
+# clock pin hands that pin to a buffer of its own, fed from the leaf's
+# input beside it, so that the SRAM keeps about its arrival. On layout Y the 17 pins over 150 ps at typical (150.84 ps, 0.247
+# ns at ss) were the registers of one clkbuf_16 leaf with 522 um of wire,
+# which also ran 80 to 180 um to an SRAM's clock pin. Layouts W, X and Y2
+# did this for every such leaf in the clock stage, and their routes missed
+# port skew; here only leaves over the limit are changed.
+set eco_block_clock_buffer sky130_fd_sc_hd__clkbuf_8
+proc eco_split_block_clock_pins {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::eco_block_clock_buffer]
+  set done {}
+  foreach pin [all_registers -clock_pins] {
+    # The SRAMs' and partitions' own clock pins count as register pins
+    # here; only cells' pins decide.
+    set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+    if {[get_property $lib_cell is_macro] || [get_property $lib_cell is_memory]
+        || [get_property $pin slew_max] <= $::eco_clock_pin_slew} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[dict exists $done [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set block_pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] getName] eq $::sram} {
+        lappend block_pins $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $block_pins] || [$driver isDoNotTouch]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    set name eco_block_clock_[dict size $done]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    foreach iterm $block_pins {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    dict set done [$net getName] $name
+    puts "clock leaf [$driver getName]: [llength $block_pins] SRAM clock pins moved to $name"
+  }
+  return [dict size $done]
+}
+
 # The specification asks 0.5 ns of setup slack on the functional SRAM
 # paths. On layout Y a read path from an offset SRAM's dout1 ran through a
 # buf_2 that capacitance repair had left on 480 fF (2.7 ns at ss), and flat
@@ -291,6 +346,7 @@ proc eco_repair_round {tag grow_clocks} {
   set before [eco_snapshot]
   global_route -start_incremental -allow_congestion
   if {$grow_clocks} {
+    eco_split_block_clock_pins
     eco_grow_clock_buffers
   }
 
@@ -478,11 +534,12 @@ proc eco_antenna_buffer_round {report} {
   }
   eco_lap "antenna buffers"
   puts "buffers: markers left: $markers"
-  return $markers
+  return [list $markers $count]
 }
 
 set eco_antenna_buffer sky130_fd_sc_hd__buf_16
 set eco_antenna_buffer_slack 1.5
+set eco_antenna_buffer_rounds 3
 set eco_design_max 60
 set eco_sram_margin 0.6
 set eco_sram_buffer sky130_fd_sc_hd__buf_4
@@ -522,8 +579,18 @@ if {$markers == 0 && [check_antennas -report_file $out/reports/antenna.repair.rp
     check_antennas -report_file $out/reports/antenna.again.rpt
     set antenna_nets [eco_new_antennas $out/reports/antenna.again.rpt $antenna_nets_before $rerouted]
     puts "new antenna violations: [llength $antenna_nets] {$antenna_nets}"
-    if {$markers == 0} {
-      set markers [eco_antenna_buffer_round $out/reports/antenna.again.rpt]
+    # The router's full passes after a round of buffers rewire neighbours
+    # too, and some come out over the rule: on a trial of this stage on Y's
+    # route, eight cell pins that had met it. Rounds repeat while they add
+    # buffers.
+    set report $out/reports/antenna.again.rpt
+    for {set round 1} {$markers == 0 && $round <= $eco_antenna_buffer_rounds} {incr round} {
+      lassign [eco_antenna_buffer_round $report] markers count
+      if {$count == 0} {
+        break
+      }
+      set report $out/reports/antenna.buffers$round.rpt
+      check_antennas -report_file $report
     }
   }
 }

@@ -70,3 +70,19 @@ top-y2,1c12c7c,tlk_top,sign-off groups,-0.091,,,11869,0,,,"Y0 with SRAM pins on 
 top-y3,1c12c7c,tlk_top,eco,,,,11869,1,,,"Y2 with an ECO setup margin of 0.2 ns; one router marker left; stopped"
 top-y4,1c12c7c,tlk_top,sign-off groups,-0.064,,,11869,0,,,"Y2 with an ECO setup margin of 0.1 ns; the reset path still misses; not kept"
 top-y,7287044,tlk_top,sign-off,0.330,0,0.053,11333,0,587463,,"Y0's route with buffers grown on SRAM read paths in the ECO stage; SIGNOFF OPEN (antenna 2 nets, clocks 17 pins at 150.84 ps, electrical 1,749/207, area goal); flat timing setup +0.221, SRAM +0.848, hold +0.053; hold share 3.95%; the layout that stands"
+top-c,47ae517,tlk_top,route,,,,12154,390207,,,"Y's clock stage; the 1,553 nets whose pins span over 1,000 um held to met4-met5 by the router's per-net layer range; the router's first pass left 390,207 markers (268,014 met5 shorts) and the router gave up"
+top-a,47ae517,tlk_top,route,,,,13468,284030,,,"C on met3-met5; 284,030 markers after the first pass (175,648 met5 shorts); the router gave up"
+top-b,47ae517,tlk_top,groute,,,,14901,,,,"A with nets over 500 um (3,074); not routed"
+top-d,47ae517,tlk_top,groute,,,,15144,,,,"A with nets over 300 um (4,151); not routed"
+top-e,47ae517,tlk_top,groute,,,,12195,,,,"C with nets over 700 um; not routed"
+top-f,47ae517,tlk_top,groute,,,,12179,,,,"C with nets over 1,500 um; not routed"
+top-g,47ae517,tlk_top,groute,,,,21401,,,,"C on met3-met4; not routed"
+top-h,47ae517,tlk_top,groute,,,,14557,,,,"C on met2-met5; not routed"
+top-k,47ae517,tlk_top,groute,,,,47764,,,,"met1's global-route adjustment 0.6 in place of 0.4; not routed"
+top-p1,47ae517,tlk_top,eco,,,,,44994,,,"ECO stage on Y's route: 490 nets over a slew or capacitance limit (span 300 um or more) held to met3-met5 and rerouted; 49,983 markers after the first pass, 44,994 after a full pass; the router gave up; stopped"
+top-p2,47ae517,tlk_top,eco,,,,,38415,,,"P1 on met3-met4; 38,415 markers after a full pass; stopped"
+top-p3,47ae517,tlk_top,sign-off groups,0.376,0,0.046,,0,,,"Y's route; SRAM clock pins of slow leaves on buffers of their own (139.25 ps); the flow's 16 partition-pin antenna nets rerouted below met5 by the layer range; 10 antenna nets (two partition inputs still on met5, eight cell pins); 1,634/194 electrical misses; not kept"
+top-e3,47ae517,tlk_top,groute,-0.369,,,11422,,,,"Y's placement; the taps' trees bounded to 0.15 ns of skew; 2,626 hold cells after the groute stage (Y 2,690)"
+top-e4,47ae517,tlk_top,groute,0.459,,,13911,,,,"Y's placement; the gated trees bounded to 0.1 ns of skew; 2,955 hold cells"
+top-e5,47ae517,tlk_top,groute,-0.749,,,11966,,,,"E3 and E4; 2,889 hold cells"
+top-y5,9dcdbfa,tlk_top,sign-off,0.376,0,0.046,11333,0,587161,,"Y's route; the ECO stage hands slow leaves' SRAM clock pins to buffers of their own and repeats antenna buffer rounds; SIGNOFF OPEN (antenna 1 net, electrical 1,629/193, area goal); clock-pin slew 139.25 ps; flat timing setup +0.238, SRAM +0.896, hold +0.046; hold share 3.95%; the layout that stands"

@@ -188,7 +188,11 @@ bench runs are named by their ``+test`` argument.
        153.75 ps. Layout Y, T's tree with the SDC read on each stage's
        wires, leaves 17 at 151.56 ps, on leaves that also drive an SRAM
        clock pin. Driving those SRAM pins from buffers of their own met the
-       slew, but the routes tried (W, X, Y2) then missed port skew. Open.
+       slew, but the routes tried (W, X, Y2) then missed port skew. The ECO
+       stage now does this only for leaves whose register pins come out
+       slow, on the routed database: layout Y5 (Y's route) moves six
+       leaves' SRAM pins, and its slowest register clock pin is 139.25 ps,
+       with port skew 0.486 ns in func and 0.994 ns in shift. Closed.
      - run records *Top clock tree*, *Top closure*
    * - C3
      - 832 slew and 121 capacitance misses at ss, the partitions'
@@ -200,7 +204,12 @@ bench runs are named by their ``+test`` argument.
        routed repair loop added misses. The partition's output buffers are
        now held at ``buf_12``, which took its pins off the list. Open on
        layout Y at 1,664 and 202 (T 1,333 and 204). Y2, with the SRAM
-       clock pins off the leaves, had 663 and 95 but missed setup.
+       clock pins off the leaves, had 663 and 95 but missed setup. The nets
+       over the limit run 46% of their wire on met1; the router's per-net
+       layer range kept long nets off it, but the detailed route then found
+       met5 full (284,000 to 390,000 markers from the global route, 45,000
+       from the ECO stage, and the router gave up). Open on layout Y5 at
+       1,629 and 193.
      - sign-off ``electrical``, run record *Top closure*
    * - C4
      - One shift end misses hold by 7.8 ps, and hold buffers are 2.79% of the
@@ -217,7 +226,14 @@ bench runs are named by their ``+test`` argument.
        register 0.17 ns before the mean at ff, which padded the segment
        inputs twice over; each stage now reads it on its own wires, and the
        ECO stage guards hold by corner where sign-off reads worse. Layout
-       Y: hold +0.053 ns, share 3.95% (Y2 2.89%, not kept). Open.
+       Y: hold +0.053 ns, share 3.95% (Y2 2.89%, not kept). The groute
+       stage adds 2,644 of the 2,690 cells named for hold, on the trees'
+       arrivals at the global route: scan paths into quadrant 3's station
+       parameter registers, whose clock there comes 2.1 ns after the
+       launching register's, the history shift between keys whose gated
+       trees arrive up to 0.6 ns apart, and the segment inputs. Bounds on
+       the builder's skew moved the count by -2% to +10%. Layout Y5: hold
+       +0.046 ns, share 3.95%. Open.
      - sign-off ``slack``, ``make check-hold-share``
    * - C5
      - VDD drops 2.11% because the south VDD edge strap is left out, and the
@@ -249,7 +265,10 @@ bench runs are named by their ``+test`` argument.
        met5. A diode adds no gate area, so no number of them reaches those
        ratios; cell pins over the ratio now go behind a ``buf_16`` in the
        ECO stage. Layout Y leaves 2 nets, both partition inputs, where the
-       rows along the partitions' north edge are full. Open.
+       rows along the partitions' north edge are full. The buffer rounds now
+       repeat while they add buffers, since each round's full route passes
+       rewire neighbours; layout Y5 leaves 1 net, a partition input with
+       about 560 um of met5 where its pin takes about 215 um. Open.
      - sign-off ``antenna``, run record *Top closure*
    * - C8
      - Every repair on the routed top set the router off to thousands of
@@ -266,7 +285,10 @@ bench runs are named by their ``+test`` argument.
        flow's mode leaves out (a table write missed by 0.19 ns on layout
        S), runs the antenna rounds between two rounds of repair, buffers
        the antenna pins that are left, and puts a delay cell ahead of each
-       hold end under 0.2 ns at slow or 0.06 ns at fast (layout Y).
+       hold end under 0.2 ns at slow or 0.06 ns at fast (layout Y). It
+       hands slow leaves' SRAM clock pins to buffers of their own and
+       repeats the antenna buffer rounds while they add buffers (layout
+       Y5).
      - top flow stage ``eco``, run record *Top closure*
    * - C9
      - Top mutants 92, 93 and 107 were called equivalent by reasoning alone.

@@ -114,3 +114,33 @@ Read back on their own levels, the SDC give setup at the slow corner of
 func and +5.152 ns in shift on the partition, and hold at the fast corner of
 +0.067 ns on the top and +0.060 ns on the partition. The hand-off does not
 judge them.
+
+Hand-off views of layout Y5
+---------------------------
+
+``make handoff`` on the final layouts of layout Y5 (scripts of commit
+9dcdbfa, run record *Top closure*) rebuilt all 33 views, and ``make
+handoff-update`` replaced the committed small views; the top's recorded
+sign-off run of Y5 then held them equal to the rebuilt ones (``rebuilt``:
+11 of 11). The partition's layout and its large views are those of T; its
+budgets and SDC, measured on the top, changed, and only antenna values
+changed in the top's LEF. The top's large views:
+
+========================================  ===========  ================================================================
+view                                            bytes  sha256
+========================================  ===========  ================================================================
+tlk_top/parasitics/ff_n40C_1v95.spef      138,855,750  2103f0e958226e093479999c55f56c3cdc8dfd6e5896db99170052b04304fef0
+tlk_top/parasitics/ss_100C_1v60.spef      155,145,927  9e8bb446b53ffd9b0aaecbdc064534f842d4fa326765a7aab288b80eb9804310
+tlk_top/parasitics/tt_025C_1v80.spef      147,099,521  24e18c62001cfe78c23ada4442f55b8368d3d9ca0bf667d53d93336ee8e9fc96
+tlk_top/tlk_top.gds                       183,483,386  a6baef01ee61142e33058a65bbc7a6f376e41fea1b8b2e7aa7830dc2e3e19214
+tlk_top/tlk_top.lvs.v                      34,577,941  6eb27bb19e0c2a164c7582231fb8b64d1fac39fd80160d306dfeac05d3f26593
+tlk_top/tlk_top.v                          20,748,285  321b1af5b4eeb297ae5dabb72e4f43249d7555b100fa97976fc28e209643d717
+========================================  ===========  ================================================================
+
+Read back on their own levels, the SDC give setup at the slow corner of
++0.056 ns in func and bist and +5.180 ns in shift on the top, -0.019 ns in
+func and +5.140 ns in shift on the partition, and hold at the fast corner of
++0.063 ns on the top and +0.061 ns on the partition. The partition's miss is
+its output ``trk_key_tag[1]`` against an output delay of 5.117 ns measured
+on the top; flat timing of both levels passes (+0.238 ns). The hand-off does
+not judge them.

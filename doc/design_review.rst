@@ -233,7 +233,11 @@ bench runs are named by their ``+test`` argument.
        launching register's, the history shift between keys whose gated
        trees arrive up to 0.6 ns apart, and the segment inputs. Bounds on
        the builder's skew moved the count by -2% to +10%. Layout Y5: hold
-       +0.046 ns, share 3.95%. Open.
+       +0.046 ns, share 3.95%. The groute stage's repair also pads ends
+       that already meet: on missed ends only it met every end with 694
+       buffers in place of 2,550, and the share fell to 2.16% (Y6) and
+       2.12% (Y7), but those routes missed port skew by 30 ps, with the
+       input stage's registers 0.53 ns after the mean. Open.
      - sign-off ``slack``, ``make check-hold-share``
    * - C5
      - VDD drops 2.11% because the south VDD edge strap is left out, and the

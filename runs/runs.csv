@@ -86,3 +86,6 @@ top-e3,47ae517,tlk_top,groute,-0.369,,,11422,,,,"Y's placement; the taps' trees 
 top-e4,47ae517,tlk_top,groute,0.459,,,13911,,,,"Y's placement; the gated trees bounded to 0.1 ns of skew; 2,955 hold cells"
 top-e5,47ae517,tlk_top,groute,-0.749,,,11966,,,,"E3 and E4; 2,889 hold cells"
 top-y5,9dcdbfa,tlk_top,sign-off,0.376,0,0.046,11333,0,587161,,"Y's route; the ECO stage hands slow leaves' SRAM clock pins to buffers of their own and repeats antenna buffer rounds; SIGNOFF OPEN (antenna 1 net, electrical 1,629/193, area goal); clock-pin slew 139.25 ps; flat timing setup +0.238, SRAM +0.896, hold +0.046; hold share 3.95%; the layout that stands"
+top-y6,5d477ee,tlk_top,sign-off groups,0.214,0,0.010,11333,0,576798,,"Y5's scripts with the groute stage's hold repair on missed ends only; hold share 2.16% (Y5 3.95%); 1,354/197 electrical misses; 1 antenna net; port skew 0.530 ns at ss (24 of 538 over); not kept"
+top-y7,5d477ee,tlk_top,sign-off groups,0.084,0,0.009,11333,0,576594,,"Y6 with the ECO stage growing five leaves of port registers over 0.45 ns after the mean; port skew 0.534 ns (83 over); hold share 2.12%; not kept"
+top-y6c,5d477ee,tlk_top,groute,,,,13120,,,,"Y6 with the clock stage's hold repair on missed ends too; 940 cells named for hold after the groute stage (Y6 834); not routed"

@@ -89,3 +89,4 @@ top-y5,9dcdbfa,tlk_top,sign-off,0.376,0,0.046,11333,0,587161,,"Y's route; the EC
 top-y6,5d477ee,tlk_top,sign-off groups,0.214,0,0.010,11333,0,576798,,"Y5's scripts with the groute stage's hold repair on missed ends only; hold share 2.16% (Y5 3.95%); 1,354/197 electrical misses; 1 antenna net; port skew 0.530 ns at ss (24 of 538 over); not kept"
 top-y7,5d477ee,tlk_top,sign-off groups,0.084,0,0.009,11333,0,576594,,"Y6 with the ECO stage growing five leaves of port registers over 0.45 ns after the mean; port skew 0.534 ns (83 over); hold share 2.12%; not kept"
 top-y6c,5d477ee,tlk_top,groute,,,,13120,,,,"Y6 with the clock stage's hold repair on missed ends too; 940 cells named for hold after the groute stage (Y6 834); not routed"
+top-y8,5d477ee,tlk_top,groute,-2.342,,-0.128,11425,,,,"Y6 with the clock leaves of the input stage fed one level up their trees (22 leaves); 1,107 cells named for hold after the groute stage (Y6 834); setup miss on a table collar path; stopped"

@@ -90,3 +90,4 @@ top-y6,5d477ee,tlk_top,sign-off groups,0.214,0,0.010,11333,0,576798,,"Y5's scrip
 top-y7,5d477ee,tlk_top,sign-off groups,0.084,0,0.009,11333,0,576594,,"Y6 with the ECO stage growing five leaves of port registers over 0.45 ns after the mean; port skew 0.534 ns (83 over); hold share 2.12%; not kept"
 top-y6c,5d477ee,tlk_top,groute,,,,13120,,,,"Y6 with the clock stage's hold repair on missed ends too; 940 cells named for hold after the groute stage (Y6 834); not routed"
 top-y8,5d477ee,tlk_top,groute,-2.342,,-0.128,11425,,,,"Y6 with the clock leaves of the input stage fed one level up their trees (22 leaves); 1,107 cells named for hold after the groute stage (Y6 834); setup miss on a table collar path; stopped"
+top-y9,5d477ee,tlk_top,sign-off groups,0.037,0,0.009,11333,0,,,"Y6 with the ECO stage feeding six leaves of late port registers from the net one level up; port skew 0.831 ns (115 of 538 over); hold share 2.22%; 2 antenna nets; not kept"

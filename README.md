@@ -39,7 +39,7 @@ c7ecd43.
 | utilization at RTL freeze | 58% partition, 54% top rows | 57.4% and 20.4% at synthesis (the top's bands are sized by wiring) | floorplan check, `doc/plan.rst` |
 | die area | top at most 6,100,000 um2, partition 512,000 | top 7,362,232 (three outlines nearer the goal failed, open), partition 510,830 | sign-off `goals`, `runs/top_outline.rst` |
 | cells | about 21,000 per partition, 22,000 top | 27,041 and 33,383 at SECTORS = 64 | synthesis, c7ecd43 |
-| hold buffers | under 2% of cell area | partition 0.17%, top 3.95% (open) | `make check-hold-share` on layout Y5 |
+| hold buffers | under 2% of cell area | partition 0.17%, top 3.95% (open; trial Y6, with the global route's hold repair on missed ends only, 2.16% but missed port skew) | `make check-hold-share` on layout Y5, `runs/top_closure.rst` |
 | functional SRAM paths | 0.5 ns setup slack | +0.848 ns (typical-only SRAM view) | `make check-flat` on layout Y5 |
 | static IR drop | 3% per rail (2% top, 1% partition) | partition 0.012%; top 1.66% VDD, 1.70% VSS | sign-off |
 | routing and DRC | no violation | partition 0; top 0 router markers, no violation in the kit's DRC | sign-off `routing`, `drc` |

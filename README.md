@@ -105,9 +105,9 @@ detailed routing (run record *Release 1.0*); from a clean checkout of commit
 f44aa43, which builds layout T and gave its final DEF again, `.ci/run`
 passed in 2,547 s, and from one of commit 92bf9c9, which builds layout Y
 and gave its route and final DEF again, in 3,143 s. Layout Y5 changes only
-the top's ECO stage; `make final-top` from the committed scripts gave the
-final DEF of its trial run again (sha256 4232651c...), and no clean-checkout
-run of `.ci/run` on its commit is on record here.
+the top's ECO stage; from a clean checkout of commit d4186b1, `.ci/run`
+passed (`make ci` in 2,872 s) and gave Y5's route and final DEF again
+(sha256 f103abc8... and 4232651c...).
 CI also runs `make formal-mutants`, the proofs that the three surviving
 mutants of the top change no output.
 

@@ -240,7 +240,7 @@ eco-top: $(TOP)/eco/tlk_top.def
 final-top: $(TOP)/final/tlk_top.gds
 
 $(TOP)/groute/inputs.sha: $(TOP)/clock/tlk_top.def FORCE
-	@scripts/stamp $@ $(TOP)/clock/tlk_top.odb flow/tlk_top/groute.tcl $(TOP_FLOW) -- "$(PNR_VERSION)"
+	@scripts/stamp $@ $(TOP)/clock/tlk_top.odb flow/tlk_top/groute.tcl flow/tlk_top/limits.tcl $(TOP_FLOW) -- "$(PNR_VERSION)"
 
 $(TOP)/groute/tlk_top.def: $(TOP)/groute/inputs.sha
 	$(FLOW_ENV) FLOW_IN=$(TOP)/clock/tlk_top.odb FLOW_SDC=constraints/tlk_top_flow.sdc $(TOP_VIEWS_ENV) \

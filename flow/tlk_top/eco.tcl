@@ -453,21 +453,38 @@ proc eco_antenna_round {} {
 
 # Pins in an antenna report that break the rule, each with how many times
 # over it the worst layer is
+#
+# A partition pin's rows on met1 and met2 are left out. The partition's
+# abstract states its gate area on met4, and the flow's run-time copy adds
+# 0.06 um2 for every layer, so the check weighs the partition's own met2
+# against that alone: on Y's route 15 partition pins read 1.04 to 8.05
+# times the rule on met2, where sign-off passes them, and the one it fails
+# reads 2.60 times on met5. Buffering all of them (trial Y10) rewired
+# enough neighbours that five rounds of buffers left 32 nets over.
 proc eco_antenna_pins {report} {
   set found [dict create]
   set net ""
   set pin ""
+  set layer ""
+  set master ""
   set ratio 0
   set in [open $report]
   foreach line [split [read $in] "\n"] {
     if {[regexp {^Net:\s+(\S+)} $line -> net]} {
       set net [string map {\\ {}} $net]
-    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
       set pin [string map {\\ {}} $pin]
+    } elseif {[regexp {^\s+Pin:} $line]} {
+      error "eco: antenna report line not understood: $line"
+    } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
     } elseif {[regexp {Partial area ratio:\s+([0-9.]+)} $line -> ratio]} {
     } elseif {[regexp {Required ratio:\s+([0-9.]+).*\(VIOLATED\)} $line -> required]} {
-      if {$net eq "" || $pin eq "" || $required <= 0} {
+      if {$net eq "" || $pin eq "" || $layer eq "" || $required <= 0} {
         error "eco: antenna report line not understood: $line"
+      }
+      set cell [[ord::get_db] findMaster $master]
+      if {$cell ne "NULL" && [$cell isBlock] && $layer in $::eco_antenna_block_skip} {
+        continue
       }
       set over [expr {$ratio / $required}]
       if {![dict exists $found $net|$pin] || [dict get $found $net|$pin] < $over} {
@@ -479,13 +496,85 @@ proc eco_antenna_pins {report} {
   return $found
 }
 
+# The free row spot nearest to a point, for a cell of the given width, at
+# least a site clear of its neighbours, outside every fence, within the
+# radius (all in database units); empty if there is none
+proc eco_free_spot {x y width radius} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $y) > $radius || [$box xMax] < $x - $radius || [$box xMin] > $x + $radius} {
+      continue
+    }
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] [$row getOrient]]
+  }
+  # spots lie within the radius across; cells a little beyond it count
+  set window_x0 [expr {$x - $radius}]
+  set window_x1 [expr {$x + $radius}]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $window_x0 - $width || [$box xMin] > $window_x1 + $width} {
+      continue
+    }
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+      lassign [lindex $rows $index] row_x0 row_y0 row_x1 row_y1
+      if {[$box yMin] < $row_y1 && [$box yMax] > $row_y0 && [$box xMin] < $row_x1 && [$box xMax] > $row_x0} {
+        dict lappend taken $index [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set best ""
+  set best_distance [expr {2 * $radius + 1}]
+  for {set index 0} {$index < [llength $rows]} {incr index} {
+    lassign [lindex $rows $index] row_x0 row_y row_x1 row_y1 site orient
+    set cells {}
+    if {[dict exists $taken $index]} {
+      set cells [dict get $taken $index]
+    }
+    set start $row_x0
+    foreach cell [concat [lsort -integer -index 0 $cells] [list [list $row_x1 $row_x1]]] {
+      lassign $cell cell_x0 cell_x1
+      # a site clear on each side
+      set from [expr {max($start + ($start > $row_x0 ? $site : 0), $window_x0)}]
+      set to [expr {min($cell_x0 - ($cell_x0 < $row_x1 ? $site : 0), $window_x1) - $width}]
+      if {$to >= $from} {
+        set spot_x [expr {min(max($x - $width / 2, $from), $to)}]
+        set spot_x [expr {$row_x0 + (($spot_x - $row_x0 + $site - 1) / $site) * $site}]
+        if {$spot_x <= $to} {
+          set inside 0
+          foreach fence $fences {
+            lassign $fence fx0 fy0 fx1 fy1
+            if {$spot_x < $fx1 && $spot_x + $width > $fx0 && $row_y < $fy1 && $row_y1 > $fy0} {
+              set inside 1
+            }
+          }
+          set distance [expr {abs($spot_x + $width / 2 - $x) + abs($row_y - $y)}]
+          if {!$inside && $distance < $best_distance} {
+            set best [list $spot_x $row_y $orient]
+            set best_distance $distance
+          }
+        }
+      }
+      set start [expr {max($start, $cell_x1)}]
+    }
+  }
+  return $best
+}
+
 # A cell pin that stays over the ratio after the diode pass goes behind a
 # buffer with a wide input gate, which then carries the long wire alone.
 # The kit's diode adds diffusion only: on layout T four diodes beside a
 # flop's D pin raised the allowed met5 ratio from 2,970 to 3,665, against
 # 17,809, while buf_16's gate of 1.485 um2 takes that wire to about 1,900.
-# Pins of the blocks are left: the rows by the partitions' north pins are
-# full, and a buffer for one of them was legalised 680 um away.
+# Pins of the blocks take a buffer placed by eco_antenna_block_buffer.
 proc eco_antenna_buffers {report} {
   set block [ord::get_db_block]
   set count 0
@@ -497,8 +586,12 @@ proc eco_antenna_buffers {report} {
     if {$net eq "NULL" || $inst eq "NULL"} {
       error "eco: antenna pin $pin_name on $net_name not found"
     }
-    if {[[$inst getMaster] isBlock] || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
+    if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} {
       puts [format "antenna pin %s: %.2f times the rule, left" $pin_name $over]
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      incr count [eco_antenna_block_buffer $net $inst $pin_name $over]
       continue
     }
 
@@ -518,6 +611,67 @@ proc eco_antenna_buffers {report} {
   return $count
 }
 
+# A partition pin over the ratio gets its buffer in the nearest free spot
+# outside the fences, placed and locked there before legalising, since the
+# rows by the partitions' north pins are full and a buffer left to the
+# legaliser had gone 680 um away. On layout Y5 the one net left over the
+# rule (into u_linker1/cand_data[261]) ran some 550 um of met5 along the
+# partition's north edge, and free rows stood about 40 um north of its pin.
+# The buffer's gate then carries the long wire.
+proc eco_antenna_block_buffer {net inst pin_name over} {
+  set block [ord::get_db_block]
+  set iterm [$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
+  # The flow's run-time copy of the partition's LEF adds a gate area of
+  # 0.06 um2 to pins that state their own, so its check flags partition
+  # pins that sign-off passes; on trial S3h the rounds put three buffers
+  # in a row ahead of one pin. A pin gets one buffer.
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match eco_antenna_block_* [[$other getInst] getName]]} {
+      puts [format "antenna pin %s: %.2f times the rule by the flow's check, already behind %s" \
+              $pin_name $over [[$other getInst] getName]]
+      return 0
+    }
+  }
+  set box [$iterm getBBox]
+  set master [[ord::get_db] findMaster $::eco_antenna_buffer]
+  set radius [expr {round($::eco_antenna_block_radius * [$block getDbUnitsPerMicron])}]
+  set spot [eco_free_spot [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+              [$master getWidth] $radius]
+  if {$spot eq ""} {
+    puts [format "antenna pin %s: %.2f times the rule, left: no free spot within %.0f um" \
+            $pin_name $over $::eco_antenna_block_radius]
+    return 0
+  }
+  set slack [get_property [get_pins $pin_name] slack_max]
+  if {$slack < $::eco_antenna_block_slack} {
+    puts [format "antenna pin %s: %.2f times the rule, left at %.3f ns of setup slack" $pin_name $over $slack]
+    return 0
+  }
+  set name eco_antenna_block_[llength $::eco_block_buffers]
+  set buffer [odb::dbInst_create $block $master $name]
+  set input [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $input
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $input
+  lassign $spot spot_x spot_y orient
+  $buffer setOrient $orient
+  $buffer setLocation $spot_x $spot_y
+  set placed [$buffer getBBox]
+  if {[$placed xMin] != $spot_x || [$placed yMin] != $spot_y} {
+    error "eco: $name placed at [$placed xMin] [$placed yMin], not at $spot_x $spot_y"
+  }
+  $buffer setPlacementStatus LOCKED
+  lappend ::eco_block_buffers $buffer
+  puts [format "antenna pin %s: %.2f times the rule, behind %s at %.2f %.2f" $pin_name $over $name \
+          [expr {$spot_x / 1000.0}] [expr {$spot_y / 1000.0}]]
+  return 1
+}
+set eco_block_buffers {}
+set eco_antenna_block_skip {met1 met2}
+set eco_antenna_block_radius 150
+set eco_antenna_block_slack 0.3
+
 # One pass of those buffers, rerouted like a repair round
 proc eco_antenna_buffer_round {report} {
   set before [eco_snapshot]
@@ -525,6 +679,9 @@ proc eco_antenna_buffer_round {report} {
   set count [eco_antenna_buffers $report]
   puts "antenna buffers: $count"
   eco_legalise $before
+  foreach buffer $::eco_block_buffers {
+    $buffer setPlacementStatus PLACED
+  }
   eco_reroute $before buffers
   set markers [finish_route]
   if {$markers > 0} {
@@ -539,7 +696,7 @@ proc eco_antenna_buffer_round {report} {
 
 set eco_antenna_buffer sky130_fd_sc_hd__buf_16
 set eco_antenna_buffer_slack 1.5
-set eco_antenna_buffer_rounds 3
+set eco_antenna_buffer_rounds 5
 set eco_design_max 60
 set eco_sram_margin 0.6
 set eco_sram_buffer sky130_fd_sc_hd__buf_4
@@ -582,7 +739,8 @@ if {$markers == 0 && [check_antennas -report_file $out/reports/antenna.repair.rp
     # The router's full passes after a round of buffers rewire neighbours
     # too, and some come out over the rule: on a trial of this stage on Y's
     # route, eight cell pins that had met it. Rounds repeat while they add
-    # buffers.
+    # buffers; on trial S2b the third of three rounds left one cell pin
+    # over, so up to five are run.
     set report $out/reports/antenna.again.rpt
     for {set round 1} {$markers == 0 && $round <= $eco_antenna_buffer_rounds} {incr round} {
       lassign [eco_antenna_buffer_round $report] markers count

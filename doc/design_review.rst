@@ -209,7 +209,13 @@ bench runs are named by their ``+test`` argument.
        layer range kept long nets off it, but the detailed route then found
        met5 full (284,000 to 390,000 markers from the global route, 45,000
        from the ECO stage, and the router gave up). Open on layout Y5 at
-       1,629 and 193.
+       1,629 and 193. On the global routes 452 of the 515 nets over stand at
+       0.7 times their limit or more, and the groute stage repaired none. A
+       repair there (``flow/tlk_top/limits.tcl``: drivers sized, then
+       repeaters) took the misses to 214 and 353 (trials S2b, S3c), but the
+       routes that followed moved the port registers' clock arrivals by 0.1
+       to 0.4 ns and failed port skew and clock-pin slew, so the flow keeps
+       it off. Open on layout Y11 at the same figures as Y5.
      - sign-off ``electrical``, run record *Top closure*
    * - C4
      - One shift end misses hold by 7.8 ps, and hold buffers are 2.79% of the
@@ -272,7 +278,12 @@ bench runs are named by their ``+test`` argument.
        rows along the partitions' north edge are full. The buffer rounds now
        repeat while they add buffers, since each round's full route passes
        rewire neighbours; layout Y5 leaves 1 net, a partition input with
-       about 560 um of met5 where its pin takes about 215 um. Open.
+       about 560 um of met5 where its pin takes about 215 um. The ECO stage
+       now puts a partition pin over the ratio behind a ``buf_16`` in the
+       nearest free row spot within 150 um, locked there, and leaves the
+       partition's own met1 and met2 out of the flow's check, which weighs
+       them against the run-time LEF's added gate area alone. Layout Y11
+       passes sign-off ``antenna``. Closed.
      - sign-off ``antenna``, run record *Top closure*
    * - C8
      - Every repair on the routed top set the router off to thousands of

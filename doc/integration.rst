@@ -12,8 +12,8 @@ hardened partition ``tlk_linker``, eight 512x32 table SRAMs
 functions and cycle rules are given in *Bidarka-TLK interface specification*
 and are not repeated here.
 
-The final layout is layout Y5, made by the runs of run record *Top closure*,
-and the figures below are those of layout Y5 and its sign-off run. The block is
+The final layout is layout Y11, made by the runs of run record *Top closure*,
+and the figures below are those of layout Y11 and its sign-off run. The block is
 not signed off, and the items that are still open are listed at the end.
 
 Outline and pins
@@ -24,7 +24,7 @@ origin at the south-west corner. It blocks all layers from li1 to met5 over the
 whole outline, and the chip cannot route across the block. Signal pins are on
 met2 (0.14 x 0.49 um) on the north and south edges and on met3 (0.8 x 0.3 um)
 on the west edge. The east edge has no pins. Positions are pin centres taken
-from the abstract of layout Y5, and bit indices rise from west to east and from
+from the abstract of layout Y11, and bit indices rise from west to east and from
 south to north.
 
 North edge, segments from the finders. Superlayer 2 sits at the centre of the
@@ -88,7 +88,7 @@ SDC is then read back once on the layout it was written for.
 ``make handoff-update`` copies the small views into ``handoff/`` in the
 repository, and ``make signoff`` builds the views before it runs sign-off,
 which holds the committed views equal to the built ones at both levels. The
-views described here come from the hand-off run on layout Y5 and on the
+views described here come from the hand-off run on layout Y11 and on the
 partition layout of its passing sign-off run. Both
 GDS files match the checksums that the two sign-off runs read.
 
@@ -150,18 +150,18 @@ GDS files match the checksums that the two sign-off runs read.
 The partition's folder ``tlk_linker/`` holds the same views, with SDC for the
 func and shift modes only, no BIST flags, and ``tlk_linker_budgets.csv``, the
 port budgets measured on the routed top (``scripts/handoff_budgets.py``,
-described under Port budgets). The built views of the hand-off run on layout Y5
+described under Port budgets). The built views of the hand-off run on layout Y11
 are these (full checksums in the manifest):
 
 =============================================  ============  ====================
 built view                                     bytes         SHA-256, first digits
 =============================================  ============  ====================
-``tlk_top/tlk_top.gds``                        183,837,444   ``96d6257392fe4a08``
-``tlk_top/tlk_top.v``                          20,756,497    ``c73216158f2d5f7b``
-``tlk_top/tlk_top.lvs.v``                      34,593,903    ``ccb44fc773fcee11``
-``tlk_top/parasitics/ss_100C_1v60.spef``       155,798,702   ``4f0ba72a4bebd151``
-``tlk_top/parasitics/tt_025C_1v80.spef``       147,767,868   ``2168d76f85e3d580``
-``tlk_top/parasitics/ff_n40C_1v95.spef``       139,440,226   ``be53c3c31e709366``
+``tlk_top/tlk_top.gds``                        183,487,324   ``3fe7b26c67d1d908``
+``tlk_top/tlk_top.v``                          20,748,317    ``4ed402fd3c371a6d``
+``tlk_top/tlk_top.lvs.v``                      34,577,817    ``0050ad50de76b3bd``
+``tlk_top/parasitics/ss_100C_1v60.spef``       155,151,719   ``b1fc825a12038598``
+``tlk_top/parasitics/tt_025C_1v80.spef``       147,105,278   ``a11a30488380a217``
+``tlk_top/parasitics/ff_n40C_1v95.spef``       138,861,188   ``34f70fb054bf48bf``
 ``tlk_linker/tlk_linker.gds``                  47,821,378    ``7e3b755a4a8eca07``
 ``tlk_linker/tlk_linker.v``                    7,326,723     ``2e51ad39c4e37231``
 ``tlk_linker/tlk_linker.lvs.v``                10,917,375    ``e17090966ba9d2e6``
@@ -177,26 +177,27 @@ top's views therefore carry no timing arcs on ``bist_en``, ``bist_start`` and
 by the SDC alone. The SPEF take the kit's rule decks, maximum RC with the slow
 cells, nominal with the typical and minimum RC with the fast ones.
 
-In the hand-off run on layout Y5 the read-back of each SDC reported these
+In the hand-off run on layout Y11 the read-back of each SDC reported these
 slacks, which the hand-off does not judge:
 
 ==============  =====  ======================  ==================
 level           mode   setup, slow (ns)        hold, fast (ns)
 ==============  =====  ======================  ==================
-``tlk_top``     func   +0.056                  +0.063
+``tlk_top``     func   +0.057                  +0.063
 ``tlk_top``     shift  +5.180                  +0.063
-``tlk_top``     bist   +0.056                  +0.063
-``tlk_linker``  func   -0.019                  +0.061
+``tlk_top``     bist   +0.057                  +0.063
+``tlk_linker``  func   -0.018                  +0.061
 ``tlk_linker``  shift  +5.140                  +0.061
 ==============  =====  ======================  ==================
 
 The top meets its read-back in every mode. The top's read-back times the
 partitions through their slow Liberty view; the partition's functional SDC
-carries the budgets measured on the top, and with them its output
-``trk_key_tag[1]`` reads 19 ps short at the slow corner (an output delay of
-5.117 ns). Timed flat, with the netlists and parasitics of both levels, the
-block meets setup by 0.238 ns and hold by 0.046 ns (``make check-flat``, run
-record *Top closure*), so the budget holds 19 ps of pessimism, but an
+carries the budgets measured on the top, and with them one output reads
+18 ps short at the slow corner (on layout Y5 it was ``trk_key_tag[1]``,
+against an output delay of 5.117 ns). Timed flat, with the netlists and
+parasitics of both levels, the block meets setup by 0.236 ns and hold by
+0.048 ns (``make check-flat``, run record *Top closure*), so the budget holds
+18 ps of pessimism, but an
 integrator who times the partition alone against this SDC sees the miss.
 
 Clock and modes
@@ -227,7 +228,7 @@ A spine takes the clock from the pin to the middle of the strip, and a balanced
 tree spreads it to the four quadrants, built to a slew of 0.25 ns at the
 register clock pins at the slow corner (0.2 ns behind clock gates), with
 each leaf buffer moved to the middle of its registers. The sign-off run of
-layout Y5 (run record *Top closure*) gives the mean clock
+layout Y11 (run record *Top closure*) gives the mean clock
 arrival at the block's registers and the skew among the registers at the ports
 as follows:
 
@@ -235,9 +236,9 @@ as follows:
 corner         mean arrival  port skew, func (limit      port skew, shift (limit
                              0.5 ns, 538 registers)      1.2 ns, 10,449 registers)
 =============  ============  ==========================  ==========================
-ss_100C_1v60   7.453 ns      0.486 ns                    0.994 ns
-tt_025C_1v80   4.043 ns      0.279 ns                    0.528 ns
-ff_n40C_1v95   2.639 ns      0.181 ns                    0.332 ns
+ss_100C_1v60   7.452 ns      0.485 ns                    0.995 ns
+tt_025C_1v80   4.043 ns      0.278 ns                    0.529 ns
+ff_n40C_1v95   2.639 ns      0.180 ns                    0.333 ns
 =============  ============  ==========================  ==========================
 
 Every port budget of the top counts from that mean arrival. The chip's clock
@@ -288,13 +289,13 @@ cycles (see Scan), and ``scan_in`` is a false path in func and bist, where
 is 1.5 ns.
 
 The partition's budgets in ``tlk_linker_budgets.csv`` were measured at its pins
-on the routed top by the hand-off run on layout Y5. Each is that of the instance
+on the routed top by the hand-off run on layout Y11. Each is that of the instance
 that the top leaves the least slack, the maximum at the slow corner and the
 minimum at the fast one. Each counts from the clock at that instance's ``clk``
-pin, which, midway between its early and late arrival, lies at 4.342 to
-5.117 ns at the slow corner (skew 0.775 ns among the four instances, latest at
-``u_linker1``) and at 1.515 to 1.771 ns at the fast one (skew 0.256 ns). The
-partition's SDC sets a source latency of 4.6336 ns, the slow mean, which drops
+pin, which, midway between its early and late arrival, lies at 4.339 to
+5.132 ns at the slow corner (skew 0.793 ns among the four instances, latest at
+``u_linker1``) and at 1.514 to 1.776 ns at the fast one (skew 0.261 ns). The
+partition's SDC sets a source latency of 4.6367 ns, the slow mean, which drops
 out of all checks and only puts its times on the top's scale. The uncertainty
 is the top's. Functional mode:
 
@@ -374,7 +375,7 @@ The block has 39 mux-D chains. ``scan_in[n]`` feeds chain ``n``, which ends at
 ``scan_out[n]``. Chains 0 to 10 hold the top's 10,449 flops, and chains
 ``11 + 7q`` to ``17 + 7q`` run straight through partition ``q`` with no top
 flop on them. No chain inverts its data. The lengths, from
-``tlk_top_scan_chains.csv`` of the hand-off run on layout Y5, are:
+``tlk_top_scan_chains.csv`` of the hand-off run on layout Y11, are:
 
 ================================  ====================================  ======
 chains                            flops of                              length
@@ -385,7 +386,7 @@ chains                            flops of                              length
 ``13 + 7q`` to ``17 + 7q``        partition ``q``, its chains 2 to 6    946
 ================================  ====================================  ======
 
-A full load takes 950 shift cycles. On layout Y5 all 39 chains shift through
+A full load takes 950 shift cycles. On layout Y11 all 39 chains shift through
 their traced lengths in the scan shift simulation of the routed netlists (run
 record *Top closure*).
 
@@ -396,8 +397,8 @@ is sent in test mode. With ``scan_en`` at 1 the chains shift on ``clk`` at up
 to 25 MHz (40 ns). The shift mode's constraints time shift and capture at 40 ns
 with ``test_mode`` at 1. Capture at 104 MHz with ``test_mode`` at 1 is not
 timed. ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have the west
-pins' budget of half the period, 20 ns in shift. On layout Y5, shift meets setup
-with 5.169 ns to spare in the flat timing, and sign-off meets hold in every mode
+pins' budget of half the period, 20 ns in shift. On layout Y11, shift meets setup
+with 5.171 ns to spare in the flat timing, and sign-off meets hold in every mode
 (run record *Top closure*).
 
 Each ``scan_out`` is its chain's output ANDed with ``scan_en`` at the pin, so
@@ -423,7 +424,7 @@ port 1 while port 0 writes each background. A run goes as follows:
    1 starts the run. ``bist_start`` is ignored in the reset's cycles ``f`` to
    ``r + 3`` and outside BIST mode.
 3. Wait for ``bist_done``. It rises 12,303 cycles after the start (bench run
-   ``bist``, in the sign-off run of layout Y5 and on the gate-level netlist),
+   ``bist``, in the sign-off run of layout Y11 and on the gate-level netlist),
    about 118 us at 104 MHz, and stays at 1 until reset.
 4. Read ``bist_fail[7:0]``. Each bit is sticky and valid once ``bist_done`` is
    1.
@@ -458,7 +459,7 @@ The block runs on one supply pair, ``VDD`` and ``VSS``, at 1.8 V. Its supply
 pins are met4 straps 1.6 um wide that run to the north and south die edges,
 where the chip's grid meets the strip. Each net has a strap every 27.6 um, so
 199 ``VDD`` and 200 ``VSS`` straps reach each of the two edges, and 14 and 13
-of them cross the full height (top layout settings and abstract of layout Y5).
+of them cross the full height (top layout settings and abstract of layout Y11).
 Inside, met5 straps 3.2 um wide at a pitch of 173.4 um, the first 55 um from
 the core's edge, join the met4 straps to the SRAMs and the partitions. A
 ``VDD`` and a ``VSS`` met5 strap 8 um wide just inside each partition's north
@@ -479,8 +480,8 @@ because the drops of the two levels add (limits of both levels, and
 ==============  ======  =================  =====  ==========================================  ===============================
 level           rail    static drop        limit  worst point                                 run
 ==============  ======  =================  =====  ==========================================  ===============================
-``tlk_top``     VDD     1.663% (29.9 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout Y5
-``tlk_top``     VSS     1.705% (30.7 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout Y5
+``tlk_top``     VDD     1.663% (29.9 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout Y11
+``tlk_top``     VSS     1.705% (30.7 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout Y11
 ``tlk_linker``  VDD     0.012% (0.22 mV)   1%                                                 partition sign-off
 ``tlk_linker``  VSS     0.0096% (0.17 mV)  1%                                                 partition sign-off
 ==============  ======  =================  =====  ==========================================  ===============================
@@ -490,9 +491,8 @@ sign-off run (run record *Partition back end: clock tree, routing and
 sign-off*).
 
 The block draws 422.2 mW in functional mode on the bench run ``workload`` at
-tt_025C_1v80 (sign-off run of layout Y5, run record *Top closure*); on
-layout Y, which drew the same, 27.7 mW of it was in the top's clock network,
-and that share was not measured again on Y5. The figure counts each partition at the
+tt_025C_1v80 (sign-off run of layout Y11, run record *Top closure*), 27.7 mW
+of it in the top's clock network. The figure counts each partition at the
 55.2 mW of its sign-off run, of which 12.6 mW is in its clock network, and
 each SRAM at what its Liberty gives. For the IR
 analysis each SRAM is taken at 5 mW (power of the macro in the top's sign-off
@@ -510,7 +510,7 @@ sign-off, in the flat timing and in the top's hand-off Liberty. To stand for
 the missing corners, the top's constraints derate the macro's cell delays by
 10% each way (0.90 early, 1.10 late) in place of the 5% of the other cells
 (``constraints/tlk_top.sdc``). Timing figures through an SRAM are therefore
-estimates. On layout Y5 the functional SRAM paths (read address, read data and
+estimates. On layout Y11 the functional SRAM paths (read address, read data and
 configuration writes) keep 0.896 ns of setup slack at the slow corner against
 the 0.5 ns required (``make check-flat``, run record *Top closure*). The kit's
 Liberty gives the macro's address and mask pins a 0.04 ns transition limit that
@@ -520,18 +520,17 @@ instead, and sign-off excepts them.
 Open items
 ----------
 
-The sign-off run of layout Y5 passes timing (setup +0.376 ns and hold
-+0.046 ns over all modes and corners), clock-pin slew and port skew, IR
-drop, DRC, lvs and routing. Its verdict stays open on three checks, and the
-project's own checks add one item. All four are listed with their figures
-among sign-off's pending items. The figures are from the sign-off run of
-layout Y5 and the checks of the same layout in run record *Top closure*.
+The sign-off run of layout Y11 passes timing (setup +0.374 ns and hold
++0.047 ns over all modes and corners), antennas, clock-pin slew and port
+skew, IR drop, DRC, lvs and routing. Its verdict stays open on two checks,
+and the project's own checks add one item. All three are listed with their
+figures among sign-off's pending items. The figures are from the sign-off
+run of layout Y11 and the checks of the same layout in run record *Top
+closure*.
 
 ==================  ==============================================================  ==========================
-item                figure on layout Y5                                             limit
+item                figure on layout Y11                                            limit
 ==================  ==============================================================  ==========================
-antenna             1 net on met5 over the ratio into a partition input,            no violation
-                    ``u_linker1/cand_data[261]`` at 8,867 against 3,410
 electrical          1,629 slew and 193 capacitance misses at ss_100C_1v60, worst    the pins' limits
                     the router's diodes on long nets at 3.86 ns against 1.5 ns
 die area            7,362,232 um2 (5,535.18 x 1,330.08 um)                          6,100,000 um2
@@ -542,9 +541,9 @@ hold-fix share      3.95% of the top's standard-cell area (3,154 cells,         
 Most of the hold-fix cells pad the merge's history shift, the segment
 inputs and the merge's inputs from the partitions, whose clock pins stand
 ahead of the top's registers. Flat timing of both levels passes in every
-mode and corner (setup +0.238 ns, hold +0.046 ns).
+mode and corner (setup +0.236 ns, hold +0.048 ns).
 
-Beyond that list, the hand-off SDC read back with +0.056 ns of setup on the
-top and -0.019 ns on the partition layout (see Hand-off views). Sign-off did not check metal density, and it takes the SRAMs' layouts as the
+Beyond that list, the hand-off SDC read back with +0.057 ns of setup on the
+top and -0.018 ns on the partition layout (see Hand-off views). Sign-off did not check metal density, and it takes the SRAMs' layouts as the
 kit's black boxes. Supply currents, power in shift and BIST mode and the SRAM
 timing at the slow and fast corners were not measured.

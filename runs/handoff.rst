@@ -144,3 +144,33 @@ func and +5.140 ns in shift on the partition, and hold at the fast corner of
 its output ``trk_key_tag[1]`` against an output delay of 5.117 ns measured
 on the top; flat timing of both levels passes (+0.238 ns). The hand-off does
 not judge them.
+
+Hand-off views of layout Y11
+----------------------------
+
+``make handoff`` on the final layouts of layout Y11 (scripts of commit
+66a3e38, run record *Top closure*) rebuilt the views whose inputs changed,
+in 55 s, and ``make
+handoff-update`` replaced the committed small views that changed: the top's
+three Liberty views and the partition's budgets and SDC; the top's recorded
+sign-off run of Y11 then held them equal to the rebuilt ones (``rebuilt``:
+11 of 11). The partition's layout and its large views are unchanged. The
+top's large views:
+
+========================================  ===========  ================================================================
+view                                            bytes  sha256
+========================================  ===========  ================================================================
+tlk_top/parasitics/ff_n40C_1v95.spef      138,861,188  34f70fb054bf48bfd2885015744d05d4c757f61f063aa8faa35ee2d441acf22c
+tlk_top/parasitics/ss_100C_1v60.spef      155,151,719  b1fc825a12038598ae457c4702164c4d5fa64d86218d1982742fec799eaafe56
+tlk_top/parasitics/tt_025C_1v80.spef      147,105,278  a11a30488380a217644e106e33c5066b05310586a0c04108f7889e13e39e417a
+tlk_top/tlk_top.gds                       183,487,324  3fe7b26c67d1d908c1151f851581625bcbeab3955d7a10de212da0b3559f4aad
+tlk_top/tlk_top.lvs.v                      34,577,817  0050ad50de76b3bde725dd1154c8d7642053725846ceeeda264a08625e59a3ea
+tlk_top/tlk_top.v                          20,748,317  4ed402fd3c371a6dd77e02176ae72a6dfbe4f7e753a025359108175c32fb93bf
+========================================  ===========  ================================================================
+
+Read back on their own levels, the SDC give setup at the slow corner of
++0.057 ns in func and bist and +5.180 ns in shift on the top, -0.018 ns in
+func and +5.140 ns in shift on the partition, and hold at the fast corner of
++0.063 ns on the top and +0.061 ns on the partition. One partition output
+misses, by the whole of the TNS; flat timing of both levels passes
+(+0.236 ns). The hand-off does not judge them.

@@ -43,7 +43,7 @@ top-o3,eaa49dc,tlk_top,global route,-1.427,-6.132,-0.018,18343,,,,"outline 5,535
 top-e,eaa49dc,tlk_top,detailed route,0.520,0,0.023,24271,13026,,,"o3 with the tile clock tree and met5 straps at 55 um; router gave up after 4 rounds (run record Top clock tree)"
 top-d4,f6da2aa,tlk_top,detailed route,0.488,0,-0.056,25898,4374,,,"190 um band, tile clock tree without non-default rules, met5 straps at 55 um; 1,070 clock pins over 150 ps at typical (b7 6,368); router gave up after 5 rounds"
 top-h,f6da2aa,tlk_top,sign-off,0.030,0,-0.083,,0,564830,,"quarter-tap tree with trunk diodes, met5 straps at 55 um, ECO stage; IR and lvs pass, antenna 12 nets; hold -0.083 ns at ss in merge slice 2's history (a gate 1.3 ns late); dropped"
-top-j,58c831f,tlk_top,sign-off,0.058,0,0.003,10812,0,562281,,"quarter-tap tree with trunk diodes and its buffers in their loads' fences, ECO stage (4 hold cells); slack and lvs pass, antenna 6 nets, IR 2.10%, one m4.7 hole; the layout that stands"
+top-j,58c831f,tlk_top,sign-off,0.058,0,0.003,10812,0,562281,,"quarter-tap tree with trunk diodes and its buffers in their loads' fences, ECO stage (4 hold cells); slack and lvs pass, antenna 6 nets, IR 2.10%, one m4.7 hole; the layout that stood then"
 top-l1,56846eb,tlk_top,detailed route,-2.684,-79.307,-0.030,37298,51948,,,"met5 straps at 55 um, hole rule, hold margin 0.05 ns, repair_design at 40% slew margin on the global route (5,191 buffers); router gave up; stopped (run record Top closure)"
 top-l2,56846eb,tlk_top,sign-off,-0.420,,0.021,14500,0,,,"l1 without that repair, tree to a sink slew of 0.25 ns (0.2 behind gates); IR passes, 327 clock pins over 150 ps, antenna 39 nets, setup -0.420 func and -0.356 bist in sign-off (+0.039 on the flow's deck)"
 top-n,56846eb,tlk_top,detailed route,-0.194,-0.237,0.063,10492,0,,,"l2 with layout J's tree; its ECO with repair_design (620 buffers) left 13,899 markers; stopped"
@@ -60,7 +60,7 @@ top-s3,4cc5517,tlk_top,sign-off groups,-0.190,,0.0005,13610,0,,,"S with no grown
 top-s0,4cc5517,tlk_top,detailed route,0.788,0,-0.450,17048,0,,,"S without the leaf move; 1,611 hold cells after route (R 2,234); detailed route 1,725 s; ECO stopped unfinished"
 top-u,4cc5517,tlk_top,eco,,,,13610,12,,,"T with two passes of clock-buffer growth at 0.21 ns in the ECO stage; 12 router markers left after the full passes; stopped"
 top-v,4cc5517,tlk_top,sign-off groups,,,-0.081,13069,0,,,"T with drivers over 0.18 ns at ss on placement wires grown in the clock stage (14); hold miss at ss from seg_data, 1,667 slew misses; not kept"
-top-t,1e56829,tlk_top,sign-off,0.215,0,0.005,13610,0,587929,,"S with a bist sizing pass in each ECO round; SIGNOFF OPEN (antenna 8 nets, clocks 25 pins at 153.75 ps, electrical 1,333/204, area goal); hold share 3.98%; the layout that stands"
+top-t,1e56829,tlk_top,sign-off,0.215,0,0.005,13610,0,587929,,"S with a bist sizing pass in each ECO round; SIGNOFF OPEN (antenna 8 nets, clocks 25 pins at 153.75 ps, electrical 1,333/204, area goal); hold share 3.98%; the layout that stood then"
 linker-held,de682b1,tlk_linker,sign-off,0.229,0,0.095,,0,376805,,"output port buffers held at buf_12 (80); SIGNOFF PASS; 55.24 mW; IR 0.012% and 0.0096%"
 top-w,1c12c7c,tlk_top,sign-off groups,-0.221,,-0.047,13184,0,,,"T's placement; every SRAM clock pin behind a clkbuf_8 of its own at its tap; antenna buffers in the ECO stage; clock-pin slew met; port skew 0.618 ns (169 of 538 over); 4 antenna nets; 1,192 hold cells on the segment inputs; not kept"
 top-x,1c12c7c,tlk_top,sign-off groups,0.227,,-0.085,13184,0,,,"W with the SDC read again on each stage's wires; route 2,302 hold cells (W 2,764); port skew 0.581 ns; 1 antenna net; hold misses at ss on seg_data and at ff; not kept"
@@ -69,7 +69,7 @@ top-y0,1c12c7c,tlk_top,sign-off groups,0.234,0,0.053,11333,0,,,"T's clock stage,
 top-y2,1c12c7c,tlk_top,sign-off groups,-0.091,,,11869,0,,,"Y0 with SRAM pins on leaves driven by a clkbuf_8 beside the leaf; 5 clock pins at 152.14 ps, 663/95 electrical misses, hold share 2.89%; setup miss on one reset path into a history gate, shift port skew 1.388 ns; not kept"
 top-y3,1c12c7c,tlk_top,eco,,,,11869,1,,,"Y2 with an ECO setup margin of 0.2 ns; one router marker left; stopped"
 top-y4,1c12c7c,tlk_top,sign-off groups,-0.064,,,11869,0,,,"Y2 with an ECO setup margin of 0.1 ns; the reset path still misses; not kept"
-top-y,7287044,tlk_top,sign-off,0.330,0,0.053,11333,0,587463,,"Y0's route with buffers grown on SRAM read paths in the ECO stage; SIGNOFF OPEN (antenna 2 nets, clocks 17 pins at 150.84 ps, electrical 1,749/207, area goal); flat timing setup +0.221, SRAM +0.848, hold +0.053; hold share 3.95%; the layout that stands"
+top-y,7287044,tlk_top,sign-off,0.330,0,0.053,11333,0,587463,,"Y0's route with buffers grown on SRAM read paths in the ECO stage; SIGNOFF OPEN (antenna 2 nets, clocks 17 pins at 150.84 ps, electrical 1,749/207, area goal); flat timing setup +0.221, SRAM +0.848, hold +0.053; hold share 3.95%; stood until Y11"
 top-c,47ae517,tlk_top,route,,,,12154,390207,,,"Y's clock stage; the 1,553 nets whose pins span over 1,000 um held to met4-met5 by the router's per-net layer range; the router's first pass left 390,207 markers (268,014 met5 shorts) and the router gave up"
 top-a,47ae517,tlk_top,route,,,,13468,284030,,,"C on met3-met5; 284,030 markers after the first pass (175,648 met5 shorts); the router gave up"
 top-b,47ae517,tlk_top,groute,,,,14901,,,,"A with nets over 500 um (3,074); not routed"
@@ -85,9 +85,17 @@ top-p3,47ae517,tlk_top,sign-off groups,0.376,0,0.046,,0,,,"Y's route; SRAM clock
 top-e3,47ae517,tlk_top,groute,-0.369,,,11422,,,,"Y's placement; the taps' trees bounded to 0.15 ns of skew; 2,626 hold cells after the groute stage (Y 2,690)"
 top-e4,47ae517,tlk_top,groute,0.459,,,13911,,,,"Y's placement; the gated trees bounded to 0.1 ns of skew; 2,955 hold cells"
 top-e5,47ae517,tlk_top,groute,-0.749,,,11966,,,,"E3 and E4; 2,889 hold cells"
-top-y5,9dcdbfa,tlk_top,sign-off,0.376,0,0.046,11333,0,587161,,"Y's route; the ECO stage hands slow leaves' SRAM clock pins to buffers of their own and repeats antenna buffer rounds; SIGNOFF OPEN (antenna 1 net, electrical 1,629/193, area goal); clock-pin slew 139.25 ps; flat timing setup +0.238, SRAM +0.896, hold +0.046; hold share 3.95%; the layout that stands"
+top-y5,9dcdbfa,tlk_top,sign-off,0.376,0,0.046,11333,0,587161,,"Y's route; the ECO stage hands slow leaves' SRAM clock pins to buffers of their own and repeats antenna buffer rounds; SIGNOFF OPEN (antenna 1 net, electrical 1,629/193, area goal); clock-pin slew 139.25 ps; flat timing setup +0.238, SRAM +0.896, hold +0.046; hold share 3.95%; stood until Y11"
 top-y6,5d477ee,tlk_top,sign-off groups,0.214,0,0.010,11333,0,576798,,"Y5's scripts with the groute stage's hold repair on missed ends only; hold share 2.16% (Y5 3.95%); 1,354/197 electrical misses; 1 antenna net; port skew 0.530 ns at ss (24 of 538 over); not kept"
 top-y7,5d477ee,tlk_top,sign-off groups,0.084,0,0.009,11333,0,576594,,"Y6 with the ECO stage growing five leaves of port registers over 0.45 ns after the mean; port skew 0.534 ns (83 over); hold share 2.12%; not kept"
 top-y6c,5d477ee,tlk_top,groute,,,,13120,,,,"Y6 with the clock stage's hold repair on missed ends too; 940 cells named for hold after the groute stage (Y6 834); not routed"
 top-y8,5d477ee,tlk_top,groute,-2.342,,-0.128,11425,,,,"Y6 with the clock leaves of the input stage fed one level up their trees (22 leaves); 1,107 cells named for hold after the groute stage (Y6 834); setup miss on a table collar path; stopped"
 top-y9,5d477ee,tlk_top,sign-off groups,0.037,0,0.009,11333,0,,,"Y6 with the ECO stage feeding six leaves of late port registers from the net one level up; port skew 0.831 ns (115 of 538 over); hold share 2.22%; 2 antenna nets; not kept"
+top-es1,c0a47de,tlk_top,eco,,,,11333,3986,,,"Y's route; the ECO stage sizes the drivers of nets over their slew or capacitance limits on routed parasitics (453 grown, up to 1,712 um of legalising moves, 983 nets rerouted); 3,986 router markers after three full passes; stopped"
+top-s1,c0a47de,tlk_top,groute,-0.547,,0.014,11333,,,,"limits repair on the global routes (1,861 drivers grown, 332 repeaters, all halfway); a collar nand4_2 drove half its net at 4.94 ns; stopped in the detailed route"
+top-s2,c0a47de,tlk_top,route,0.459,0,-0.429,11333,0,,,"S1 with repeaters beside drivers that are not the largest buffer (1,915 grown, 280 repeaters); 75 slew and capacitance rows at the groute stage's end (Y 1,511); 3,015 hold cells; its ECO stage stopped on the placement check"
+top-s2b,c0a47de,tlk_top,sign-off groups,0.242,0,0.068,11333,0,606946,,"S2's route, ECO mended; electrical 214/42 at ss (Y5 1,629/193); antenna 1 net; clocks fail: port skew 0.512 ns func, 1.370 ns shift, clock-pin slew 162.81 ps; hold share 4.31%; not kept"
+top-s3c,c0a47de,tlk_top,sign-off groups,0.259,0,0.031,11333,0,605750,,"S2 with an incremental second global route and the SRAM address pins at 1.5 ns; antenna passes; electrical 353/45; clocks fail: port skew 0.650 ns func (91 of 538), clock-pin slew 169.49 ps; hold share 4.32%; not kept"
+top-s3h,c0a47de,tlk_top,sign-off groups,0.006,0,-0.002,11333,0,592145,,"S3 with the groute stage's hold repair on missed ends only; hold share 2.04%; electrical 383/49; antenna 1 net; clocks fail: port skew 0.547 ns, clock-pin slew 160.27 ps; not kept"
+top-y10,c0a47de,tlk_top,eco,,,,11333,0,,,"Y's route; the ECO stage buffers every partition pin the flow's antenna check flags (16, of which sign-off fails one); five buffer rounds added 24, 11, 16, 18 and 16 buffers and left 32 nets over by the flow's check; not signed off"
+top-y11,66a3e38,tlk_top,sign-off,0.374,0,0.047,11333,0,587216,,"Y's route; the ECO stage buffers the one partition pin that sign-off fails (met1 and met2 rows of partition pins left out of the flow's check); SIGNOFF OPEN (electrical 1,629/193, area goal); antenna passes; clock-pin slew 139.25 ps, port skew 0.485 ns; flat timing setup +0.236, SRAM +0.896, hold +0.048; hold share 3.95%; the layout that stands"

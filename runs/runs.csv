@@ -99,3 +99,4 @@ top-s3c,c0a47de,tlk_top,sign-off groups,0.259,0,0.031,11333,0,605750,,"S2 with a
 top-s3h,c0a47de,tlk_top,sign-off groups,0.006,0,-0.002,11333,0,592145,,"S3 with the groute stage's hold repair on missed ends only; hold share 2.04%; electrical 383/49; antenna 1 net; clocks fail: port skew 0.547 ns, clock-pin slew 160.27 ps; not kept"
 top-y10,c0a47de,tlk_top,eco,,,,11333,0,,,"Y's route; the ECO stage buffers every partition pin the flow's antenna check flags (16, of which sign-off fails one); five buffer rounds added 24, 11, 16, 18 and 16 buffers and left 32 nets over by the flow's check; not signed off"
 top-y11,66a3e38,tlk_top,sign-off,0.374,0,0.047,11333,0,587216,,"Y's route; the ECO stage buffers the one partition pin that sign-off fails (met1 and met2 rows of partition pins left out of the flow's check); SIGNOFF OPEN (electrical 1,629/193, area goal); antenna passes; clock-pin slew 139.25 ps, port skew 0.485 ns; flat timing setup +0.236, SRAM +0.896, hold +0.048; hold share 3.95%; the layout that stands"
+top-s4,3d76f2f,tlk_top,sign-off groups,0.275,0,0.046,14316,0,593408,,"the limits repair at the end of the place stage (1,204 grown, 225 repeaters), then the standing flow with a new tree; antenna passes; electrical 558/81; clocks fail: port skew 0.710 ns func (69 of 538), clock-pin slew 150.86 ps; hold share 2.96%; not kept"

@@ -107,7 +107,10 @@ passed in 2,547 s, and from one of commit 92bf9c9, which builds layout Y
 and gave its route and final DEF again, in 3,143 s. Layout Y5 changes only
 the top's ECO stage; from a clean checkout of commit d4186b1, `.ci/run`
 passed (`make ci` in 2,872 s) and gave Y5's route and final DEF again
-(sha256 f103abc8... and 4232651c...).
+(sha256 f103abc8... and 4232651c...). Layout Y11 again changes only the
+top's ECO stage; from a clean checkout of commit 3d76f2f, `.ci/run` passed
+(`make ci` in 2,649 s) and gave Y11's route and final DEF (sha256
+f103abc8... and 2ad03ec5...).
 CI also runs `make formal-mutants`, the proofs that the three surviving
 mutants of the top change no output.
 

@@ -256,7 +256,7 @@ $(TOP)/route/tlk_top.def: $(TOP)/route/inputs.sha
 # Repair on the routed database: timing on extracted wires, antennas and
 # the router's last markers
 $(TOP)/eco/inputs.sha: $(TOP)/route/tlk_top.def FORCE
-	@scripts/stamp $@ $(TOP)/route/tlk_top.odb flow/tlk_top/eco.tcl $(TOP_FLOW) -- "$(PNR_VERSION)"
+	@scripts/stamp $@ $(TOP)/route/tlk_top.odb flow/tlk_top/eco.tcl flow/tlk_top/limits.tcl $(TOP_FLOW) -- "$(PNR_VERSION)"
 
 $(TOP)/eco/tlk_top.def: $(TOP)/eco/inputs.sha
 	$(FLOW_ENV) FLOW_IN=$(TOP)/route/tlk_top.odb FLOW_SDC=constraints/tlk_top_flow.sdc $(TOP_VIEWS_ENV) \

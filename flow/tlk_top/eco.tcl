@@ -1,6 +1,7 @@
 # Top level: setup, hold and slew repair on the routed database, rerouted in place
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] limits.tcl]
 flow_start eco
 set eco_start [clock seconds]
 
@@ -47,7 +48,7 @@ proc eco_legalise {before} {
     if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
-    if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName] && $name ni $::eco_in_place} {
       continue
     }
     $inst setPlacementStatus LOCKED
@@ -105,12 +106,12 @@ proc eco_touched_nets {before} {
 # hold cells there the markers went from 174 to over 7,000. Its own antenna
 # cure is left out too, because it works on every violating net of the top
 # and not only on the touched ones.
-proc eco_reroute {before tag} {
+proc eco_reroute {before tag {keep_wires 0}} {
   set touched [eco_touched_nets $before]
   set destroyed 0
   dict for {name net} $touched {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && !$keep_wires} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
@@ -338,6 +339,242 @@ proc eco_grow_sram_read_paths {} {
     }
   }
   puts "buffers grown on SRAM read paths: [llength $grown] {$grown}"
+}
+
+# Free space along each row, for sizing cells where they stand: per row,
+# its spans and the cells, blockages and foreign fences that take room in
+# it, as x intervals (database units)
+proc eco_row_space {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax] [[$row getSite] getWidth]]
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] ""]
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$region getName]]
+    }
+  }
+  return [dict create rows $rows taken $taken boxes $boxes]
+}
+
+# The x range free around a placed cell in its row: from the nearest
+# neighbour, blockage or row end on the left to the one on the right. A
+# fenced cell keeps to its fence; any other keeps out of every fence.
+proc eco_free_range {space inst} {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  set left ""
+  set right ""
+  set site 0
+  if {[dict exists $space rows $y0]} {
+    foreach span [dict get $space rows $y0] {
+      lassign $span row_x0 row_x1 row_y1 row_site
+      if {$row_x0 <= $x0 && $x1 <= $row_x1} {
+        set left $row_x0
+        set right $row_x1
+        set origin $row_x0
+        set site $row_site
+      }
+    }
+  }
+  if {$left eq ""} {
+    return ""
+  }
+  set own ""
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+    set own [[$group getRegion] getName]
+  }
+  set intervals {}
+  foreach cell [dict get $space taken $y0] {
+    lassign $cell cell_x0 cell_x1 name
+    if {$name ne [$inst getName]} {
+      lappend intervals [list $cell_x0 $cell_x1]
+    }
+  }
+  foreach entry [dict get $space boxes] {
+    lassign $entry bx0 by0 bx1 by1 region
+    if {$by0 >= $y1 || $by1 <= $y0} {
+      continue
+    }
+    if {$region ne "" && $region eq $own} {
+      if {$bx0 <= $x0 && $x1 <= $bx1} {
+        set left [expr {max($left, $bx0)}]
+        set right [expr {min($right, $bx1)}]
+      }
+      continue
+    }
+    lappend intervals [list $bx0 $bx1]
+  }
+  foreach interval $intervals {
+    lassign $interval ix0 ix1
+    if {$ix1 <= $x0} {
+      set left [expr {max($left, $ix1)}]
+    } elseif {$ix0 >= $x1} {
+      set right [expr {min($right, $ix0)}]
+    } else {
+      # overlaps the cell itself: a blockage or fence edge under it
+      return ""
+    }
+  }
+  return [list $left $right $origin $site]
+}
+
+# Drivers of nets over their slew or capacitance limit, on the routed
+# parasitics, may grow within their family where they stand: a size is
+# taken only if it fits the free space beside the cell, which then moves by
+# at most the growth. Trial eS1 sized the same drivers freely, and
+# legalising moved one 1,712 um and rerouted 983 nets. Registers and the
+# tree's cells keep their sizes, since their clock pins belong to the tree.
+# Returns the sizes chosen, as {name master x y}, and leaves the cells as
+# they were.
+set eco_in_place {}
+proc eco_limits_plan {margin} {
+  set families [limits_families]
+  set space [eco_row_space]
+  set plan {}
+  set no_room 0
+  set skipped 0
+  set left 0
+  dict for {name entry} [limits_nets $margin] {
+    lassign $entry net inst
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [$inst isFixed] || [$master isSequential] || [$master isBlock]
+        || [string match clkbuf_* [$inst getName]] || [string match clock_* [$inst getName]]
+        || ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} [$master getName] -> family size]
+        || ![dict exists $families $family]} {
+      incr skipped
+      continue
+    }
+    set range [eco_free_range $space $inst]
+    if {$range eq ""} {
+      incr no_room
+      continue
+    }
+    lassign $range free_x0 free_x1 origin site
+    lassign [$inst getLocation] x0 y0
+    set room [limits_net_room $net $margin]
+    if {$room >= 0} {
+      # over capacitance only: one step up
+      set room -1e-6
+    }
+    set best [$master getName]
+    set best_room $room
+    set best_x $x0
+    foreach step [dict get $families $family] {
+      if {$step <= $size || $best_room >= 0} {
+        continue
+      }
+      set cell [[ord::get_db] findMaster ${family}_$step]
+      if {$cell eq "NULL" || [$cell getWidth] > $free_x1 - $free_x0} {
+        continue
+      }
+      set x [expr {min($x0, $free_x1 - [$cell getWidth])}]
+      set x [expr {$x - ($x - $origin) % $site}]
+      if {$x < $free_x0} {
+        continue
+      }
+      if {![$inst swapMaster $cell]} {
+        continue
+      }
+      set room [limits_net_room $net $margin]
+      if {$room > $best_room || $best eq [$master getName]} {
+        set best [$cell getName]
+        set best_room $room
+        set best_x $x
+      }
+    }
+    $inst swapMaster $master
+    if {$best eq [$master getName]} {
+      incr no_room
+      continue
+    }
+    lappend plan [list [$inst getName] $best $best_x $y0]
+
+    # the cell's room as it will stand, for its neighbours
+    set cells {}
+    foreach cell [dict get $space taken $y0] {
+      if {[lindex $cell 2] ne [$inst getName]} {
+        lappend cells $cell
+      }
+    }
+    lappend cells [list $best_x [expr {$best_x + [[[ord::get_db] findMaster $best] getWidth]}] [$inst getName]]
+    dict set space taken $y0 $cells
+    if {$best_room < 0} {
+      incr left
+    }
+  }
+  puts "limits plan: [llength $plan] drivers to grow in place, $no_room without room, $skipped not sized, $left still over"
+  return $plan
+}
+
+# The plan goes in in batches along the strip, each a trial that is kept
+# only if the route closes. The touched nets keep their wires, which the
+# router mends at the moved pins: on Y's route, 256 drivers with their
+# wires taken out left 15,583 violations after the router's first pass,
+# and 4,317 with them kept; the full passes then opened up the bands and
+# the channel mouths and did not close.
+proc eco_limits_batches {plan size} {
+  set block [ord::get_db_block]
+  set plan [lsort -integer -index 2 $plan]
+  set kept 0
+  set undone 0
+  for {set first 0} {$first < [llength $plan]} {incr first $size} {
+    set batch [lrange $plan $first [expr {$first + $size - 1}]]
+    set tag limits_batch_[expr {$first / $size + 1}]
+    begin_trial
+    set before [eco_snapshot]
+    global_route -start_incremental -allow_congestion
+    foreach entry $batch {
+      lassign $entry name master x y
+      set inst [$block findInst $name]
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend ::eco_in_place $name
+    }
+    eco_legalise $before
+    eco_reroute $before $tag 1
+    set markers [finish_route]
+    if {$markers > 0} {
+      detailed_route -output_drc $::out/reports/limits.full.drc.rpt -verbose 1
+      set markers [finish_route]
+    }
+    if {$markers == 0} {
+      end_trial -keep
+      incr kept [llength $batch]
+      puts "$tag: [llength $batch] drivers kept"
+    } else {
+      end_trial -undo
+      set ::eco_in_place [lrange $::eco_in_place 0 end-[llength $batch]]
+      incr undone [llength $batch]
+      puts "$tag: $markers markers, [llength $batch] drivers taken back"
+    }
+    eco_lap $tag
+  }
+  puts "limits: $kept drivers grown in place, $undone taken back"
+  return $kept
 }
 
 # One round of repair: slew and capacitance where few pins miss, setup by
@@ -597,7 +834,9 @@ proc eco_antenna_buffers {report} {
 
     # The wide gate loads the net's driver: behind a weak input delay cell
     # of a segment input, whose path is padded for hold, it cost 0.59 ns
-    # of setup. Pins with less slack than this keep their violation.
+    # of setup. Pins with less slack than this keep their violation; at
+    # 1.5 ns a merge buffer's input at 1.368 ns stayed three times over the
+    # rule on trial L3 and failed sign-off.
     set slack [get_property [get_pins $pin_name] slack_max]
     if {$slack < $::eco_antenna_buffer_slack} {
       puts [format "antenna pin %s: %.2f times the rule, left at %.3f ns of setup slack" $pin_name $over $slack]
@@ -695,9 +934,12 @@ proc eco_antenna_buffer_round {report} {
 }
 
 set eco_antenna_buffer sky130_fd_sc_hd__buf_16
-set eco_antenna_buffer_slack 1.5
+set eco_antenna_buffer_slack 1.2
 set eco_antenna_buffer_rounds 5
 set eco_design_max 60
+set eco_limits [flow_env FLOW_ECO_LIMITS 1]
+set eco_limits_margin 0.15
+set eco_limits_batch 40
 set eco_sram_margin 0.6
 set eco_sram_buffer sky130_fd_sc_hd__buf_4
 set eco_full_passes 3
@@ -716,6 +958,17 @@ set hold_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
 # guard get a delay cell: 12 at the slow corner and 10 at the fast one on X.
 set eco_hold_guards {slow 0.2 fast 0.06}
 set eco_hold_guard_setup 0.5
+
+# Slew and capacitance first, so that the repair and antenna rounds below
+# work on the grown drivers' wires. Run after those rounds (trials L8 and
+# L10), the batches left new antenna violations that no later round mends.
+if {$eco_limits} {
+  set plan [eco_limits_plan $eco_limits_margin]
+  if {[eco_limits_batches $plan $eco_limits_batch]} {
+    eco_extract
+    flow_report_corners eco.limits $repair_corners
+  }
+}
 
 # Repair, then the antennas, then repair again for what the antenna
 # rounds cost: on layout R's routed database the rounds took the router's

@@ -9,9 +9,10 @@
 # along the bands). On the global routes of the same layout those nets
 # stood at 0.7 to 1.2 times their limits (run record Top closure, section
 # Slew and capacitance on the global routes), and the groute stage
-# repaired none of them. Sizing the drivers on the routed database
-# instead (trial eS1) moved 453 cells, rerouted 983 nets and left the
-# router 17,500 markers, so the work is done before the detailed route.
+# repaired none of them. Sizing the drivers freely on the routed database
+# (trial eS1) moved 453 cells, rerouted 983 nets and left the router 17,500
+# markers. The ECO stage uses the procedures below to size drivers where
+# they stand, in batches that it takes back when the route does not close.
 
 # Pins over their slew or capacitance limit, from the timer's own check
 # report: a dict of pin name to {kind limit value}

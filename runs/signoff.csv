@@ -20,16 +20,16 @@ tlk_top,bench_bist_cycles,12303
 tlk_top,bench_cycles,1751
 tlk_top,bench_seed_latency_cycles,20
 tlk_top,bench_seeds_per_quadrant_clock,1
-tlk_top,cell_area_um2,587216
+tlk_top,cell_area_um2,588632
 tlk_top,core_area_um2,7.21531e+06
 tlk_top,die_area_um2,7.36223e+06
 tlk_top,excepted_endpoints,156
 tlk_top,exceptions,12
-tlk_top,hold_slack_ns,0.047374
+tlk_top,hold_slack_ns,0.042522
 tlk_top,multicycles,3
 tlk_top,period_ns,9.615
-tlk_top,power_mw,422.177
-tlk_top,setup_slack_ns,0.373516
+tlk_top,power_mw,422.369
+tlk_top,setup_slack_ns,0.373964
 tlk_top,synth_cells,33383
 tlk_top,timed_endpoints,80601
-tlk_top,wire_length_um,6.89411e+06
+tlk_top,wire_length_um,6.87865e+06

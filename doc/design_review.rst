@@ -215,7 +215,13 @@ bench runs are named by their ``+test`` argument.
        repeaters) took the misses to 214 and 353 (trials S2b, S3c), but the
        routes that followed moved the port registers' clock arrivals by 0.1
        to 0.4 ns and failed port skew and clock-pin slew, so the flow keeps
-       it off. Open on layout Y11 at the same figures as Y5.
+       it off. Open on layout Y11 at the same figures as Y5. The ECO stage
+       now grows the drivers where the free row space beside them allows,
+       in batches taken back unless the route closes, which leaves the
+       tree's routes as they are. Open on layout L13 at 1,300 and 161; of
+       the drivers over or near their limits, 703 stand in packed rows and
+       146 cannot grow, and moving cells or adding repeaters on the routed
+       database (trials L5 to L15) left markers or cost setup.
      - sign-off ``electrical``, run record *Top closure*
    * - C4
      - One shift end misses hold by 7.8 ps, and hold buffers are 2.79% of the

@@ -12,8 +12,8 @@ hardened partition ``tlk_linker``, eight 512x32 table SRAMs
 functions and cycle rules are given in *Bidarka-TLK interface specification*
 and are not repeated here.
 
-The final layout is layout Y11, made by the runs of run record *Top closure*,
-and the figures below are those of layout Y11 and its sign-off run. The block is
+The final layout is layout L13, made by the runs of run record *Top closure*,
+and the figures below are those of layout L13 and its sign-off run. The block is
 not signed off, and the items that are still open are listed at the end.
 
 Outline and pins
@@ -24,7 +24,7 @@ origin at the south-west corner. It blocks all layers from li1 to met5 over the
 whole outline, and the chip cannot route across the block. Signal pins are on
 met2 (0.14 x 0.49 um) on the north and south edges and on met3 (0.8 x 0.3 um)
 on the west edge. The east edge has no pins. Positions are pin centres taken
-from the abstract of layout Y11, and bit indices rise from west to east and from
+from the abstract of layout L13, and bit indices rise from west to east and from
 south to north.
 
 North edge, segments from the finders. Superlayer 2 sits at the centre of the
@@ -88,7 +88,7 @@ SDC is then read back once on the layout it was written for.
 ``make handoff-update`` copies the small views into ``handoff/`` in the
 repository, and ``make signoff`` builds the views before it runs sign-off,
 which holds the committed views equal to the built ones at both levels. The
-views described here come from the hand-off run on layout Y11 and on the
+views described here come from the hand-off run on layout L13 and on the
 partition layout of its passing sign-off run. Both
 GDS files match the checksums that the two sign-off runs read.
 
@@ -150,7 +150,7 @@ GDS files match the checksums that the two sign-off runs read.
 The partition's folder ``tlk_linker/`` holds the same views, with SDC for the
 func and shift modes only, no BIST flags, and ``tlk_linker_budgets.csv``, the
 port budgets measured on the routed top (``scripts/handoff_budgets.py``,
-described under Port budgets). The built views of the hand-off run on layout Y11
+described under Port budgets). The built views of the hand-off run on layout L13
 are these (full checksums in the manifest):
 
 =============================================  ============  ====================
@@ -177,17 +177,17 @@ top's views therefore carry no timing arcs on ``bist_en``, ``bist_start`` and
 by the SDC alone. The SPEF take the kit's rule decks, maximum RC with the slow
 cells, nominal with the typical and minimum RC with the fast ones.
 
-In the hand-off run on layout Y11 the read-back of each SDC reported these
+In the hand-off run on layout L13 the read-back of each SDC reported these
 slacks, which the hand-off does not judge:
 
 ==============  =====  ======================  ==================
 level           mode   setup, slow (ns)        hold, fast (ns)
 ==============  =====  ======================  ==================
-``tlk_top``     func   +0.057                  +0.063
-``tlk_top``     shift  +5.180                  +0.063
-``tlk_top``     bist   +0.057                  +0.063
-``tlk_linker``  func   -0.018                  +0.061
-``tlk_linker``  shift  +5.140                  +0.061
+``tlk_top``     func   +0.029                  +0.060
+``tlk_top``     shift  +5.613                  +0.060
+``tlk_top``     bist   +0.029                  +0.060
+``tlk_linker``  func   -0.060                  +0.069
+``tlk_linker``  shift  +5.579                  +0.069
 ==============  =====  ======================  ==================
 
 The top meets its read-back in every mode. The top's read-back times the
@@ -195,8 +195,8 @@ partitions through their slow Liberty view; the partition's functional SDC
 carries the budgets measured on the top, and with them one output reads
 18 ps short at the slow corner (on layout Y5 it was ``trk_key_tag[1]``,
 against an output delay of 5.117 ns). Timed flat, with the netlists and
-parasitics of both levels, the block meets setup by 0.236 ns and hold by
-0.048 ns (``make check-flat``, run record *Top closure*), so the budget holds
+parasitics of both levels, the block meets setup by 0.237 ns and hold by
+0.043 ns (``make check-flat``, run record *Top closure*), so the budget holds
 18 ps of pessimism, but an
 integrator who times the partition alone against this SDC sees the miss.
 
@@ -228,7 +228,7 @@ A spine takes the clock from the pin to the middle of the strip, and a balanced
 tree spreads it to the four quadrants, built to a slew of 0.25 ns at the
 register clock pins at the slow corner (0.2 ns behind clock gates), with
 each leaf buffer moved to the middle of its registers. The sign-off run of
-layout Y11 (run record *Top closure*) gives the mean clock
+layout L13 (run record *Top closure*) gives the mean clock
 arrival at the block's registers and the skew among the registers at the ports
 as follows:
 
@@ -236,9 +236,9 @@ as follows:
 corner         mean arrival  port skew, func (limit      port skew, shift (limit
                              0.5 ns, 538 registers)      1.2 ns, 10,449 registers)
 =============  ============  ==========================  ==========================
-ss_100C_1v60   7.452 ns      0.485 ns                    0.995 ns
-tt_025C_1v80   4.043 ns      0.278 ns                    0.529 ns
-ff_n40C_1v95   2.639 ns      0.180 ns                    0.333 ns
+ss_100C_1v60   7.461 ns      0.495 ns                    1.012 ns
+tt_025C_1v80   4.047 ns      0.273 ns                    0.540 ns
+ff_n40C_1v95   2.641 ns      0.177 ns                    0.340 ns
 =============  ============  ==========================  ==========================
 
 Every port budget of the top counts from that mean arrival. The chip's clock
@@ -289,51 +289,51 @@ cycles (see Scan), and ``scan_in`` is a false path in func and bist, where
 is 1.5 ns.
 
 The partition's budgets in ``tlk_linker_budgets.csv`` were measured at its pins
-on the routed top by the hand-off run on layout Y11. Each is that of the instance
+on the routed top by the hand-off run on layout L13. Each is that of the instance
 that the top leaves the least slack, the maximum at the slow corner and the
 minimum at the fast one. Each counts from the clock at that instance's ``clk``
-pin, which, midway between its early and late arrival, lies at 4.339 to
-5.132 ns at the slow corner (skew 0.793 ns among the four instances, latest at
-``u_linker1``) and at 1.514 to 1.776 ns at the fast one (skew 0.261 ns). The
-partition's SDC sets a source latency of 4.6367 ns, the slow mean, which drops
+pin, which, midway between its early and late arrival, lies at 4.337 to
+5.119 ns at the slow corner (skew 0.782 ns among the four instances, latest at
+``u_linker1``) and at 1.514 to 1.772 ns at the fast one (skew 0.258 ns). The
+partition's SDC sets a source latency of 4.6333 ns, the slow mean, which drops
 out of all checks and only puts its times on the top's scale. The uncertainty
 is the top's. Functional mode:
 
 ===================  ====  ===============  ===============  ==================
 inputs               bits  max delay (ns)   min delay (ns)   max transition (ns)
 ===================  ====  ===============  ===============  ==================
-``cand_data``        272   8.597            1.008            2.605
-``cand_tag``         6     4.450            1.058            0.345
-``seed_valid``       1     4.917            1.210            0.453
-``seed_index``       5     5.282            1.191            0.608
-``seed_drift``       10    5.691            1.188            0.622
-``seed_arrival``     9     5.713            1.191            0.642
-``seed_window``      32    7.846            1.274            0.787
-``seed_offset``      32    6.419            1.129            0.775
-``cfg_valid``        1     6.493            1.108            0.480
-``cfg_select``       1     6.980            1.055            0.530
-``cfg_data``         32    7.474            0.990            1.436
-``rst_n``            1     7.030            1.202            0.303
+``cand_data``        272   8.610            1.014            2.492
+``cand_tag``         6     4.484            1.064            0.346
+``seed_valid``       1     4.960            1.217            0.449
+``seed_index``       5     5.293            1.200            0.610
+``seed_drift``       10    5.659            1.193            0.634
+``seed_arrival``     9     5.697            1.200            0.632
+``seed_window``      32    7.747            1.253            2.928
+``seed_offset``      32    6.255            1.137            0.716
+``cfg_valid``        1     6.538            1.113            0.480
+``cfg_select``       1     7.057            1.059            0.530
+``cfg_data``         32    7.494            0.993            1.417
+``rst_n``            1     7.054            1.202            0.303
 ===================  ====  ===============  ===============  ==================
 
 ===================  ====  ===============  ===============  ==================
 outputs              bits  max delay (ns)   min delay (ns)   max load (pF)
 ===================  ====  ===============  ===============  ==================
-``trk_valid``        1     2.704            -0.889           0.2357
-``trk_index``        5     2.332            -0.711           0.0170
-``trk_time``         14    2.314            -0.716           0.0298
-``trk_mask``         4     5.547            -0.828           0.1263
-``trk_refit``        1     -0.088           -0.716           0.0298
-``trk_lr``           4     2.138            -0.716           0.0471
-``trk_key_index``    20    5.328            -1.088           0.3237
-``trk_key_tag``      24    5.514            -0.953           0.1919
+``trk_valid``        1     2.682            -0.889           0.2299
+``trk_index``        5     2.297            -0.713           0.0169
+``trk_time``         14    2.280            -0.718           0.0299
+``trk_mask``         4     5.537            -0.830           0.1263
+``trk_refit``        1     -0.123           -0.718           0.0298
+``trk_lr``           4     2.103            -0.717           0.0474
+``trk_key_index``    20    5.313            -1.088           0.3236
+``trk_key_tag``      24    5.505            -0.955           0.1974
 ===================  ====  ===============  ===============  ==================
 
 A minimum output budget below zero means that the top clocks the capturing
 register later than the partition's ``clk`` pin by more than the shortest path
 outside the pin takes. In shift mode the data ports have the same budgets, and
-the scan ports take ``scan_en`` 32.143 and 2.618 ns, ``scan_in`` 29.429 and
-1.089 ns and ``scan_out`` 22.845 and -0.796 ns (maximum and minimum). In func
+the scan ports take ``scan_en`` 31.717 and 2.630 ns, ``scan_in`` 29.381 and
+1.092 ns and ``scan_out`` 22.830 and -0.837 ns (maximum and minimum). In func
 the top times no path through the scan ports, and in neither mode a path
 through ``test_mode``. These keep the budgets of the partition's constraints
 (``constraints/tlk_linker.sdc``) of 70% of the period, 6.73 ns in func and
@@ -375,7 +375,7 @@ The block has 39 mux-D chains. ``scan_in[n]`` feeds chain ``n``, which ends at
 ``scan_out[n]``. Chains 0 to 10 hold the top's 10,449 flops, and chains
 ``11 + 7q`` to ``17 + 7q`` run straight through partition ``q`` with no top
 flop on them. No chain inverts its data. The lengths, from
-``tlk_top_scan_chains.csv`` of the hand-off run on layout Y11, are:
+``tlk_top_scan_chains.csv`` of the hand-off run on layout L13, are:
 
 ================================  ====================================  ======
 chains                            flops of                              length
@@ -386,7 +386,7 @@ chains                            flops of                              length
 ``13 + 7q`` to ``17 + 7q``        partition ``q``, its chains 2 to 6    946
 ================================  ====================================  ======
 
-A full load takes 950 shift cycles. On layout Y11 all 39 chains shift through
+A full load takes 950 shift cycles. On layout L13 all 39 chains shift through
 their traced lengths in the scan shift simulation of the routed netlists (run
 record *Top closure*).
 
@@ -397,8 +397,8 @@ is sent in test mode. With ``scan_en`` at 1 the chains shift on ``clk`` at up
 to 25 MHz (40 ns). The shift mode's constraints time shift and capture at 40 ns
 with ``test_mode`` at 1. Capture at 104 MHz with ``test_mode`` at 1 is not
 timed. ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have the west
-pins' budget of half the period, 20 ns in shift. On layout Y11, shift meets setup
-with 5.171 ns to spare in the flat timing, and sign-off meets hold in every mode
+pins' budget of half the period, 20 ns in shift. On layout L13, shift meets setup
+with 5.591 ns to spare in the flat timing, and sign-off meets hold in every mode
 (run record *Top closure*).
 
 Each ``scan_out`` is its chain's output ANDed with ``scan_en`` at the pin, so
@@ -424,7 +424,7 @@ port 1 while port 0 writes each background. A run goes as follows:
    1 starts the run. ``bist_start`` is ignored in the reset's cycles ``f`` to
    ``r + 3`` and outside BIST mode.
 3. Wait for ``bist_done``. It rises 12,303 cycles after the start (bench run
-   ``bist``, in the sign-off run of layout Y11 and on the gate-level netlist),
+   ``bist``, in the sign-off run of layout L13 and on the gate-level netlist),
    about 118 us at 104 MHz, and stays at 1 until reset.
 4. Read ``bist_fail[7:0]``. Each bit is sticky and valid once ``bist_done`` is
    1.
@@ -459,7 +459,7 @@ The block runs on one supply pair, ``VDD`` and ``VSS``, at 1.8 V. Its supply
 pins are met4 straps 1.6 um wide that run to the north and south die edges,
 where the chip's grid meets the strip. Each net has a strap every 27.6 um, so
 199 ``VDD`` and 200 ``VSS`` straps reach each of the two edges, and 14 and 13
-of them cross the full height (top layout settings and abstract of layout Y11).
+of them cross the full height (top layout settings and abstract of layout L13).
 Inside, met5 straps 3.2 um wide at a pitch of 173.4 um, the first 55 um from
 the core's edge, join the met4 straps to the SRAMs and the partitions. A
 ``VDD`` and a ``VSS`` met5 strap 8 um wide just inside each partition's north
@@ -480,8 +480,8 @@ because the drops of the two levels add (limits of both levels, and
 ==============  ======  =================  =====  ==========================================  ===============================
 level           rail    static drop        limit  worst point                                 run
 ==============  ======  =================  =====  ==========================================  ===============================
-``tlk_top``     VDD     1.663% (29.9 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout Y11
-``tlk_top``     VSS     1.705% (30.7 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout Y11
+``tlk_top``     VDD     1.663% (29.9 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout L13
+``tlk_top``     VSS     1.705% (30.7 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout L13
 ``tlk_linker``  VDD     0.012% (0.22 mV)   1%                                                 partition sign-off
 ``tlk_linker``  VSS     0.0096% (0.17 mV)  1%                                                 partition sign-off
 ==============  ======  =================  =====  ==========================================  ===============================
@@ -490,8 +490,8 @@ Both rails pass at both levels. The partition figures are from its passing
 sign-off run (run record *Partition back end: clock tree, routing and
 sign-off*).
 
-The block draws 422.2 mW in functional mode on the bench run ``workload`` at
-tt_025C_1v80 (sign-off run of layout Y11, run record *Top closure*), 27.7 mW
+The block draws 422.4 mW in functional mode on the bench run ``workload`` at
+tt_025C_1v80 (sign-off run of layout L13, run record *Top closure*), 27.8 mW
 of it in the top's clock network. The figure counts each partition at the
 55.2 mW of its sign-off run, of which 12.6 mW is in its clock network, and
 each SRAM at what its Liberty gives. For the IR
@@ -510,8 +510,8 @@ sign-off, in the flat timing and in the top's hand-off Liberty. To stand for
 the missing corners, the top's constraints derate the macro's cell delays by
 10% each way (0.90 early, 1.10 late) in place of the 5% of the other cells
 (``constraints/tlk_top.sdc``). Timing figures through an SRAM are therefore
-estimates. On layout Y11 the functional SRAM paths (read address, read data and
-configuration writes) keep 0.896 ns of setup slack at the slow corner against
+estimates. On layout L13 the functional SRAM paths (read address, read data and
+configuration writes) keep 0.940 ns of setup slack at the slow corner against
 the 0.5 ns required (``make check-flat``, run record *Top closure*). The kit's
 Liberty gives the macro's address and mask pins a 0.04 ns transition limit that
 no kit cell meets. The constraints hold them to the 1.5 ns design limit
@@ -520,30 +520,30 @@ instead, and sign-off excepts them.
 Open items
 ----------
 
-The sign-off run of layout Y11 passes timing (setup +0.374 ns and hold
-+0.047 ns over all modes and corners), antennas, clock-pin slew and port
+The sign-off run of layout L13 passes timing (setup +0.374 ns and hold
++0.043 ns over all modes and corners), antennas, clock-pin slew and port
 skew, IR drop, DRC, lvs and routing. Its verdict stays open on two checks,
 and the project's own checks add one item. All three are listed with their
 figures among sign-off's pending items. The figures are from the sign-off
-run of layout Y11 and the checks of the same layout in run record *Top
+run of layout L13 and the checks of the same layout in run record *Top
 closure*.
 
 ==================  ==============================================================  ==========================
-item                figure on layout Y11                                            limit
+item                figure on layout L13                                            limit
 ==================  ==============================================================  ==========================
-electrical          1,629 slew and 193 capacitance misses at ss_100C_1v60, worst    the pins' limits
-                    the router's diodes on long nets at 3.86 ns against 1.5 ns
+electrical          1,300 slew and 161 capacitance misses at ss_100C_1v60, worst    the pins' limits
+                    the router's diodes on long nets at 3.95 ns against 1.5 ns
 die area            7,362,232 um2 (5,535.18 x 1,330.08 um)                          6,100,000 um2
-hold-fix share      3.95% of the top's standard-cell area (3,154 cells,             under 2%
-                    23,191 um2), partition 0.17%
+hold-fix share      3.94% of the top's standard-cell area (3,152 cells,             under 2%
+                    23,176 um2), partition 0.17%
 ==================  ==============================================================  ==========================
 
 Most of the hold-fix cells pad the merge's history shift, the segment
 inputs and the merge's inputs from the partitions, whose clock pins stand
 ahead of the top's registers. Flat timing of both levels passes in every
-mode and corner (setup +0.236 ns, hold +0.048 ns).
+mode and corner (setup +0.237 ns, hold +0.043 ns).
 
-Beyond that list, the hand-off SDC read back with +0.057 ns of setup on the
-top and -0.018 ns on the partition layout (see Hand-off views). Sign-off did not check metal density, and it takes the SRAMs' layouts as the
+Beyond that list, the hand-off SDC read back with +0.029 ns of setup on the
+top and -0.060 ns on the partition layout (see Hand-off views). Sign-off did not check metal density, and it takes the SRAMs' layouts as the
 kit's black boxes. Supply currents, power in shift and BIST mode and the SRAM
 timing at the slow and fast corners were not measured.

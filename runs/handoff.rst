@@ -174,3 +174,32 @@ func and +5.140 ns in shift on the partition, and hold at the fast corner of
 +0.063 ns on the top and +0.061 ns on the partition. One partition output
 misses, by the whole of the TNS; flat timing of both levels passes
 (+0.236 ns). The hand-off does not judge them.
+
+Hand-off views of layout L13
+----------------------------
+
+``make handoff`` on the final layouts of layout L13 (scripts of commit
+626cc7c, run record *Top closure*) rebuilt the views whose inputs changed,
+in 49 s, and ``make handoff-update`` replaced the committed small views that
+changed: the top's LEF, three Liberty views and SDC, and the partition's
+budgets and SDC. The top's recorded sign-off run of L13 then held them
+equal to the rebuilt ones (``rebuilt``: 11 of 11). The partition's layout
+and its large views are unchanged. The top's large views:
+
+========================================  ===========  ================================================================
+view                                            bytes  sha256
+========================================  ===========  ================================================================
+tlk_top/parasitics/ff_n40C_1v95.spef      140,593,272  108b0ffa5d754d30ef84c20e25bcd0aa4ac93bdec449e731da50f0b10cce1f7e
+tlk_top/parasitics/ss_100C_1v60.spef      157,009,371  5191571ccd32084a5f5422a955c06b9d89c5bd36df0950ea80a46a9939f7d721
+tlk_top/parasitics/tt_025C_1v80.spef      148,969,967  71a736308f27e4932f92229531145dad379c2a0a5e73b20782c5d4074bd6089e
+tlk_top/tlk_top.gds                       184,652,740  2bfe25a7db42d79b550aa643048881eb4baa2a4b6d59ecc186fedc7bd71f97de
+tlk_top/tlk_top.lvs.v                      34,558,128  f331cd3cf86b6c410f5466814dac18acee7b040cb03c37b9d74a9428ab02d486
+tlk_top/tlk_top.v                          20,739,652  1085555f4911345ce4128ccf1d42db441ecfa475200a6fe98d168c53f7e4d316
+========================================  ===========  ================================================================
+
+Read back on their own levels, the SDC give setup at the slow corner of
++0.029 ns in func and bist and +5.613 ns in shift on the top, -0.060 ns in
+func and +5.579 ns in shift on the partition, and hold at the fast corner of
++0.060 ns on the top and +0.069 ns on the partition. One partition end
+misses, by the whole of the TNS; flat timing of both levels passes
+(+0.237 ns). The hand-off does not judge them.

@@ -100,3 +100,16 @@ top-s3h,c0a47de,tlk_top,sign-off groups,0.006,0,-0.002,11333,0,592145,,"S3 with 
 top-y10,c0a47de,tlk_top,eco,,,,11333,0,,,"Y's route; the ECO stage buffers every partition pin the flow's antenna check flags (16, of which sign-off fails one); five buffer rounds added 24, 11, 16, 18 and 16 buffers and left 32 nets over by the flow's check; not signed off"
 top-y11,66a3e38,tlk_top,sign-off,0.374,0,0.047,11333,0,587216,,"Y's route; the ECO stage buffers the one partition pin that sign-off fails (met1 and met2 rows of partition pins left out of the flow's check); SIGNOFF OPEN (electrical 1,629/193, area goal); antenna passes; clock-pin slew 139.25 ps, port skew 0.485 ns; flat timing setup +0.236, SRAM +0.896, hold +0.048; hold share 3.95%; the layout that stands"
 top-s4,3d76f2f,tlk_top,sign-off groups,0.275,0,0.046,14316,0,593408,,"the limits repair at the end of the place stage (1,204 grown, 225 repeaters), then the standing flow with a new tree; antenna passes; electrical 558/81; clocks fail: port skew 0.710 ns func (69 of 538), clock-pin slew 150.86 ps; hold share 2.96%; not kept"
+top-l1,be4cff6,tlk_top,eco,,,,11333,1513,,,"Y's route; the ECO stage grows 256 drivers of nets over their limits where the free row space beside them allows, all at once, wires of the touched nets taken out; 15,583 violations after the first pass, 1,513 markers after three full passes; stopped"
+top-l2,be4cff6,tlk_top,eco,,,,11333,1441,,,"L1 with the touched nets' wires kept; 4,317 violations after the first pass, 136 after two full passes, 1,441 after the third; stopped"
+top-l3,be4cff6,tlk_top,sign-off groups,0.374,0,0.043,11333,0,,,"L2 in batches of 40, each a trial taken back unless the route closes; 256 grown, none taken back; electrical 1,300/161 at ss; clocks pass; antenna fails on one merge buffer input left at 1.368 ns of setup slack"
+top-l5,be4cff6,tlk_top,eco,,,,11333,8,,,"L3, and drivers without room grow into a stretch of up to 12 um whose neighbours (registers too) legalising shifts; 255 grown; the repair round left 8 markers; stopped"
+top-l6,be4cff6,tlk_top,eco,,,,11333,106,,,"L5, then repeaters on the nets still over in free row spots within 60 um (184); the repair round left 106 markers; stopped"
+top-l8,be4cff6,tlk_top,eco,,,,11333,,,,"the sizing after the antenna rounds, batches judged by the flow's antenna count and by setup and hold too; every batch taken back"
+top-l10,be4cff6,tlk_top,eco,-0.587,,,11333,,,,"L8 judged by slack only, then repeaters; 248 grown; six repeater batches taken back, setup -0.587 ns on the sixth; stopped"
+top-l11,be4cff6,tlk_top,eco,,,,11333,31,,,"L3 with L5's stretches (registers held), batches judged by setup and hold too; 160 grown, 126 taken back; the repair round left 31 markers; stopped"
+top-l12,be4cff6,tlk_top,eco,,,,11333,0,,,"L11 without the stretches; 120 grown, 136 taken back; not signed off"
+top-l13,626cc7c,tlk_top,sign-off groups,0.374,0,0.043,11333,0,,,"L3 with the antenna step's slack floor at 1.2 ns; slack, antenna and clocks pass (port skew 0.495 ns); electrical 1,300/161 at ss, 158/55 at tt; hold share 3.94%"
+top-l14,be4cff6,tlk_top,eco,,,,11333,,,,"L13, and unfenced drivers without room take the size they need and move to a free spot within 10 um (583 planned); two moved cells took one spot and the placement check stopped the stage"
+top-l15,be4cff6,tlk_top,sign-off groups,0.269,0,0.052,11333,0,,,"L14 with in-place cells set first and batches taken back when legalising fails; 336 grown; slack, antenna and clocks pass; electrical 1,282/149 at ss but 214/58 at tt; not kept"
+top-l13,131cd7f,tlk_top,sign-off,0.374,0,0.043,11333,0,588630,,"Y's route; the ECO stage of 626cc7c grows 256 drivers in place; SIGNOFF OPEN (electrical 1,300/161 at ss, area goal); antenna, clocks (port skew 0.495 ns, clock-pin slew 138.99 ps), IR, DRC, lvs pass; flat timing setup +0.237, SRAM +0.940, hold +0.043; hold share 3.94%; the layout that stands"

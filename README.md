@@ -15,7 +15,7 @@ removal, memory BIST and scan.
 
 The design is **not signed off**. The partition `tlk_linker` gives SIGNOFF
 PASS on its own (`runs/signoff.csv`). The top level `tlk_top` is routed and
-streamed to GDS from layout Y11; its whole sign-off run gives SIGNOFF OPEN:
+streamed to GDS from layout L13; its whole sign-off run gives SIGNOFF OPEN:
 it passes timing in every mode, antennas, clock-pin slew and port skew, IR,
 DRC, lvs and routing, and leaves the electrical limits and the area goal open
 (`runs/top_closure.rst`). Of the project's own
@@ -28,30 +28,30 @@ c7ecd43.
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 9.615 ns at ss_100C_1v60, 0.3 ns setup uncertainty, 5% OCV | setup +0.229 ns at ss, hold +0.095 ns at ff | sign-off of the partition, `runs/signoff.csv` |
-| clock, top level | as above | setup +0.374 ns, hold +0.047 ns in every mode | sign-off of layout Y11, `runs/signoff.csv` |
-| flat timing of both levels | extracted parasitics, three modes, slow and fast | setup +0.236 ns, shift +5.171 ns, hold +0.048 ns | `make check-flat` on layout Y11, `runs/top_closure.rst` |
+| clock, top level | as above | setup +0.374 ns, hold +0.043 ns in every mode | sign-off of layout L13, `runs/signoff.csv` |
+| flat timing of both levels | extracted parasitics, three modes, slow and fast | setup +0.237 ns, shift +5.591 ns, hold +0.043 ns | `make check-flat` on layout L13, `runs/top_closure.rst` |
 | seed latency | at most 20 cycles | 20 cycles | bench `workload`, sign-off |
 | throughput | one seed per quadrant per clock | 1.0000 | bench `workload`, sign-off |
 | memory BIST | under 25,000 cycles, all eight macros, both ports | 12,303 cycles, also on the routed netlist | bench `bist`, `make sim-bist-gates` |
 | BIST fail flag | per macro | flags 8'h69 with faults in SRAMs 0, 3, 5 and 6, two of them seen only through port 1 | bench `bist_fault` |
-| scan chains | at most 1,000 flops, balanced within 10% | partition 7 x 945 to 946, top 11 x 949 to 950; all 39 shift on the routed netlists | `make scan-chains`, `make sim-scan` on layout Y11 |
+| scan chains | at most 1,000 flops, balanced within 10% | partition 7 x 945 to 946, top 11 x 949 to 950; all 39 shift on the routed netlists | `make scan-chains`, `make sim-scan` on layout L13 |
 | channels | at most 50 um | 43 to 48.3 um | floorplan check on the final layout |
 | utilization at RTL freeze | 58% partition, 54% top rows | 57.4% and 20.4% at synthesis (the top's bands are sized by wiring) | floorplan check, `doc/plan.rst` |
 | die area | top at most 6,100,000 um2, partition 512,000 | top 7,362,232 (three outlines nearer the goal failed, open), partition 510,830 | sign-off `goals`, `runs/top_outline.rst` |
 | cells | about 21,000 per partition, 22,000 top | 27,041 and 33,383 at SECTORS = 64 | synthesis, c7ecd43 |
-| hold buffers | under 2% of cell area | partition 0.17%, top 3.95% (open; trials Y6 and S3h, with the global route's hold repair on missed ends only, 2.16% and 2.04% but missed port skew) | `make check-hold-share` on layout Y11, `runs/top_closure.rst` |
-| functional SRAM paths | 0.5 ns setup slack | +0.896 ns (typical-only SRAM view) | `make check-flat` on layout Y11 |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.012%; top 1.66% VDD, 1.70% VSS | sign-off |
+| hold buffers | under 2% of cell area | partition 0.17%, top 3.94% (open; trials Y6 and S3h, with the global route's hold repair on missed ends only, 2.16% and 2.04% but missed port skew) | `make check-hold-share` on layout L13, `runs/top_closure.rst` |
+| functional SRAM paths | 0.5 ns setup slack | +0.940 ns (typical-only SRAM view) | `make check-flat` on layout L13 |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.012%; top 1.66% VDD, 1.71% VSS | sign-off |
 | routing and DRC | no violation | partition 0; top 0 router markers, no violation in the kit's DRC | sign-off `routing`, `drc` |
 | antennas | none | partition 0; top 0 | sign-off `antenna` |
-| clock-pin slew | 150 ps at the typical corner | partition met; top 139.25 ps, 0 of 10,449 pins over (layout Y11) | sign-off `clocks` |
-| port skew | 0.5 ns at port registers (1.2 ns in shift) | top 0.485 ns in func, 0.995 ns in shift, at ss (layout Y11) | sign-off `clocks` |
-| slew and capacitance | the cells' and views' limits | partition met; top 1,629 slew and 193 capacitance misses at ss (open; trials S2b and S3c, with repair on the global routes, 214 / 42 and 353 / 45 but failed port skew and clock-pin slew) | sign-off `electrical` |
+| clock-pin slew | 150 ps at the typical corner | partition met; top 138.99 ps, 0 of 10,449 pins over (layout L13) | sign-off `clocks` |
+| port skew | 0.5 ns at port registers (1.2 ns in shift) | top 0.495 ns in func, 1.012 ns in shift, at ss (layout L13) | sign-off `clocks` |
+| slew and capacitance | the cells' and views' limits | partition met; top 1,300 slew and 161 capacitance misses at ss (open; 1,629 / 193 before the ECO stage grew drivers in place; trials S2b and S3c, with repair on the global routes, 214 / 42 and 353 / 45 but failed port skew and clock-pin slew) | sign-off `electrical` |
 
-The figures of layout Y11 and of the partition come from the recorded
+The figures of layout L13 and of the partition come from the recorded
 sign-off runs and the checks of the layouts that the scripts of commit
-66a3e38 build (run record *Top closure*, section *Slew and capacitance on
-the global routes*). Every SRAM timing figure rests on the macro's
+626cc7c build (run record *Top closure*, section *Slew and capacitance on
+the routed database*). Every SRAM timing figure rests on the macro's
 typical-only Liberty view with a 10% derate, so it is an estimate. The
 outline is 5,535.18 x 1,330.08 um for the top and 581.44 x 878.56 um for the
 partition.

@@ -309,7 +309,9 @@ bench runs are named by their ``+test`` argument.
        hold end under 0.2 ns at slow or 0.06 ns at fast (layout Y). It
        hands slow leaves' SRAM clock pins to buffers of their own and
        repeats the antenna buffer rounds while they add buffers (layout
-       Y5).
+       Y5). On layout L13 it first grows 256 drivers of nets over their
+       limits where they stand, in batches that are trials, each taken
+       back unless the route closes.
      - top flow stage ``eco``, run record *Top closure*
    * - C9
      - Top mutants 92, 93 and 107 were called equivalent by reasoning alone.

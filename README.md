@@ -110,7 +110,10 @@ passed (`make ci` in 2,872 s) and gave Y5's route and final DEF again
 (sha256 f103abc8... and 4232651c...). Layout Y11 again changes only the
 top's ECO stage; from a clean checkout of commit 3d76f2f, `.ci/run` passed
 (`make ci` in 2,649 s) and gave Y11's route and final DEF (sha256
-f103abc8... and 2ad03ec5...).
+f103abc8... and 2ad03ec5...). Layout L13 again changes only the top's ECO
+stage; from a clean checkout of commit 86fca13, `.ci/run` passed (`make ci`
+in 2,832 s) and gave L13's route and final DEF (sha256 f103abc8... and
+87a4fe96...).
 CI also runs `make formal-mutants`, the proofs that the three surviving
 mutants of the top change no output.
 

@@ -2213,6 +2213,151 @@ def case_collisions():
     return case
 
 
+# case: reset_mode
+MODE_STARTS = (0, 8, 16, 24)
+MODE_GAP = 14
+MODE_SPACING = 24
+
+
+def case_reset_mode():
+    case = Case("reset_mode", 115)
+    rng = case.random
+    n = case.start()
+    window_target, offset_target = tlk.TARGET_WINDOW, tlk.TARGET_OFFSET
+
+    # Resets in which bist_en changes, as (length, cycle from f in which bist_en
+    # takes its new value, the new value, table writes as (cycle from f,
+    # quadrant, target)). A write is made when its own cycle has bist_en = 0
+    # and lies up to f + 1, and ignored when its cycle has bist_en = 1, whatever
+    # bist_en does after it. In the first reset bist_en rises in cycle f, after
+    # a write in cycle f - 1 of the main word; the second, MODE_GAP cycles after
+    # the first one's r, leaves BIST mode in its last cycle, and a seed then
+    # reads the main word. The others rise in cycle x = f + 2, f + 3 and f + 4
+    # after writes in cycles x - 3 to f + 1, and fall in cycle x = f, f + 1 and
+    # f + 2 after a write in cycle x - 1 and, where x is at most f + 1, beside
+    # one in cycle x.
+    main_quadrant = 1
+    main_address = address_of(3, 0, 2)
+    resets = [
+        (tlk.RESET_MIN, 0, 1, [(-1, main_quadrant, window_target), (0, 3, window_target), (1, 0, offset_target)]),
+        (tlk.RESET_MIN + 1, tlk.RESET_MIN, 0, []),
+        (tlk.RESET_MIN, 2, 1, [(-1, 0, window_target), (0, 2, offset_target), (1, 3, window_target)]),
+        (tlk.RESET_MIN, 0, 0, [(-1, 2, window_target), (0, 1, window_target)]),
+        (tlk.RESET_MIN, 3, 1, [(0, 1, window_target), (1, 0, offset_target)]),
+        (tlk.RESET_MIN, 1, 0, [(0, 3, offset_target), (1, 2, window_target)]),
+        (tlk.RESET_MIN, 4, 1, [(1, 2, window_target)]),
+        (tlk.RESET_MIN, 2, 0, [(1, 0, window_target)]),
+    ]
+
+    # old words, loaded in functional mode, and the words the writes send
+    tables = {q: {} for q in range(tlk.QUADRANTS)}
+    writes = []
+    for position, (_, change, value, planned) in enumerate(resets):
+        for cycle, quadrant, target in planned:
+            if position == 0 and cycle == -1:
+                address, old, new = main_address, [8] * tlk.OUTER, [16] * tlk.OUTER
+                tables[quadrant][address] = (old, [0] * tlk.OUTER)
+            else:
+                address = main_address
+                while address == main_address or address in tables[quadrant]:
+                    address = address_of(rng.randrange(tlk.QSECT), rng.randint(0, 1), rng.randrange(BINS))
+                if target == window_target:
+                    old = [rng.choice(MODE_STARTS) for o in range(tlk.OUTER)]
+                    new = [rng.choice([start for start in MODE_STARTS if start != before]) for before in old]
+                    tables[quadrant][address] = (old, [rng.randint(-20, 20) for o in range(tlk.OUTER)])
+                else:
+                    old = [rng.randint(-40, 40) for o in range(tlk.OUTER)]
+                    new = [before + rng.choice((-45, 45)) for before in old]
+                    tables[quadrant][address] = ([rng.choice(MODE_STARTS)] * tlk.OUTER, old)
+            mode = value if cycle >= change else 1 - value
+            writes.append({"reset": position, "cycle": cycle, "quadrant": quadrant, "target": target,
+                           "address": address, "mode": mode, "new": new,
+                           "kept": old if mode else new, "lost": new if mode else old})
+    weights = {q: [rng.randint(2, 12) for sl in range(tlk.SUPERLAYERS)] for q in range(tlk.QUADRANTS)}
+    for q in range(tlk.QUADRANTS):
+        n = case.load(n, q, tables[q], weights[q], [255] * tlk.OUTER)
+
+    def check(cycle, item):
+        """A seed over the written word, with candidates that tell the two words apart."""
+        plan = case.seed_at(cycle, item["quadrant"], item["address"])
+        if item["target"] == window_target:
+            # lr 1 in the window that must be read and lr 0 in the other, four a cycle
+            entries = [(item["kept"], 1, k) for k in range(tlk.WINDOW)]
+            entries += [(item["lost"], 0, k) for k in range(tlk.WINDOW)]
+            for o in range(tlk.OUTER):
+                for position, (window, lr, k) in enumerate(entries):
+                    case.link(plan, o, k, delta=-(position % 4), lr=lr, spread=20, window=window)
+        else:
+            for o in range(tlk.OUTER):
+                case.link(plan, o, rng.randrange(tlk.WINDOW), delta=-1, spread=20)
+        item["plan"] = plan
+
+    def enables(first):
+        for q in range(tlk.QUADRANTS):
+            case.enable(first + q, q)
+        return first + tlk.QUADRANTS + tlk.RESET_DEPTH
+
+    # the resets, the writes and bist_en
+    modes = []
+    f = n + 4
+    for position, (length, change, value, planned) in enumerate(resets):
+        r = case.reset(f, length)
+        modes.append((f + change, value))
+        for item in writes:
+            if item["reset"] == position:
+                item["f"] = f
+                item["line"] = f + item["cycle"]
+                case.table(item["line"], item["quadrant"], item["target"], item["address"], item["new"])
+                plan = case.window_plan if item["target"] == window_target else case.offset_plan
+                plan[item["quadrant"]][item["address"]] = list(item["kept"])
+        if position == 1:
+            # the main word, read right after BIST mode is left
+            cycle = enables(r + tlk.RESET_DEPTH)
+            check(cycle, writes[0])
+            f = cycle + MODE_SPACING
+        else:
+            f = r + MODE_GAP
+    cycle = enables(r + tlk.RESET_DEPTH)
+    for item in writes[1:]:
+        check(cycle, item)
+        cycle += MODE_SPACING
+    case.line(cycle + tlk.LATENCY + 10)
+    for (first, value), (last, _) in zip(modes, modes[1:] + [(len(case.lines), None)]):
+        case.mode(first, last - 1, bist_en=value)
+    case.highlights = ('table_write_in_reset', 'table_write_in_bist', 'config_ignored')
+    case.run()
+
+    # bist_en changes only where the plan says, inside its reset
+    for position, (first, value) in enumerate(modes):
+        line, before = case.lines[first], case.lines[first - 1]
+        require(line.rst_n == 0 and line.bist_en == value and before.bist_en != value,
+                f"reset_mode: bist_en of reset {position} does not change in cycle {first}")
+    main = writes[0]
+    require(case.lines[main["line"]].rst_n == 1 and case.lines[main["line"]].bist_en == 0
+            and case.lines[main["f"]].rst_n == 0 and case.lines[main["f"]].bist_en == 1,
+            "reset_mode: the main write is not in cycle f - 1 before bist_en rises in cycle f")
+
+    # every word as its write's mode says
+    fields = {window_target: ("window_word", "window"), offset_target: ("offset_word", "offset")}
+    for item in writes:
+        what = f"the write of cycle {item['line']} with bist_en {item['mode']} in the reset of cycle {item['f']}"
+        seed = case.record(item["plan"])
+        require(seed is not None and case.tracked(item["plan"]), f"reset_mode: no track over {what}")
+        name, change = fields[item["target"]]
+        require(getattr(seed, name) == pack(item["kept"]), f"reset_mode: {what} read a wrong word")
+        require(case.lines[item["line"]].bist_en == item["mode"], f"reset_mode: mode of {what}")
+        require_sensitive(case, item["plan"], what, **{change: pack(item["lost"])})
+        if item["target"] == window_target:
+            require(seed.fit.mask == 0b1111 and all(link.entry.lr == 1 for link in seed.fit.links),
+                    f"reset_mode: seed over {what} linked a candidate of the other window")
+    seed = case.record(main["plan"])
+    require(seed.window_word == 0x10101010 and main["mode"] == 0, "reset_mode: main word")
+    made = sum(1 for item in writes if item["mode"] == 0 and item["cycle"] >= 0)
+    ignored = sum(1 for item in writes if item["mode"] == 1)
+    require_events(case, table_write_in_reset=made, table_write_in_bist=ignored)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -2228,6 +2373,7 @@ CASES = {
     "scanmode": case_scanmode,
     "reset_sweep": case_reset_sweep,
     "collisions": case_collisions,
+    "reset_mode": case_reset_mode,
 }
 
 

@@ -361,6 +361,39 @@ def test_wait_after_a_started_run_is_refused():
         case.run()
 
 
+def mode_change_case():
+    # bist_en rises in cycle f just after a window write sent in functional
+    # mode, and falls in cycle f of the next reset just after one sent in BIST mode.
+    case = Case("mode_change", 13)
+    n = case.start()
+    made, ignored = address_of(5, 0, 1), address_of(6, 1, 2)
+    n = case.load(n, 0, {made: ([9] * 4, [0] * 4), ignored: ([9] * 4, [0] * 4)})
+    f = n + 4
+    case.table(f - 1, 0, tlk.TARGET_WINDOW, made, [12] * 4)
+    r = case.reset(f)
+    second = r + 10
+    case.table(second - 1, 0, tlk.TARGET_WINDOW, ignored, [12] * 4)
+    r = case.reset(second)
+    case.mode(f, second - 1, bist_en=1)
+    case.line(r + 5)
+    return case, made, ignored, r
+
+
+def test_table_write_takes_the_mode_of_its_own_cycle():
+    case, made, ignored, r = mode_change_case()
+    case.run()
+    assert case.model.window_table[0][made] == gen_cases.pack([12] * 4)
+    assert case.model.window_table[0][ignored] == gen_cases.pack([9] * 4)
+    assert case.event("table_write_in_bist") == 1
+
+
+def test_bist_en_change_after_the_reset_is_refused():
+    case, made, ignored, r = mode_change_case()
+    case.mode(r, r + 5, bist_en=1)
+    with pytest.raises(gen_cases.CaseError, match="bist_en changes outside a reset"):
+        case.run()
+
+
 def test_read_of_a_faulty_word_is_refused():
     case = Case("faulty_word", 9, sram_faults=(3,))
     n = case.start()

@@ -390,10 +390,9 @@ class TopModel:
             self.high_run += 1
         accepted = self.reset_seen and self.high_run >= RESET_DEPTH + 1
 
-        # modes
-        if previous is not None and pins.bist_en != previous.bist_en:
-            if pins.rst_n or previous.rst_n:
-                raise ModelError(f"bist_en changes outside a reset in cycle {n}")
+        # modes: bist_en may take a new value in any cycle with rst_n low, cycle f included
+        if previous is not None and pins.bist_en != previous.bist_en and pins.rst_n:
+            raise ModelError(f"bist_en changes outside a reset in cycle {n}")
         starts = bool(pins.bist_en and pins.bist_start and accepted and not self.bist_started)
         if pins.wait_bist:
             self.run_bist(n, pins, starts)
@@ -497,6 +496,8 @@ class TopModel:
         if pins.test_mode and target != TARGET_ENABLE:
             raise ModelError(f"configuration write in test mode in cycle {n}")
         if target in (TARGET_WINDOW, TARGET_OFFSET):
+            # The bist_en of the configuration cycle itself decides, whatever it
+            # does in the cycles after it.
             if pins.bist_en:
                 self.events["table_write_in_bist"] += 1
             elif address % (1 << WS) >= QSECT:

@@ -38,15 +38,18 @@ module tlk_config_decoder
   assign address = config_words[1][9:1];
   assign data = {config_words[3][16:1], config_words[2][16:1]};
 
-  // test_mode is sampled with the segments, so it applies to the seeds and
-  // enable writes of its own cycle
+  // test_mode and bist_en are sampled with the segments, so the mode of a
+  // configuration cycle travels with it and applies to the seeds and writes
+  // of that cycle, even where bist_en changes during a reset
   logic test_mode_sampled;
+  logic bist_en_sampled;
 
   always_ff @(posedge clk) begin
     test_mode_sampled <= test_mode;
+    bist_en_sampled <= bist_en;
   end
 
-  assign test_or_bist = bist_en | test_mode_sampled;
+  assign test_or_bist = bist_en_sampled | test_mode_sampled;
 
   // quadrant enables, cleared in BIST and scan test
   logic [3:0] enable_stored;
@@ -66,7 +69,7 @@ module tlk_config_decoder
   logic param_request;
   logic param_decoded;
 
-  assign table_request = config_cycle & ~target[1] & (int'(address[WS-1:0]) < QSECT) & ~bist_en;
+  assign table_request = config_cycle & ~target[1] & (int'(address[WS-1:0]) < QSECT) & ~bist_en_sampled;
   assign param_request = config_cycle & (target == TARGET_PARAM);
 
   always_ff @(posedge clk) begin

@@ -113,7 +113,6 @@ module tlk_table_access
   tlk_bist_collar u_window_collar (
     .clk       (clk),
     .rst_n     (reset_n),
-    .bist_en   (bist_en),
     .test_mode (test_mode),
     .cmd       (bist_cmd),
     .f_p0_en   (write_valid & ~write_table),
@@ -161,7 +160,6 @@ module tlk_table_access
   tlk_bist_collar u_offset_collar (
     .clk       (clk),
     .rst_n     (reset_n),
-    .bist_en   (bist_en),
     .test_mode (test_mode),
     .cmd       (bist_cmd),
     .f_p0_en   (write_valid & write_table),

@@ -26,8 +26,8 @@ switch $tlk_mode {
   }
   flow {
     # Layout only: scan_en stays live at the functional clock, so shift paths get hold repair.
-    # test_mode is a static setting that no mode times.
-    set_case_analysis 0 [get_ports test_mode]
+    # Layout only: test_mode is static and gates only the chain outputs, so 1 keeps them timed and in the views.
+    set_case_analysis 1 [get_ports test_mode]
   }
 }
 
@@ -98,14 +98,6 @@ set_input_delay {*}$outside -min 0.15 $scan_inputs
 set scan_outputs [get_ports scan_out*]
 set_output_delay {*}$outside -max $budget $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
-
-# scan_en also reaches every scan_out through the AND that holds the chain
-# output at 0 outside shift, and the two port budgets add up to more than
-# a period. The tester raises scan_en one cycle before its first strobe of
-# scan_out, so this path has two cycles and its hold check stays at the launch edge.
-# The scan shift simulation asserts that rule at every strobe.
-set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports scan_out*]
-set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports scan_out*]
 
 if {$tlk_mode eq "flow"} {
   # scan_en changes and scan_out is read only at the 25 MHz shift clock,

@@ -89,14 +89,6 @@ set west_outputs [get_ports {scan_out* bist_done bist_fail*}]
 set_output_delay {*}$outside -max $half $west_outputs
 set_output_delay {*}$outside -min 0.0 $west_outputs
 
-# scan_en also reaches every scan_out through the AND that holds the chain
-# output at 0 outside shift, and the two port budgets add up to more than
-# a period. The tester raises scan_en one cycle before its first strobe of
-# scan_out, so this path has two cycles and its hold check stays at the launch edge.
-# The scan shift simulation asserts that rule at every strobe.
-set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports scan_out*]
-set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports scan_out*]
-
 # scan_in reaches only the scan inputs of flip-flops, in the top and in the
 # partitions, and scan_en = 0 leaves those unselected. The bench drives
 # scan_in at random in every cycle of every functional run.
@@ -105,20 +97,12 @@ if {$tlk_mode in {func bist}} {
 }
 
 if {$tlk_mode eq "flow"} {
-  # scan_en changes and scan_out is read only at the 25 MHz shift clock,
-  # four functional periods apart, so the layout mode gives these paths four
-  # cycles for setup and keeps their hold checks at the launch edge.
+  # scan_en changes only at the 25 MHz shift clock, four functional periods
+  # apart, so the layout mode gives its paths four cycles for setup and
+  # keeps their hold checks at the launch edge. The layout mode holds
+  # test_mode at 0, which also holds every scan_out at 0.
   set_multicycle_path -setup 4 -from [get_ports scan_en]
   set_multicycle_path -hold 3 -from [get_ports scan_en]
-  set_multicycle_path -setup 4 -to [get_ports scan_out*]
-  set_multicycle_path -hold 3 -to [get_ports scan_out*]
-
-  # From scan_en to scan_out the shift mode allows two shift periods less
-  # both port budgets, 40 ns. Five functional periods less the layout
-  # mode's two half-period budgets give 38.5 ns, just inside that. The path
-  # runs from the west pins to a partition's chain end and back.
-  set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_ports scan_out*]
-  set_multicycle_path -hold 4 -from [get_ports scan_en] -to [get_ports scan_out*]
 
   # Shift allows one shift period less the input budget, 20 ns, from
   # scan_in to the first flop of a chain. Three functional periods less the

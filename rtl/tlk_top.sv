@@ -245,9 +245,9 @@ module tlk_top
       .seed_offset  (linker_seed_offset[q])
     );
 
-    // partition scan chains, gated at the pins
+    // partition scan chains, 0 at the pins outside scan test
     assign linker_scan_in[q] = scan_in[SCAN_TOP + SCAN_LINKER*q +: SCAN_LINKER];
-    assign scan_out[SCAN_TOP + SCAN_LINKER*q +: SCAN_LINKER] = linker_scan_out[q] & {SCAN_LINKER{scan_en}};
+    assign scan_out[SCAN_TOP + SCAN_LINKER*q +: SCAN_LINKER] = linker_scan_out[q] & {SCAN_LINKER{test_mode}};
   end
 
   // The top's own chains are stitched after placement, so their pins carry

@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
 """Scan chains of a stitched gate-level netlist, traced from each scan_in bit to its scan_out bit.
 
-    scan_lengths.py NETLIST --top MODULE [--partition MODULE=NETLIST]... [--out FILE]
+    scan_lengths.py NETLIST --top MODULE [--partition MODULE=NETLIST]... [--out FILE] [--last FILE]
 
 A chain runs from a scan_in port bit through buffers and inverters to the SCD
-pin of a scan flop, on from that flop's Q, and ends in the AND with scan_en
+pin of a scan flop, on from that flop's Q, and ends in the AND with test_mode
 that drives a scan_out bit. A partition instance on the way adds the length
 of its own chain, traced in its netlist. The out file has one line per chain,
 in scan_in order, for $readmemh: the scan_out index and the length, 16 bits
-each, and 1 where the chain inverts its data.
+each, then a digit with bit 0 set where the chain inverts its data and bit 1
+set where the path from its last flop to scan_out does. The last file names
+each chain's last flop, one line per chain in scan_in order: the scan_in
+index, then the instance path below the top, one name per field, as the
+netlist spells it.
 """
 import argparse
 import re
@@ -231,7 +235,7 @@ class Netlist:
         return found
 
     def exit_port(self, net):
-        """The scan_out bit that a chain's last net drives, through the gate with scan_en and buffers."""
+        """The scan_out bit that a chain's last net drives, through the gate with test_mode and buffers."""
         work = deque([(net, 0, 0)])
         seen = set()
         while work:
@@ -258,14 +262,21 @@ class Netlist:
         return [name for cell, name, pins in self.module.instances if SCAN_FLOP.search(cell) and "SCD" in pins]
 
     def chains(self):
-        """One (scan_out index, length, inversions) per scan_in bit, in index order."""
+        """One (scan_out index, length, inversions) per scan_in bit, in index order.
+
+        Also fills last_flops: per scan_in bit, the instance path of the chain's
+        last flop and the inversions from its Q to the scan_out bit.
+        """
         high, low = self.module.widths.get("scan_in", (0, 0))
         result = {}
         chained = set()
+        self.last_flops = {}
         for index in range(min(high, low), max(high, low) + 1):
             net = f"scan_in[{index}]"
             length = 0
             inversions = 0
+            last = None
+            last_inversions = 0
             while True:
                 steps = self.reached(net)
                 if len(steps) > 1:
@@ -280,13 +291,17 @@ class Netlist:
                         raise ChainError(f"{self.module.name}: flop {target} is reached twice")
                     chained.add(target)
                     length += 1
+                    last = (target,)
+                    last_inversions = 0
                     net = self.pin_net(target, "Q")
                 else:
                     cell, name, pin_index = target
-                    inner = self.partitions[cell].chain_map[pin_index]
-                    out_index, inner_length, inner_inversions = inner
+                    partition = self.partitions[cell]
+                    out_index, inner_length, inner_inversions = partition.chain_map[pin_index]
                     length += inner_length
                     inversions += inner_inversions
+                    inner_last, last_inversions = partition.last_flops[pin_index]
+                    last = (name,) + inner_last
                     net = self.pin_net(name, "scan_out", out_index)
             port, inverted = self.exit_port(net)
             if port is None:
@@ -295,6 +310,7 @@ class Netlist:
             if length == 0:
                 raise ChainError(f"{self.module.name}: chain from scan_in[{index}] holds no flop")
             result[index] = (port, length, inversions + inverted)
+            self.last_flops[index] = (last, last_inversions + inverted)
         loose = [name for name in self.scan_flops() if name not in chained]
         if loose:
             raise ChainError(f"{self.module.name}: {len(loose)} scan flops on no chain, such as {loose[0]}")
@@ -317,6 +333,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--partition", action="append", default=[], metavar="MODULE=NETLIST")
     parser.add_argument("--out")
+    parser.add_argument("--last")
     arguments = parser.parse_args()
 
     try:
@@ -335,7 +352,9 @@ def main():
 
     lengths = [length for port, length, inversions in chains.values()]
     for index, (port, length, inversions) in sorted(chains.items()):
-        print(f"scan_in[{index}] -> scan_out[{port}]: {length} flops, {inversions} inversions")
+        last, last_inversions = netlist.last_flops[index]
+        print(f"scan_in[{index}] -> scan_out[{port}]: {length} flops, {inversions} inversions, "
+              f"last flop {' '.join(last)}, {last_inversions} inversions to scan_out")
     longest = max(lengths)
     shortest = min(lengths)
     print(f"{arguments.top}: {len(lengths)} chains of {shortest} to {longest} flops")
@@ -343,7 +362,14 @@ def main():
     if arguments.out:
         with open(arguments.out, "w") as handle:
             for index, (port, length, inversions) in sorted(chains.items()):
-                handle.write(f"{port:04x}_{length:04x}_{inversions % 2:x} // scan_in[{index}], {inversions} inversions\n")
+                last_inversions = netlist.last_flops[index][1]
+                flags = inversions % 2 | (last_inversions % 2) << 1
+                handle.write(f"{port:04x}_{length:04x}_{flags:x} // scan_in[{index}], {inversions} inversions, "
+                             f"{last_inversions} after the last flop\n")
+    if arguments.last:
+        with open(arguments.last, "w") as handle:
+            for index in sorted(chains):
+                handle.write(f"{index} {' '.join(netlist.last_flops[index][0])}\n")
 
     problems = []
     if longest > LIMIT:

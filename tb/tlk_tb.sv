@@ -268,8 +268,8 @@ module tlk_tb;
                            cycle, line, q, track_fields(actual_slot)));
         end
       end
-      if (!word[STIM_SCAN_EN] && scan_out != '0) begin
-        report($sformatf("cycle %0d line %0d: scan_out %h while scan_en is 0", cycle, line, scan_out));
+      if (!word[STIM_TEST_MODE] && scan_out != '0) begin
+        report($sformatf("cycle %0d line %0d: scan_out %h while test_mode is 0", cycle, line, scan_out));
       end
       if (outside_bist && (bist_done !== 1'b0 || bist_fail !== 8'h00)) begin
         report($sformatf("cycle %0d line %0d: bist_done %b bist_fail %02h outside BIST mode",

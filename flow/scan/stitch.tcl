@@ -186,14 +186,15 @@ proc scan_prune {net} {
   }
 }
 
-# The chain output leaves through an AND with the scan enable, placed at its
-# pin, so scan_out is 0 in functional mode.
-proc scan_gate_output {bterm last enable chain} {
+# The chain output leaves through an AND with test_mode, placed at its pin,
+# so scan_out is 0 outside scan test and shows the capture of the chain's
+# last flop before the first shift.
+proc scan_gate_output {bterm last gate_net chain} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::scan_gate_master]
   set gate [odb::dbInst_create $block $master "scan_out_gate_$chain"]
   [$gate findITerm A] connect [scan_output_net $last "scan_chain_${chain}_end"]
-  [$gate findITerm B] connect $enable
+  [$gate findITerm B] connect $gate_net
 
   set old [$bterm getNet]
   set net [odb::dbNet_create $block "scan_out_net_$chain"]
@@ -211,9 +212,16 @@ proc scan_gate_output {bterm last enable chain} {
   $gate setPlacementStatus PLACED
 }
 
-proc scan_stitch {enable_port} {
+proc scan_stitch {gate_port} {
   set block [ord::get_db_block]
-  set enable [[$block findBTerm $enable_port] getNet]
+  set gate_bterm [$block findBTerm $gate_port]
+  set gate_net [$gate_bterm getNet]
+
+  # the partition's netlist leaves test_mode unconnected
+  if {$gate_net eq "NULL"} {
+    set gate_net [odb::dbNet_create $block $gate_port]
+    $gate_bterm connect $gate_net
+  }
   set inputs [scan_free_ports in {scan_in*}]
   set outputs [scan_free_ports out {scan_out*}]
   set chains [llength $inputs]
@@ -234,7 +242,7 @@ proc scan_stitch {enable_port} {
       set net [scan_output_net $inst "scan_chain_${chain}_$index"]
       incr index
     }
-    scan_gate_output [lindex $outputs $chain] [lindex $flops end] $enable $chain
+    scan_gate_output [lindex $outputs $chain] [lindex $flops end] $gate_net $chain
     lappend lengths [llength $flops]
   }
 

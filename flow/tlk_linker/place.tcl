@@ -20,7 +20,7 @@ global_placement -density $place_density -random_seed $place_seed
 # trk_key and trk_valid wires of 100 to 260 fF then broke the slew limit of
 # 0.75 ns at ss (4.76 ns on scan_out[4] of layout R). Each output buffer is
 # therefore held at its size: buf_12 gives about 0.46 ns into 260 fF at ss.
-set chain_lengths [scan_stitch scan_en]
+set chain_lengths [scan_stitch test_mode]
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_buffer
 set held 0

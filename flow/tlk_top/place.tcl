@@ -14,7 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density -random_seed $place_seed
 
 # chains and port buffers
-set chain_lengths [scan_stitch scan_en]
+set chain_lengths [scan_stitch test_mode]
 
 # test_mode and bist_en are static, and the SDC holds them by case analysis,
 # which port buffering and repair skip. Their nets reach every partition and

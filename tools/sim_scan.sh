@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift through every chain of a stitched level, with the chains traced from its netlist
+# Scan capture and shift through every chain of a stitched level, with the chains traced from its netlist
 #
 #   tools/sim_scan.sh LEVEL NETLIST OUTDIR [PARTITION_NETLIST]
 set -euo pipefail
@@ -31,7 +31,7 @@ esac
 mkdir -p "$out"
 
 # chains and their lengths from the netlist, held to the limit and balance
-trace=(python3 scripts/scan_lengths.py "$netlist" --top "$level" --out "$out/chains.hex")
+trace=(python3 scripts/scan_lengths.py "$netlist" --top "$level" --out "$out/chains.hex" --last "$out/last_flops.txt")
 if [ -n "$partition" ]; then
   trace+=(--partition "tlk_linker=$partition")
 fi
@@ -39,6 +39,23 @@ fi
 tail -1 "$out/chains.txt"
 chains=$(grep -c . "$out/chains.hex" || true)
 [ "$chains" -gt 0 ] || fail "no chain in $out/chains.hex"
+
+# probes of each chain's last flop, read by the bench after the capture edge
+# Escaped names end at white space, so every name is followed by a space.
+{
+  echo "// Q of the last flop of each chain of $level, in scan_in order"
+  echo "module tlk_scan_last_flops ("
+  echo "  output logic [$((chains - 1)):0] q"
+  echo ");"
+  while read -r -a names; do
+    path="$bench.dut"
+    for name in "${names[@]:1}"; do
+      path+=".$name "
+    done
+    printf '  assign q[%s] = %s.Q;\n' "${names[0]}" "$path"
+  done < "$out/last_flops.txt"
+  echo "endmodule"
+} > "$out/last_flops.sv"
 
 # shift through the netlist with the kit's functional models and unit flop delays
 {
@@ -56,6 +73,7 @@ chains=$(grep -c . "$out/chains.hex" || true)
     echo "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"
   fi
   echo "tools/sim/tlk_scan_shift.sv"
+  echo "$out/last_flops.sv"
   echo "tools/sim/$bench.sv"
 } > "$out/files.f"
 
@@ -67,11 +85,11 @@ status=$?
 set -e
 seconds=$(( $(date +%s) - start ))
 
-grep -E '^SCAN (chain [0-9]+ shift|FAIL)|ERROR' "$out/shift.log" | head -12 || true
+grep -E '^SCAN (chain [0-9]+ shift|capture:|FAIL)|ERROR' "$out/shift.log" | head -12 || true
 if [ $status -eq 124 ]; then
   fail "no end within $timeout_s s"
 fi
 if [ $status -ne 0 ] || grep -q 'SCAN FAIL' "$out/shift.log" || ! grep -q "^SCAN PASS $chains chains$" "$out/shift.log"; then
   fail "shift failed (exit $status), see $out/shift.log"
 fi
-echo "sim-scan: $level: $chains chains shift through exactly their traced lengths in $seconds s"
+echo "sim-scan: $level: $chains chains show their last flop's capture and shift through exactly their traced lengths in $seconds s"

@@ -7,6 +7,7 @@ module tlk_scan_linker_tb;
   logic test_mode;
   logic [SCAN_LINKER-1:0] scan_in;
   logic [SCAN_LINKER-1:0] scan_out;
+  logic [SCAN_LINKER-1:0] last_flop;
 
   // shift clock, 25 MHz
   always #20ns clk = ~clk;
@@ -39,12 +40,18 @@ module tlk_scan_linker_tb;
     .scan_out     (scan_out)
   );
 
+  // last flops' Q, probed by the module that sim_scan.sh writes
+  tlk_scan_last_flops u_last_flops (
+    .q(last_flop)
+  );
+
   tlk_scan_shift #(.CHAINS(SCAN_LINKER)) u_shift (
     .clk      (clk),
     .scan_en  (scan_en),
     .test_mode(test_mode),
     .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .scan_out (scan_out),
+    .last_flop(last_flop)
   );
 
 endmodule

@@ -1,4 +1,4 @@
-// Scan shift through every chain of a stitched level, driven and checked at its pins
+// Scan capture and shift through every chain of a stitched level, driven and checked at its pins
 module tlk_scan_shift #(
   parameter int CHAINS = 1
 ) (
@@ -6,22 +6,27 @@ module tlk_scan_shift #(
   output logic              scan_en,
   output logic              test_mode,
   output logic [CHAINS-1:0] scan_in,
-  input  logic [CHAINS-1:0] scan_out
+  input  logic [CHAINS-1:0] scan_out,
+  input  logic [CHAINS-1:0] last_flop
 );
 
   localparam int MAX_LENGTH = 1000;
   localparam int TAIL = 64;
   localparam int SHIFT = MAX_LENGTH + TAIL;
   localparam int MAX_REPORTS = 4;
+  localparam int CAPTURES = 4;
 
-  // one line a chain, in scan_in order: {scan_out index, length, inverted}
+  // one line a chain, in scan_in order: {scan_out index, length, inverted after the last flop, inverted}
   logic [35:0] chain_word [0:CHAINS-1];
   int exit_port [CHAINS];
   int length [CHAINS];
   bit inverted [CHAINS];
+  bit exit_inverted [CHAINS];
   bit pattern [CHAINS][SHIFT];
   int first_one [CHAINS];
   int mismatches [CHAINS];
+  logic [0:CAPTURES-1] captured [CHAINS];
+  logic [0:CAPTURES-1] strobed [CHAINS];
   int longest = 0;
   int failures = 0;
   bit [CHAINS-1:0] port_taken = '0;
@@ -32,22 +37,13 @@ module tlk_scan_shift #(
     failures++;
   endtask
 
-  // The SDC's two-cycle path from scan_en to scan_out rests on this tester
-  // rule: scan_out is strobed only from the second rising edge after scan_en rose.
-  int cycles_in_shift = 0;
-
-  always @(posedge clk) begin
-    cycles_in_shift <= scan_en ? cycles_in_shift + 1 : 0;
-  end
-
-  task automatic strobe_allowed();
-    assert (cycles_in_shift >= 2)
-      else fail($sformatf("scan_out strobed %0d cycles after scan_en rose", cycles_in_shift));
-  endtask
-
   initial begin
     logic sampled;
     logic expected;
+    logic [CHAINS-1:0] loaded;
+    int ones = 0;
+    int zeros = 0;
+    int changed = 0;
 
     scan_en = 1'b1;
     test_mode = 1'b1;
@@ -68,6 +64,7 @@ module tlk_scan_shift #(
       end
       exit_port[c] = int'(chain_word[c][35:20]);
       length[c] = int'(chain_word[c][19:4]);
+      exit_inverted[c] = chain_word[c][1];
       inverted[c] = chain_word[c][0];
       if (exit_port[c] >= CHAINS || port_taken[exit_port[c]] || length[c] < 1 || length[c] > MAX_LENGTH) begin
         fail($sformatf("chain %0d: scan_out index %0d or length %0d out of range", c, exit_port[c], length[c]));
@@ -85,11 +82,55 @@ module tlk_scan_shift #(
     end
     $display("SCAN %0d chains, longest %0d flops", CHAINS, longest);
 
+    // capture rounds from random state, test_mode held at 1
+    for (int r = 0; r < CAPTURES; r++) begin
+      repeat (longest + 8) begin
+        @(negedge clk);
+        for (int c = 0; c < CHAINS; c++) begin
+          scan_in[c] = 1'($urandom);
+        end
+      end
+      @(negedge clk);
+      loaded = last_flop;
+      scan_en = 1'b0;
+      @(negedge clk);
+
+      // Strobe before scan_en rises again. The last flop now shows at scan_out
+      // through the AND with test_mode, where the AND with scan_en gave 0.
+      for (int c = 0; c < CHAINS; c++) begin
+        captured[c][r] = last_flop[c];
+        strobed[c][r] = scan_out[exit_port[c]];
+        expected = last_flop[c] ^ exit_inverted[c];
+        if ($isunknown(last_flop[c])) begin
+          fail($sformatf("chain %0d capture %0d: last flop holds %b", c, r, last_flop[c]));
+        end else if (strobed[c][r] !== expected) begin
+          fail($sformatf("chain %0d capture %0d: scan_out[%0d] %b, expected %b from its last flop",
+                         c, r, exit_port[c], strobed[c][r], expected));
+        end
+        ones += int'(last_flop[c] === 1'b1);
+        zeros += int'(last_flop[c] === 1'b0);
+        changed += int'(last_flop[c] !== loaded[c]);
+      end
+      scan_en = 1'b1;
+    end
+
+    for (int c = 0; c < CHAINS; c++) begin
+      $display("SCAN chain %0d capture: last flop %b, scan_out[%0d] %b", c, captured[c], exit_port[c], strobed[c]);
+    end
+    $display("SCAN capture: %0d strobes of the last flops, %0d at 1, %0d at 0, %0d changed at the capture edge",
+             CAPTURES * CHAINS, ones, zeros, changed);
+    if (ones == 0) begin
+      fail("no last flop captured a 1, so a scan_out held at 0 would pass");
+    end
+    if (zeros == 0) begin
+      fail("no last flop captured a 0, so a scan_out held at 1 would pass");
+    end
+
     // flush with zeros, then shift the patterns in and compare what leaves
+    scan_in = '0;
     repeat (longest + 8) @(negedge clk);
     for (int t = 0; t < SHIFT; t++) begin
       @(negedge clk);
-      strobe_allowed();
       for (int c = 0; c < CHAINS; c++) begin
         sampled = scan_out[exit_port[c]];
         expected = ((t >= length[c]) ? pattern[c][t - length[c]] : 1'b0) ^ inverted[c];
@@ -106,13 +147,14 @@ module tlk_scan_shift #(
       end
     end
 
-    // functional mode: scan_out held low
+    // outside scan test: scan_out held low, shifting or not
     @(negedge clk);
-    scan_en = 1'b0;
-    for (int cycle = 0; cycle < 2; cycle++) begin
+    test_mode = 1'b0;
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      scan_en = (cycle < 2);
       @(negedge clk);
       if (scan_out !== '0) begin
-        fail($sformatf("scan_out %b while scan_en is 0", scan_out));
+        fail($sformatf("scan_out %b while test_mode is 0 and scan_en %b", scan_out, scan_en));
       end
     end
 

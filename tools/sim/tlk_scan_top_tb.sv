@@ -7,6 +7,7 @@ module tlk_scan_top_tb;
   logic test_mode;
   logic [NSCAN-1:0] scan_in;
   logic [NSCAN-1:0] scan_out;
+  logic [NSCAN-1:0] last_flop;
 
   // shift clock, 25 MHz
   always #20ns clk = ~clk;
@@ -26,12 +27,18 @@ module tlk_scan_top_tb;
     .bist_fail ()
   );
 
+  // last flops' Q, probed by the module that sim_scan.sh writes
+  tlk_scan_last_flops u_last_flops (
+    .q(last_flop)
+  );
+
   tlk_scan_shift #(.CHAINS(NSCAN)) u_shift (
     .clk      (clk),
     .scan_en  (scan_en),
     .test_mode(test_mode),
     .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .scan_out (scan_out),
+    .last_flop(last_flop)
   );
 
 endmodule

@@ -74,7 +74,7 @@ set outside [at_mean_arrival clk]
 # segments from the finders, north edge
 set segments [get_ports seg_data*]
 set_input_delay {*}$outside -max 3.8 $segments
-set_input_delay {*}$outside -min 0.2 $segments
+set_input_delay {*}$outside -min 0.15 $segments
 
 # tracks to the decision logic, south edge
 set tracks [get_ports trk_data*]

@@ -30,7 +30,7 @@ uncertainty_ns = [0.05, 0.3]
 [[timing.port]]
 name = ["seg_data*"]
 modes = ["func", "shift", "bist"]
-input_ns = [0.2, 3.8]                # minimum: the finders launch from registers on the same balanced clock
+input_ns = [0.15, 3.8]               # minimum: the kit's fastest flop switches 0.166 ns after its clock at ff, 0.157 ns with the early derate, and the finders abut
 
 # tracks to the decision block, south edge
 [[timing.port]]

@@ -5,11 +5,12 @@
 
 CHECKS := $(BUILD)/check
 
-# Flat timing: one session for each mode and corner, on both levels' final
-# netlists and the parasitics that sign-off extracted for each level.
+# Flat timing: one session for each mode, corner and check, on both levels'
+# final netlists and the parasitics that sign-off extracted for each level.
+# Setup is timed at the slow corner, hold at both.
 FLAT := $(CHECKS)/flat
 FLAT_MODES := func shift bist
-FLAT_CORNERS := slow fast
+FLAT_CHECKS := slow_setup slow_hold fast_hold
 FLAT_LINKER_NETLIST ?= $(LINKER)/final/tlk_linker.v
 FLAT_TOP_NETLIST ?= $(TOP)/final/tlk_top.v
 FLAT_LINKER_PARASITICS ?= $(BUILD)/signoff/tlk_linker/parasitics
@@ -18,17 +19,17 @@ FLAT_LIB_slow := $(CELL_LIB_SLOW)
 FLAT_LIB_fast := $(CELL_LIB_FAST)
 FLAT_SPEF_slow := ss_100C_1v60.spef
 FLAT_SPEF_fast := ff_n40C_1v95.spef
-FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).rpt))
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach check,$(FLAT_CHECKS),$(FLAT)/$(mode)_$(check).rpt))
 
 # A failed run leaves its verdict in the report, and the summary judges all.
 $(FLAT)/%.rpt: $(SRAM_LIB) FORCE
 	mkdir -p $(@D)
 	rm -f $@
-	FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
-	FLAT_CELL_LIB=$(FLAT_LIB_$(lastword $(subst _, ,$*))) FLAT_SRAM_LIB=$(SRAM_LIB) \
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_CHECK=$(word 3,$(subst _, ,$*)) \
+	FLAT_CELL_LIB=$(FLAT_LIB_$(word 2,$(subst _, ,$*))) FLAT_SRAM_LIB=$(SRAM_LIB) \
 	FLAT_LINKER_NETLIST=$(FLAT_LINKER_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	FLAT_LINKER_SPEF=$(FLAT_LINKER_PARASITICS)/$(FLAT_SPEF_$(lastword $(subst _, ,$*))) \
-	FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_$(lastword $(subst _, ,$*))) FLAT_REPORT=$@ \
+	FLAT_LINKER_SPEF=$(FLAT_LINKER_PARASITICS)/$(FLAT_SPEF_$(word 2,$(subst _, ,$*))) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_$(word 2,$(subst _, ,$*))) FLAT_REPORT=$@ \
 	$(PNR_RUN) scripts/flat_timing.tcl > $(@:.rpt=.log) 2>&1 || tail -1 $(@:.rpt=.log)
 
 # Each session takes the router's whole thread count, so they run one at a time.

@@ -1,4 +1,4 @@
-# Flat timing of the top with its four partitions, one mode and corner a session
+# Flat timing of the top with its four partitions, one mode, corner and check a session
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -129,8 +129,11 @@ proc spread {values} {
 proc main {} {
   set corner [setting FLAT_CORNER]
   set mode [setting FLAT_MODE]
-  set side [dict get {slow max fast min} $corner]
-  set kind [dict get {max setup min hold} $side]
+  set kind [setting FLAT_CHECK]
+  if {$corner ni {slow fast} || $kind ni {setup hold}} {
+    error "unknown corner $corner or check $kind"
+  }
+  set side [dict get {setup max hold min} $kind]
   set dry [expr {[setting FLAT_DRY_RUN 0] eq "1"}]
 
   say "flat timing, $mode mode, $corner corner ($kind)"
@@ -225,10 +228,12 @@ proc main {} {
 
   check_crossing $side $kind $details
 
-  if {$mode eq "func" && $corner eq "slow"} {
+  if {$mode eq "func" && $kind eq "setup"} {
     check_sram $macros
   }
-  if {$mode eq "func"} {
+
+  # skew once a corner
+  if {$mode eq "func" && ($kind eq "setup" || $corner eq "fast")} {
     check_skew
   }
 }

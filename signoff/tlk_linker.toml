@@ -60,13 +60,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
-# test_mode deselects the SRAMs, which stand at the top. The partition
-# carries the port so that every level has the same scan interface.
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition holds no SRAM, so nothing inside it reads test_mode; the port keeps its scan interface equal to the top's"
-
 # Hand-off views, committed with their generator (make handoff-update) and held
 # equal to the ones that make handoff builds from the final layout
 [[rebuilt]]

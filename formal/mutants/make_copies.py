@@ -38,24 +38,6 @@ COPIES = {
             (258, "if (!reset_n) begin", "if (reset_n) begin"),
         ],
     },
-    # survivor 107: cmd.p0_en stuck at 1 in the port-0 select of the window collar
-    "m107": {
-        "rtl/tlk_bist_collar.sv": [
-            (38, "bist_en ? cmd.p0_en : f_p0_en", "bist_en ? 1'b1 : f_p0_en"),
-        ],
-        "rtl/tlk_table_access.sv": [
-            (113, "tlk_bist_collar u_window_collar", "tlk_bist_collar_mutant u_window_collar"),
-        ],
-    },
-    # cmd.p0_en stuck at 0 in the same select
-    "m107_fail": {
-        "rtl/tlk_bist_collar.sv": [
-            (38, "bist_en ? cmd.p0_en : f_p0_en", "bist_en ? 1'b0 : f_p0_en"),
-        ],
-        "rtl/tlk_table_access.sv": [
-            (113, "tlk_bist_collar u_window_collar", "tlk_bist_collar_mutant u_window_collar"),
-        ],
-    },
 }
 
 

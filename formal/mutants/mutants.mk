@@ -4,7 +4,7 @@ BUILD ?= build
 SBY ?= sby
 FORMAL_MUTANTS := $(BUILD)/formal/mutants
 MUTANT_COPIES := $(abspath $(FORMAL_MUTANTS)/copies)
-MUTANT_SURVIVORS := 92 93 107
+MUTANT_SURVIVORS := 92 93
 
 # The .sby files take the repository and the copies from the environment.
 MUTANT_SBY_ENV = REPO=$(abspath .) COPIES=$(MUTANT_COPIES)

@@ -6,7 +6,8 @@ Each worked concrete cases through the plan and reported only faults that a
 failing case shows. A second review of the plan added cases S1 to S4. The
 two-cycle merge of 20 cycles of latency and its slices under the partitions
 changed the architecture, and a third review of that change added T1 to T4.
-A review of the routed design added C1 to C9. The table
+A review of the routed design added C1 to C9, and one of the RTL, constraints
+and checks of layout L13 added D1 to D4. The table
 keeps each finding with its fix and the bench run or flow run that covers it;
 bench runs are named by their ``+test`` argument.
 
@@ -95,8 +96,9 @@ bench runs are named by their ``+test`` argument.
      - A 0 ns minimum input delay on the segments needs about one delay cell
        per bit for hold.
      - medium
-     - Minimum input delay 0.2 ns, the finders' fastest clock-to-output, in the
-       limits and the integration notes; at most one delay cell per bit.
+     - Minimum input delay 0.15 ns, the fastest clock-to-output of the kit's
+       flops with the early derate and no wire (D3), in the limits and the
+       integration notes.
      - hold-buffer share, early and full sign-off hold
    * - S1
      - With keys of sectors only, a track of a seed in sector 32 in cycle 8 is
@@ -317,5 +319,51 @@ bench runs are named by their ``+test`` argument.
      - Top mutants 92, 93 and 107 were called equivalent by reasoning alone.
      - low
      - Each is proved equivalent by a miter of the RTL and its mutated copy,
-       and each proof fails on a copy that changes behaviour.
+       and each proof fails on a copy that changes behaviour. The select
+       that 107 mutated is gone (D1), so 92 and 93 are left.
      - ``make formal-mutants`` (CI), ``runs/mutants.rst``
+   * - D1
+     - SECTORS = 64. A window write of start 16 to address 67 of quadrant q
+       is sent in cycle ``f - 1``, ``bist_en`` rises in cycle ``f`` of the
+       reset and falls again in a second reset. A seed over that address
+       then links the candidates of the old start 8. The decoder dropped a
+       table write by the ``bist_en`` pin one cycle after its configuration
+       cycle, and the collars gave port 0 to the idle controller by the pin
+       three cycles after it, so writes of cycles ``x - 3`` to ``f + 1`` were
+       lost when ``bist_en`` rose in cycle ``x``, and one sent in BIST mode
+       was made when it fell.
+     - high
+     - The decoder samples ``bist_en`` with the segments, so a table write
+       follows the mode of its own configuration cycle. A collar gives each
+       port to the functional request whenever there is one, and to the
+       controller's command otherwise.
+     - bench run ``reset,reset_sweep,collisions,reset_mode``
+   * - D2
+     - At a capture edge every chain's last flop takes its captured bit while
+       ``scan_out``, ANDed with ``scan_en``, is held at 0. The first shift
+       edge moves that bit out before any strobe that the timing allowed, so
+       the capture of the last flop of each of the 39 chains was never read.
+     - medium
+     - Every ``scan_out`` is ANDed with ``test_mode``, which is static for
+       the whole scan test. The two-cycle exception from ``scan_en`` to
+       ``scan_out`` and the tester's strobe rule are gone.
+     - ``make sim-scan``, which goes from a capture into shift
+   * - D3
+     - The segments' hold was checked against a launch 0.2 ns after the
+       clock, but the finders' fastest flop of the same kit
+       (``sky130_fd_sc_hd__dfxtp_1`` at ff) switches 0.157 ns after it with
+       the early derate, so hold on all 400 inputs was 26 to 43 ps
+       optimistic.
+     - medium
+     - The limits and every SDC give 0.15 ns, and hold is repaired against
+       it (R10).
+     - sign-off hold, ``make check-hold-share``
+   * - D4
+     - The flat timing of both levels timed max paths at the slow corner and
+       min paths at the fast one only, so hold at ss across the partition
+       pins, where the four partitions' clock pins spread 0.782 ns, was
+       checked only through the partition's abstract.
+     - medium
+     - The flat timing also times min paths at the slow corner, in all three
+       modes.
+     - ``make check-flat``

@@ -171,10 +171,11 @@ built view                                     bytes         SHA-256, first digi
 =============================================  ============  ====================
 
 The Liberty views are written in the layout mode, with ``scan_en`` live at
-104 MHz and ``test_mode`` and ``bist_en`` at 0, and without port drivers. The
-top's views therefore carry no timing arcs on ``bist_en``, ``bist_start`` and
-``test_mode``, and the partition's none on ``test_mode``. Those pins are timed
-by the SDC alone. The SPEF take the kit's rule decks, maximum RC with the slow
+104 MHz and without port drivers. The top's views hold ``test_mode`` and
+``bist_en`` at 0, so they carry no timing arcs on ``bist_en``, ``bist_start``
+and ``test_mode``, and none to ``scan_out``. The partition's views hold
+``test_mode`` at 1, which keeps the arcs to its ``scan_out`` pins, and carry
+none on ``test_mode`` itself. Those pins are timed by the SDC alone. The SPEF take the kit's rule decks, maximum RC with the slow
 cells, nominal with the typical and minimum RC with the fast ones.
 
 In the hand-off run on layout L13 the read-back of each SDC reported these
@@ -217,11 +218,12 @@ shift   40 ns     live         1              0
 bist    9.615 ns  0            0              1
 ======  ========  ===========  =============  ===========
 
-In func and bist the constraints also hold the output of
-``u_config_decoder.test_mode_sampled``, the register that samples
-``test_mode`` every cycle, at 0 as they hold the port
-(``constraints/tlk_top_static.sdc``). Its paths into the input stage's seed
-acceptance never switch in these modes. Sign-off, the flat timing and the
+In func and bist the constraints also hold the outputs of
+``u_config_decoder.test_mode_sampled`` and ``u_config_decoder.bist_en_sampled``,
+the registers that sample ``test_mode`` and ``bist_en`` every cycle, at the
+values at which they hold the ports (``constraints/tlk_top_static.sdc``).
+Their paths into the input stage's seed acceptance never switch in these
+modes. Sign-off, the flat timing and the
 hand-off SDC of both modes include this setting.
 
 A spine takes the clock from the pin to the middle of the strip, and a balanced
@@ -265,7 +267,7 @@ carry them for their modes.
    * - ``seg_data`` (inputs)
      - north
      - 3.8 ns
-     - 0.2 ns
+     - 0.15 ns
    * - ``trk_data`` (outputs)
      - south
      - 4.3 ns
@@ -281,12 +283,13 @@ carry them for their modes.
      - 0 ns
 
 Inputs are driven by an equivalent of ``sky130_fd_sc_hd__buf_4`` and outputs
-are loaded with 10 fF. The 0.2 ns minimum on ``seg_data`` is the finders'
-fastest clock-to-output, and a faster launch would need more hold delay in the
-block than it has room for. The path from ``scan_en`` to ``scan_out`` has two
-cycles (see Scan), and ``scan_in`` is a false path in func and bist, where
-``scan_en`` at 0 leaves the chains unselected. The design limit on transitions
-is 1.5 ns.
+are loaded with 10 fF. The finders are built with the same kit as the block,
+and the kit's fastest flop (``sky130_fd_sc_hd__dfxtp_1`` at ff_n40C_1v95)
+switches Q 0.166 to 0.183 ns after CLK into 0.5 to 3.8 fF, or 0.157 to
+0.174 ns after the early derate of 0.95. The finders abut the block, so we
+credit no wire delay and set the minimum on ``seg_data`` to 0.15 ns.
+``scan_in`` is a false path in func and bist, where ``scan_en`` at 0 leaves
+the chains unselected. The design limit on transitions is 1.5 ns.
 
 The partition's budgets in ``tlk_linker_budgets.csv`` were measured at its pins
 on the routed top by the hand-off run on layout L13. Each is that of the instance
@@ -390,8 +393,9 @@ A full load takes 950 shift cycles. On layout L13 all 39 chains shift through
 their traced lengths in the scan shift simulation of the routed netlists (run
 record *Top closure*).
 
-``test_mode`` is held at 1 for the whole scan test. It keeps both ports of each
-SRAM deselected, clears the quadrant enables and ignores enable writes. Table
+``test_mode`` is raised before the first shift and stays at 1 until the reset
+that ends the scan test, as described below. It keeps both ports of each SRAM
+deselected, clears the quadrant enables and ignores enable writes. Table
 reads and writes that reach an SRAM while it is 1 are lost, so no configuration
 is sent in test mode. With ``scan_en`` at 1 the chains shift on ``clk`` at up
 to 25 MHz (40 ns). The shift mode's constraints time shift and capture at 40 ns
@@ -401,15 +405,19 @@ pins' budget of half the period, 20 ns in shift. On layout L13, shift meets setu
 with 5.591 ns to spare in the flat timing, and sign-off meets hold in every mode
 (run record *Top closure*).
 
-Each ``scan_out`` is its chain's output ANDed with ``scan_en`` at the pin, so
-it is held at 0 whenever ``scan_en`` is 0, in all three modes. The path from
-``scan_en`` to ``scan_out`` is therefore given two cycles, and the tester must
-strobe ``scan_out`` only from the second rising edge after ``scan_en`` rises.
-The scan shift simulation checks this rule at each strobe.
+Each ``scan_out`` is its chain's output ANDed with ``test_mode`` at the pin.
+It is held at 0 in func and bist, and while ``test_mode`` is 1 it shows the
+chain's last flop, so the tester can read the capture of that flop before the
+first shift edge. The scan shift simulation goes from a capture cycle into
+shift and reads each chain's last-flop capture at its ``scan_out``.
 
-A shift overwrites all flops, weights and cuts included. After a scan test the
-block is reset, and its weights, cuts and enables are reloaded. Table contents
-are kept.
+A shift overwrites all flops, weights and cuts included. Leave test mode
+through a reset: hold ``rst_n`` low for at least 6 cycles (``RESET_MIN``) with
+``test_mode`` at 1, and lower ``test_mode`` only then, while ``rst_n`` is still
+low. Until the reset has cleared them, the registers in front of the SRAM
+ports still hold shifted-in data, and only ``test_mode`` keeps it out of the
+tables. Table contents are kept this way, and the weights, cuts and enables
+are reloaded after the reset.
 
 Memory BIST
 -----------
@@ -423,13 +431,14 @@ port 1 while port 0 writes each background. A run goes as follows:
 2. Release ``rst_n``. The first cycle from ``r + 4`` on with ``bist_start`` at
    1 starts the run. ``bist_start`` is ignored in the reset's cycles ``f`` to
    ``r + 3`` and outside BIST mode.
-3. Wait for ``bist_done``. It rises 12,303 cycles after the start (bench run
-   ``bist``, in the sign-off run of layout L13 and on the gate-level netlist),
-   about 118 us at 104 MHz, and stays at 1 until reset.
+3. Wait for ``bist_done``. If ``bist_start`` starts the run in cycle ``s``,
+   ``bist_done`` is 1 from cycle ``s + 12,303`` (bench run ``bist``, in the
+   sign-off run of layout L13 and on the gate-level netlist), about 118 us at
+   104 MHz, and it stays at 1 until reset.
 4. Read ``bist_fail[7:0]``. Each bit is sticky and valid once ``bist_done`` is
    1.
 5. Reset with ``bist_en`` at 0, and reload the tables, weights, cuts and
-   enables, because BIST overwrites the tables.
+   enables, because a run overwrites the tables.
 
 =================  ========  =========  ======  ==================================================
 flag               SRAM      quadrant   table   instance
@@ -447,9 +456,9 @@ flag               SRAM      quadrant   table   instance
 A flag at 1 means that a compare of that SRAM failed on either port. With
 faults in SRAMs 0, 3, 5 and 6, two of them seen only through port 1, the bench
 run ``bist_fault`` gives ``bist_fail`` = 8'h69 (run record *Equivalence,
-four-state, scan shift and gate-level BIST checks*). In BIST mode configuration
-table writes are ignored and the quadrant enables read 0, while weight and cut
-writes still take effect. Outside BIST mode ``bist_done`` and ``bist_fail`` are
+four-state, scan shift and gate-level BIST checks*). Table writes sent in BIST
+mode are ignored and the quadrant enables read 0, while weight and cut writes
+still take effect. Outside BIST mode ``bist_done`` and ``bist_fail`` are
 0. A reset during a run abandons it.
 
 Power

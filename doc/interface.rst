@@ -59,7 +59,7 @@ port                dir    width      function
 ``scan_en``         in     1          scan shift enable
 ``test_mode``       in     1          scan test mode, holds both SRAM ports deselected
 ``scan_in``         in     ``NSCAN``  scan chain inputs
-``scan_out``        out    ``NSCAN``  scan chain outputs, 0 while ``scan_en`` is 0
+``scan_out``        out    ``NSCAN``  scan chain outputs, 0 while ``test_mode`` is 0
 ``bist_en``         in     1          memory BIST mode, changed only while ``rst_n`` is 0
 ``bist_start``      in     1          starts the BIST run
 ``bist_done``       out    1          BIST run finished
@@ -122,7 +122,8 @@ word and bits   field        meaning
 ==============  ===========  ===============================================
 
 All other bits of ``w0`` to ``w3``, including the valid bits of ``w1`` to
-``w3``, are ignored.
+``w3``, are ignored. A parameter write reads only ``w1[1]`` of the address
+field, and an enable write only ``data[0]``.
 
 Table address
 ~~~~~~~~~~~~~
@@ -183,9 +184,11 @@ Seed path
 A seed is accepted for quadrant ``q`` when it is valid, its sector is below
 ``SECTORS``, it lies in quadrant ``q``, its cycle is accepted (see Reset) and
 the enable of ``q`` is 1. An enable written in configuration cycle ``c``
-applies to seeds of cycle ``c+1`` onward. While ``bist_en`` or ``test_mode``
-is 1 every enable is cleared and enable writes are ignored; the enables stay
-0 after the mode ends until they are written again.
+applies to seeds of cycle ``c+1`` onward. ``bist_en`` and ``test_mode`` are
+sampled with the segments and act on the seeds and enable writes of their own
+cycle. In a cycle in which either is 1, every enable is cleared, and the
+cycle's seeds and enable writes are ignored. The enables stay 0 after the mode
+until they are written again.
 
 Seed queue
 ~~~~~~~~~~
@@ -297,7 +300,7 @@ is all zeros.
 bits       field      meaning
 =========  =========  ==========================================================
 [31:18]    time       fitted time, finder units, modulo ``2**14``
-[17:14]    lr         left-right bit of the candidate linked in ``o`` (0 if ``o`` is not in ``M2``)
+[17:14]    lr         bit ``14 + o`` is the left-right bit of the candidate linked in ``o`` (0 if ``o`` is not in ``M2``)
 [13]       refit      a candidate was dropped by the cut
 [12:9]     mask       ``M2``: bit ``o`` set when outer superlayer ``o`` is linked
 [8:1]      sector     global sector of the seed
@@ -358,10 +361,11 @@ cuts keep their values.
 first cycle in which ``rst_n`` is low and ``r`` the first cycle in which it is
 high again.
 
-* Tracks in cycles up to ``f + 4`` are those of the traffic before the reset,
-  as if no reset had come. From cycle ``f + 5`` on, ``trk_data`` is all zeros
-  until tracks of seeds accepted after the reset appear, and ``bist_done`` and
-  ``bist_fail`` are 0 until a new BIST run sets them.
+* Tracks, ``bist_done`` and ``bist_fail`` in cycles up to ``f + 4`` are those
+  of the traffic and the run before the reset, as if no reset had come. From
+  cycle ``f + 5`` on, ``trk_data`` is all zeros until tracks of seeds accepted
+  after the reset appear, and ``bist_done`` and ``bist_fail`` are 0 until a new
+  BIST run sets them.
 * Segments of cycles ``f`` to ``r + 3`` are ignored, and all seeds in flight
   are lost. Segments of cycle ``r + 4`` are the first accepted, with arrival
   count 0.
@@ -379,10 +383,16 @@ high again.
 Memory BIST
 -----------
 
-``bist_en`` selects BIST mode and may change only while ``rst_n`` is 0. In BIST
-mode port 0 of every SRAM belongs to the BIST controller, so configuration
-table writes are ignored, and every quadrant enable reads 0. Weight and cut
-writes still take effect.
+``bist_en`` selects BIST mode and may change only while ``rst_n`` is 0. Table
+writes sent in BIST mode are ignored and every quadrant enable reads 0, while
+weight and cut writes still take effect. Without a run, BIST mode leaves the
+tables as they are. During a run the BIST controller drives the ports of every
+SRAM.
+
+A table write of cycle ``f`` or ``f + 1`` of a reset in which ``bist_en`` has
+already changed is governed by the ``bist_en`` of its own configuration cycle,
+so one sent with ``bist_en`` = 0 is made, also while an abandoned run's last
+commands are on their way, and one sent with ``bist_en`` = 1 is ignored.
 
 With ``bist_en`` = 1, the first cycle from ``r + 4`` on (the first accepted
 cycle after the reset, as for segments) with ``bist_start`` = 1 starts the
@@ -395,27 +405,40 @@ background. Read data of port 1 are compared after the capture register beside
 the SRAM. ``bist_done`` rises when the run is finished and stays 1 until
 reset. ``bist_fail[m]`` rises when any compare of SRAM ``m`` fails and stays 1
 until reset; it is valid once ``bist_done`` is 1. Outside BIST mode
-``bist_start`` is ignored, and ``bist_done`` and ``bist_fail`` are 0. A run
-takes fewer than 25,000 cycles from ``bist_start`` to ``bist_done``.
+``bist_start`` is ignored, so ``bist_done`` and ``bist_fail`` stay at the 0
+that the reset leaves. A run takes fewer than 25,000 cycles from
+``bist_start`` to ``bist_done``.
 
 A reset during a run abandons it; with ``bist_en`` held at 1 through the
-reset, a new run can start from cycle ``r + 4``. BIST overwrites the tables.
-After a run, reset the design with ``bist_en`` = 0 and reload tables,
-weights, cuts and enables.
+reset, a new run can start from cycle ``r + 4``. A run overwrites the tables,
+so after it the design is reset with ``bist_en`` = 0 and the tables, weights,
+cuts and enables are reloaded.
 
 Scan
 ----
 
-``test_mode`` = 1 holds both ports of every SRAM deselected, clears every
-quadrant enable and ignores enable writes; it acts on the seeds and enable
-writes of its own cycle. The enables stay 0 when ``test_mode`` falls, until
-they are written again. Table reads and writes that reach an SRAM while
-``test_mode`` is 1 are lost, so a seed read near a change of ``test_mode`` has
-an undefined table word, and no configuration should be sent in test mode.
+``test_mode`` = 1 holds both ports of every SRAM deselected and clears the
+quadrant enables (see Seed path). Table reads and writes that reach an SRAM
+while ``test_mode`` is 1 are lost, so no configuration is sent in test mode. A
+seed of cycle ``a`` with wait ``w`` has an undefined table word when
+``test_mode`` is 1 in cycle ``a + w + 3``, in which its read reaches the
+SRAMs. Candidates are stored as usual while ``test_mode`` is 1.
+
 With ``scan_en`` = 1 the chains shift on ``clk`` at up to 25 MHz. Each chain
-holds at most 1,000 flip-flops. A shift overwrites every flip-flop, weights
-and cuts included, so after a scan test the design is reset and its weights,
-cuts and enables are reloaded; table contents are kept.
+holds at most 1,000 flip-flops. Every ``scan_out`` is its chain's output ANDed
+with ``test_mode``, so it shows the chain's last flip-flop whenever
+``test_mode`` is 1. The value captured there can therefore be read between the
+capture edge and the first shift edge.
+
+A shift overwrites every flip-flop, weights and cuts included. Leave test mode
+through a reset: hold ``rst_n`` low for at least ``RESET_MIN`` cycles with
+``test_mode`` at 1, and lower ``test_mode`` only then, while ``rst_n`` is still
+low. The last shift leaves its data in the registers that lead to the SRAM
+ports (the configuration decoder, the write registers beside the SRAMs, the
+BIST controller and its command stages), and only ``test_mode`` keeps that
+data out of the tables until the reset clears those registers at the end of
+cycle ``f + 4``. Left this way, test mode keeps the table contents. The
+weights, cuts and enables are reloaded after the reset.
 
 Outcomes where requests meet
 ----------------------------
@@ -459,7 +482,8 @@ Outcomes where requests meet
    * - reset starting fewer than ``RESET_DEPTH`` cycles after another one's ``r``
      - cycles that the earlier reset ignores stay ignored
    * - BIST or scan entry with traffic in flight
-     - enables cleared and kept at 0; reset and reload after the mode
+     - enables cleared and kept at 0 until reloaded after the reset that ends
+       the mode
    * - ``bist_start`` during a reset or outside BIST mode
      - ignored, and no table word is written
    * - configuration address out of range
@@ -500,7 +524,7 @@ port                   dir    width            function
 ``scan_en``            in     1                scan shift enable
 ``test_mode``          in     1                scan test mode
 ``scan_in``            in     ``SCAN_LINKER``  chain inputs
-``scan_out``           out    ``SCAN_LINKER``  chain outputs
+``scan_out``           out    ``SCAN_LINKER``  chain outputs, 0 while ``test_mode`` is 0
 =====================  =====  ===============  ============================================
 
 A candidate word is ``CW = LW + 12`` bits: ``[0]`` valid, ``[10:1]`` drift,

@@ -190,10 +190,14 @@ and configuration writes) must keep 0.5 ns of setup slack with the collars in
 place.
 
 The BIST controller at the west drives all eight collars in parallel through
-three registered stages, and the fail flags return through three stages. The
-run is a March C- on port 0 with a solid and a checkerboard background and a
-read march on port 1 with port 0 writing the backgrounds. BIST overwrites the
-tables, so a reset and a reload follow it.
+three registered stages, and the fail flags return through three stages. A
+collar gives each port to the functional request whenever there is one, and
+to the controller's command otherwise. The configuration
+decoder samples ``bist_en`` with the segments, so a table write follows the
+mode of its own configuration cycle, also where ``bist_en`` changes during a
+reset. The run is a March C- on port 0 with a solid and a checkerboard
+background and a read march on port 1 with port 0 writing the backgrounds. A
+run overwrites the tables, so a reset and a reload follow it.
 
 Floorplan
 ---------
@@ -326,8 +330,7 @@ Timing budgets
 =========================  ====================  ========================================
 interface                  budget                reason
 =========================  ====================  ========================================
-``seg_data``               3.8 ns max, 0.2 min   the finders abut; 0.2 ns is their
-                                                 fastest clock-to-output
+``seg_data``               3.8 ns max, 0.15 min  the finders abut
 ``trk_data``               4.3 ns max, 0 min     decision logic sits deeper
 scan, BIST, ``rst_n``      half the period       pins on the west edge
 =========================  ====================  ========================================
@@ -349,10 +352,13 @@ partition ports                    max delay              min delay
 The minimum of 0.15 ns is the fastest top flip-flop's clock-to-output at the
 fast corner (0.176 ns) less the early derate, with no credit for wire.
 
-All budgets count from the mean clock arrival at the registers. The minimum
-input delay of 0.2 ns on the segments keeps the hold fixes there to at most one
-delay cell per bit. Hold buffers must stay under 2% of each level's cell area
-in every mode, scan shift included.
+All budgets count from the mean clock arrival at the registers. The finders
+are built with the same kit, and its fastest flip-flop
+(``sky130_fd_sc_hd__dfxtp_1`` at ff_n40C_1v95) switches Q 0.166 to 0.183 ns
+after CLK into 0.5 to 3.8 fF, or 0.157 to 0.174 ns after the early derate of
+0.95. The finders abut, so no wire delay is credited, and the minimum input
+delay on the segments is 0.15 ns in every mode. Hold buffers must stay under 2%
+of each level's cell area in every mode, scan shift included.
 
 Scan
 ----
@@ -363,6 +369,7 @@ are balanced within 10% in each level. Each partition has its own chains on its
 own scan ports; the top pins carry the top's chains and all four partitions'
 chains. No chain passes between levels: a partition's chain runs from a top
 scan pin straight to the partition's port and back out to its own top pin,
-with no top flop on it, so the chains need no lockup latch. ``scan_out`` is
-gated by ``scan_en`` at the pins, and ``test_mode`` holds both SRAM ports
-deselected.
+with no top flop on it, so the chains need no lockup latch. Every
+``scan_out`` is its chain's output ANDed with ``test_mode`` at the pin, so it
+is 0 outside scan test and shows the chain's last flop during it, the capture
+included. ``test_mode`` also holds both SRAM ports deselected.

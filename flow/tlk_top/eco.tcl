@@ -311,6 +311,107 @@ proc eco_split_block_clock_pins {} {
   return [dict size $done]
 }
 
+# Port registers whose clock comes more than the guard ahead of the port
+# registers' mean arrival at the slow corner get a clock buffer ahead of
+# their leaves, the first of the list that brings them within the guard of
+# the mean. On layout N2 the track registers of merge slice 1, behind two
+# buf_16 leaves after their clock gate, came 0.553 ns ahead of the mean in
+# sign-off (0.5 allowed), where the input stage's latest came 0.467 ns after
+# it. Shrinking those leaves made them earlier, since a smaller buffer is
+# faster into that load, and a clkbuf_2 ahead of them moved them by about
+# 0.33 ns in this stage's timing.
+set eco_port_skew_guard 0.42
+set eco_port_delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+proc eco_port_clock_pins {} {
+  set cells [dict create]
+  foreach end [find_timing_paths -from [get_ports seg_data*] -path_delay max -group_path_count 100000 \
+                 -endpoint_path_count 1] {
+    dict set cells [get_full_name [get_cells -of_objects [get_property $end endpoint]]] 1
+  }
+  foreach end [find_timing_paths -to [get_ports trk_data*] -path_delay max -group_path_count 100000 \
+                 -endpoint_path_count 1] {
+    dict set cells [get_full_name [get_cells -of_objects [get_property $end startpoint]]] 1
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[dict exists $cells [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "eco: no port registers found"
+  }
+  return $pins
+}
+
+proc eco_port_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $arrivals]
+}
+
+proc eco_center_port_registers {} {
+  set pins [eco_port_clock_pins]
+  lassign [eco_port_arrivals $pins] mean arrivals
+  puts [format "port registers: %d, mean arrival %.3f ns at slow, %.3f to %.3f ns from it" [llength $pins] $mean \
+          [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+
+  # early registers by the net that feeds their leaf
+  set groups [dict create]
+  set early [dict create]
+  foreach pin $pins arrival $arrivals {
+    if {$arrival >= $mean - $::eco_port_skew_guard} {
+      continue
+    }
+    foreach iterm [[sta::sta_to_db_net [get_nets -of_objects $pin]] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set leaf [$iterm getInst]
+      set input [$leaf findITerm A]
+      if {$input eq "NULL" || [$leaf isDoNotTouch]} {
+        puts "port registers: [get_full_name $pin] left, behind [$leaf getName]"
+        continue
+      }
+      set feed [[$input getNet] getName]
+      dict set groups $feed [$leaf getName] 1
+      dict lappend early $feed $pin
+    }
+  }
+
+  set added 0
+  dict for {feed leaves} $groups {
+    set loads [get_pins [lmap leaf [dict keys $leaves] {string cat $leaf /A}]]
+    set registers [dict get $early $feed]
+    set kept ""
+    foreach cell $::eco_port_delay_cells {
+      set name eco_port_delay_$added
+      insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name ${name}_net
+      lassign [eco_port_arrivals $pins] mean arrivals
+      lassign [eco_port_arrivals $registers] group_mean group_arrivals
+      set low [expr {[tcl::mathfunc::min {*}$group_arrivals] - $mean}]
+      set high [expr {[tcl::mathfunc::max {*}$group_arrivals] - $mean}]
+      if {$low >= -$::eco_port_skew_guard && $high <= $::eco_port_skew_guard} {
+        set kept $cell
+        break
+      }
+      remove_buffers [get_cells ${name}*]
+    }
+    if {$kept eq ""} {
+      puts "port registers: [llength $registers] behind $feed left early"
+      continue
+    }
+    incr added
+    puts [format "port registers: %d behind %s, %s ahead of %s, now %.3f to %.3f ns from the mean" \
+            [llength $registers] $feed $kept [dict keys $leaves] $low $high]
+  }
+  lassign [eco_port_arrivals $pins] mean arrivals
+  puts [format "port registers: %d delay cells, %.3f to %.3f ns from the mean" $added \
+          [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+}
+
 # The specification asks 0.5 ns of setup slack on the functional SRAM
 # paths. On layout Y a read path from an offset SRAM's dout1 ran through a
 # buf_2 that capacitance repair had left on 480 fF (2.7 ns at ss), and flat
@@ -585,6 +686,7 @@ proc eco_repair_round {tag grow_clocks} {
   if {$grow_clocks} {
     eco_split_block_clock_pins
     eco_grow_clock_buffers
+    eco_center_port_registers
   }
 
   # Slew and capacitance are repaired here only when few pins miss. With
@@ -832,6 +934,16 @@ proc eco_antenna_buffers {report} {
       continue
     }
 
+    # A buffer of this stage that is itself over the rule carries the wire
+    # that its load had, so another one behind it reads the same ratio: on
+    # layout N2 three buffers in a row each stayed 1.31 times over on met4,
+    # and the last failed sign-off. Its input gets a diode instead, which
+    # lifts the allowed ratio up to met4 from 400 to about 2,700.
+    if {[string match eco_antenna* [$inst getName]]} {
+      incr count [eco_antenna_diode $net $inst $pin_name $over]
+      continue
+    }
+
     # The wide gate loads the net's driver: behind a weak input delay cell
     # of a segment input, whose path is padded for hold, it cost 0.59 ns
     # of setup. Pins with less slack than this keep their violation; at
@@ -906,6 +1018,42 @@ proc eco_antenna_block_buffer {net inst pin_name over} {
           [expr {$spot_x / 1000.0}] [expr {$spot_y / 1000.0}]]
   return 1
 }
+# A diode beside the input of one of this stage's antenna buffers, placed
+# and locked in the nearest free spot like a partition pin's buffer
+proc eco_antenna_diode {net inst pin_name over} {
+  set block [ord::get_db_block]
+  foreach other [$net getITerms] {
+    if {[string match eco_antenna_diode_* [[$other getInst] getName]]} {
+      puts [format "antenna pin %s: %.2f times the rule, left beside %s" $pin_name $over [[$other getInst] getName]]
+      return 0
+    }
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
+  set box [$iterm getBBox]
+  set master [[ord::get_db] findMaster $::diode_cell]
+  set radius [expr {round($::eco_antenna_diode_radius * [$block getDbUnitsPerMicron])}]
+  set spot [eco_free_spot [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+              [$master getWidth] $radius]
+  if {$spot eq ""} {
+    puts [format "antenna pin %s: %.2f times the rule, left: no free spot within %.0f um" \
+            $pin_name $over $::eco_antenna_diode_radius]
+    return 0
+  }
+  set name eco_antenna_diode_[llength $::eco_antenna_diodes]
+  set diode [odb::dbInst_create $block $master $name]
+  [$diode findITerm DIODE] connect $net
+  lassign $spot spot_x spot_y orient
+  $diode setOrient $orient
+  $diode setLocation $spot_x $spot_y
+  $diode setPlacementStatus LOCKED
+  lappend ::eco_antenna_diodes $diode
+  puts [format "antenna pin %s: %.2f times the rule, beside %s at %.2f %.2f" $pin_name $over $name \
+          [expr {$spot_x / 1000.0}] [expr {$spot_y / 1000.0}]]
+  return 1
+}
+set eco_antenna_diodes {}
+set eco_antenna_diode_radius 30
+
 set eco_block_buffers {}
 set eco_antenna_block_skip {met1 met2}
 set eco_antenna_block_radius 150
@@ -918,8 +1066,8 @@ proc eco_antenna_buffer_round {report} {
   set count [eco_antenna_buffers $report]
   puts "antenna buffers: $count"
   eco_legalise $before
-  foreach buffer $::eco_block_buffers {
-    $buffer setPlacementStatus PLACED
+  foreach cell [concat $::eco_block_buffers $::eco_antenna_diodes] {
+    $cell setPlacementStatus PLACED
   }
   eco_reroute $before buffers
   set markers [finish_route]

@@ -302,7 +302,7 @@ proc loads_past_buffers {net} {
 }
 
 # Scan chains from each scan input through SCD pins to a scan_out port,
-# which an AND with scan_en drives. Inputs that reach a partition carry its
+# which an AND with test_mode drives. Inputs that reach a partition carry its
 # chains and are checked at that level.
 proc trace_chains {enable} {
   set enable_net [[$::block findBTerm $enable] getNet]
@@ -732,7 +732,7 @@ proc main {} {
   } else {
     check_partition
   }
-  check_chains [trace_chains scan_en]
+  check_chains [trace_chains test_mode]
 }
 
 if {[catch main message]} {

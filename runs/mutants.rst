@@ -552,3 +552,30 @@ the design's own bench counts, so there partition 26 still counts as a
 survivor, at 29 of 30, above the bar. The partition bench was not run on
 netlists.
 
+
+Top survivors after the BIST-mode change
+----------------------------------------
+
+The decoder now samples ``bist_en`` with the segments, and each collar gives
+its SRAM ports to the functional request first (review row D1), from a write
+enable flop of its own table. The draw follows the RTL, so it changed with
+it. ``signoff run signoff/tlk_top.toml --only
+lock,design,bench,coverage,mutants`` on the RTL of commit 3afc2ce, with the
+bench case ``reset_mode`` chained into the reset run, gave (the RTL of
+commit 86fcd1b, without the enable flops, gave the same figures and
+survivors):
+
+===========  ================================  ================================
+level        all                               control
+===========  ================================  ================================
+``tlk_top``  30 of 30 (100%), 1 more proved    18 of 20 (90%), 2 more proved
+             equivalent                        equivalent
+===========  ================================  ================================
+
+The survivors are 92 and 93, the same changes as above; 93's line moved to
+``tlk_table_access.sv:270`` and its copy follows it. The port-0 select that
+107 mutated no longer exists, so its proof and copies were removed. ``make
+formal-mutants`` passed (92 in 134 s, 93 in 11 s), and ``make
+formal-mutants-fail`` ended in FAIL on both changed copies and on 92's
+output run, as it must. The partition's RTL did not change, so its draw and
+survivors stand.

@@ -223,3 +223,57 @@ rule at every strobe. A scratch copy of its driver that raised ``scan_en`` one
 cycle before the first strobe failed with::
 
     SCAN FAIL scan_out strobed 1 cycles after scan_en rose
+
+Capture into shift
+------------------
+
+Every ``scan_out`` is now its chain's last flop ANDed with ``test_mode``, so
+the capture of that flop can be read before the first shift edge (review row
+D2), and the exception above is gone. The scan bench was extended to match.
+It loads random data into every chain four times, lowers ``scan_en`` for one
+capture edge with ``test_mode`` at 1, and compares each ``scan_out`` with
+its chain's last flop before ``scan_en`` rises again. ``sim_scan.sh`` writes
+the probes of those flops from the traced chains. The run fails unless at
+least one last flop captured a 1 and one a 0. The shift check follows as
+before, and then ``scan_out`` must read 0 with ``test_mode`` at 0, with
+``scan_en`` at 1 and at 0.
+
+==============  ======  =======  =========  ========================  ======
+level           chains  strobes  at 1       changed at the capture    result
+==============  ======  =======  =========  ========================  ======
+``tlk_linker``  7       28       5          8                         pass
+``tlk_top``     39      156      67         53                        pass
+==============  ======  =======  =========  ========================  ======
+
+These are the runs on layout N2's routed netlists (``make sim-scan`` with the
+final netlists). On copies of the placed netlists with every output AND put
+back on ``scan_en`` (the 11 stitched ones at the top and the 28 that
+synthesis made from the top's RTL), the same bench failed: 7 chains of the
+partition and 77 capture strobes at the top read 0 where the last flop held
+1, for example::
+
+    SCAN chain 4 capture: last flop 1000, scan_out[4] 0000
+    SCAN FAIL chain 4 capture 0: scan_out[4] 0, expected 1 from its last flop
+
+Note that the last flops of partition chains 0 and 6 and of top chains 1, 7,
+8, 14, 24, 30 and 34 captured 0 in all four rounds, since the bench holds
+``rst_n`` at 1 and the functional inputs at 0. For those chains the
+comparison shows only that ``scan_out`` follows a 0.
+
+BIST mode of a table write
+--------------------------
+
+The bench case ``reset_mode`` (review row D1) writes table words around
+resets in which ``bist_en`` changes and reads each word later with a seed
+whose candidates tell the old and the new word apart. It runs behind the
+reset cases as ``+test=reset,reset_sweep,collisions,reset_mode``. On the RTL
+of commit 0fe75e3, where the decoder and the collars read the ``bist_en`` pin
+some cycles after the configuration cycle, it failed on the first check::
+
+    mismatch cycle 109 slot 1: expected 06dbde27 (time 438 lr 1111 refit 0 mask 1111 sector 19 valid 1),
+      actual 06d41e27 (time 437 lr 0000 refit 0 mask 1111 sector 19 valid 1)
+    BENCH FAIL first error in cycle 109, 1 in all
+
+With the bench's stop after four errors lifted, 10 of its 14 checks came out
+wrong there. On the new RTL all twelve bench runs pass, and the four-state
+watch reports no unknown output over the case's 569 checked cycles.

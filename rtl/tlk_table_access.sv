@@ -39,14 +39,7 @@ module tlk_table_access
   assign read_address = {head_drift[9 -: BINW], head_lr, head_sector};
 
   // write register
-  //
-  // Each table's port-0 enable has a flop of its own, which can stand by its
-  // collar. Decoded from one shared valid flop, it reached the collars' port
-  // selects and chip selects over about 1.5 ns of wire and left the SRAM
-  // write paths 0.25 ns of setup slack.
   logic        write_valid;
-  logic        window_write;
-  logic        offset_write;
   logic        write_table;
   logic [8:0]  write_word_address;
   logic [31:0] write_word;
@@ -54,12 +47,8 @@ module tlk_table_access
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_valid <= 1'b0;
-      window_write <= 1'b0;
-      offset_write <= 1'b0;
     end else begin
       write_valid <= write_request;
-      window_write <= write_request & ~write_select;
-      offset_write <= write_request & write_select;
     end
   end
 
@@ -126,7 +115,7 @@ module tlk_table_access
     .rst_n     (reset_n),
     .test_mode (test_mode),
     .cmd       (bist_cmd),
-    .f_p0_en   (window_write),
+    .f_p0_en   (write_valid & ~write_table),
     .f_p0_we   (1'b1),
     .f_addr0   (write_word_address),
     .f_din0    (write_word),
@@ -173,7 +162,7 @@ module tlk_table_access
     .rst_n     (reset_n),
     .test_mode (test_mode),
     .cmd       (bist_cmd),
-    .f_p0_en   (offset_write),
+    .f_p0_en   (write_valid & write_table),
     .f_p0_we   (1'b1),
     .f_addr0   (write_word_address),
     .f_din0    (write_word),

@@ -336,7 +336,9 @@ bench runs are named by their ``+test`` argument.
      - The decoder samples ``bist_en`` with the segments, so a table write
        follows the mode of its own configuration cycle. A collar gives each
        port to the functional request whenever there is one, and to the
-       controller's command otherwise.
+       controller's command otherwise. The write enable then also drives
+       the port selects, and on layout N2 the SRAM write path keeps only
+       0.253 ns against 0.5 (open).
      - bench run ``reset,reset_sweep,collisions,reset_mode``
    * - D2
      - At a capture edge every chain's last flop takes its captured bit while

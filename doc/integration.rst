@@ -12,8 +12,8 @@ hardened partition ``tlk_linker``, eight 512x32 table SRAMs
 functions and cycle rules are given in *Bidarka-TLK interface specification*
 and are not repeated here.
 
-The final layout is layout L13, made by the runs of run record *Top closure*,
-and the figures below are those of layout L13 and its sign-off run. The block is
+The final layout is layout N2, made by the runs of run record *Top closure*,
+and the figures below are those of layout N2 and its sign-off run. The block is
 not signed off, and the items that are still open are listed at the end.
 
 Outline and pins
@@ -24,7 +24,7 @@ origin at the south-west corner. It blocks all layers from li1 to met5 over the
 whole outline, and the chip cannot route across the block. Signal pins are on
 met2 (0.14 x 0.49 um) on the north and south edges and on met3 (0.8 x 0.3 um)
 on the west edge. The east edge has no pins. Positions are pin centres taken
-from the abstract of layout L13, and bit indices rise from west to east and from
+from the abstract of layout N2, and bit indices rise from west to east and from
 south to north.
 
 North edge, segments from the finders. Superlayer 2 sits at the centre of the
@@ -88,7 +88,7 @@ SDC is then read back once on the layout it was written for.
 ``make handoff-update`` copies the small views into ``handoff/`` in the
 repository, and ``make signoff`` builds the views before it runs sign-off,
 which holds the committed views equal to the built ones at both levels. The
-views described here come from the hand-off run on layout L13 and on the
+views described here come from the hand-off run on layout N2 and on the
 partition layout of its passing sign-off run. Both
 GDS files match the checksums that the two sign-off runs read.
 
@@ -150,24 +150,24 @@ GDS files match the checksums that the two sign-off runs read.
 The partition's folder ``tlk_linker/`` holds the same views, with SDC for the
 func and shift modes only, no BIST flags, and ``tlk_linker_budgets.csv``, the
 port budgets measured on the routed top (``scripts/handoff_budgets.py``,
-described under Port budgets). The built views of the hand-off run on layout L13
+described under Port budgets). The built views of the hand-off run on layout N2
 are these (full checksums in the manifest):
 
 =============================================  ============  ====================
 built view                                     bytes         SHA-256, first digits
 =============================================  ============  ====================
-``tlk_top/tlk_top.gds``                        183,487,324   ``3fe7b26c67d1d908``
-``tlk_top/tlk_top.v``                          20,748,317    ``4ed402fd3c371a6d``
-``tlk_top/tlk_top.lvs.v``                      34,577,817    ``0050ad50de76b3bd``
-``tlk_top/parasitics/ss_100C_1v60.spef``       155,151,719   ``b1fc825a12038598``
-``tlk_top/parasitics/tt_025C_1v80.spef``       147,105,278   ``a11a30488380a217``
-``tlk_top/parasitics/ff_n40C_1v95.spef``       138,861,188   ``34f70fb054bf48bf``
-``tlk_linker/tlk_linker.gds``                  47,821,378    ``7e3b755a4a8eca07``
-``tlk_linker/tlk_linker.v``                    7,326,723     ``2e51ad39c4e37231``
-``tlk_linker/tlk_linker.lvs.v``                10,917,375    ``e17090966ba9d2e6``
-``tlk_linker/parasitics/ss_100C_1v60.spef``    62,377,414    ``7f1e6a74b9b81f86``
-``tlk_linker/parasitics/tt_025C_1v80.spef``    61,254,602    ``60e9af3d207bc827``
-``tlk_linker/parasitics/ff_n40C_1v95.spef``    59,111,939    ``95468a8a7df12c6c``
+``tlk_top/tlk_top.gds``                        183,049,416   ``108e3ab0263064e6``
+``tlk_top/tlk_top.v``                          20,768,378    ``e4e85015b15bd580``
+``tlk_top/tlk_top.lvs.v``                      34,565,726    ``6a5114eba31e5f6b``
+``tlk_top/parasitics/ss_100C_1v60.spef``       152,248,451   ``846d38f9e584e263``
+``tlk_top/parasitics/tt_025C_1v80.spef``       144,554,698   ``83fd7be957614d20``
+``tlk_top/parasitics/ff_n40C_1v95.spef``       136,578,794   ``48056a527a91ca1e``
+``tlk_linker/tlk_linker.gds``                  48,443,790    ``863a6e7df837661f``
+``tlk_linker/tlk_linker.v``                    7,342,006     ``3f2e4f8a4350d9fb``
+``tlk_linker/tlk_linker.lvs.v``                10,943,444    ``d489df88fdb2650d``
+``tlk_linker/parasitics/ss_100C_1v60.spef``    63,232,893    ``7fbf7644c4ba18ce``
+``tlk_linker/parasitics/tt_025C_1v80.spef``    62,051,958    ``bdcc1cca0bd0bba8``
+``tlk_linker/parasitics/ff_n40C_1v95.spef``    59,859,934    ``1869a0ad595e67f6``
 =============================================  ============  ====================
 
 The Liberty views are written in the layout mode, with ``scan_en`` live at
@@ -178,28 +178,29 @@ and ``test_mode``, and none to ``scan_out``. The partition's views hold
 none on ``test_mode`` itself. Those pins are timed by the SDC alone. The SPEF take the kit's rule decks, maximum RC with the slow
 cells, nominal with the typical and minimum RC with the fast ones.
 
-In the hand-off run on layout L13 the read-back of each SDC reported these
+In the hand-off run on layout N2 the read-back of each SDC reported these
 slacks, which the hand-off does not judge:
 
 ==============  =====  ======================  ==================
 level           mode   setup, slow (ns)        hold, fast (ns)
 ==============  =====  ======================  ==================
-``tlk_top``     func   +0.029                  +0.060
-``tlk_top``     shift  +5.613                  +0.060
-``tlk_top``     bist   +0.029                  +0.060
-``tlk_linker``  func   -0.060                  +0.069
-``tlk_linker``  shift  +5.579                  +0.069
+``tlk_top``     func   -0.073                  +0.047
+``tlk_top``     shift  +5.080                  +0.047
+``tlk_top``     bist   -0.073                  +0.047
+``tlk_linker``  func   -0.109                  -0.039
+``tlk_linker``  shift  +5.595                  -0.039
 ==============  =====  ======================  ==================
 
-The top meets its read-back in every mode. The top's read-back times the
-partitions through their slow Liberty view; the partition's functional SDC
-carries the budgets measured on the top, and with them one output reads
-18 ps short at the slow corner (on layout Y5 it was ``trk_key_tag[1]``,
-against an output delay of 5.117 ns). Timed flat, with the netlists and
-parasitics of both levels, the block meets setup by 0.237 ns and hold by
-0.043 ns (``make check-flat``, run record *Top closure*), so the budget holds
-18 ps of pessimism, but an
-integrator who times the partition alone against this SDC sees the miss.
+The read-back times the partitions through their Liberty views, where
+sign-off and the flat timing use their netlists and parasitics. The top's
+read-back reads 73 ps short at the slow corner, where sign-off gives
++0.074 ns. The partition's functional SDC carries the budgets measured on
+the top, and with them the partition alone reads 109 ps short of setup and
+39 ps short of hold. Timed flat, with the netlists and parasitics of both
+levels, the block meets setup by 0.054 ns and hold by 0.174 ns at ss and
+0.033 ns at ff (``make check-flat``, run record *Top closure*), so the
+budgets hold that much pessimism, but an integrator who times the partition
+alone against this SDC sees the misses.
 
 Clock and modes
 ---------------
@@ -230,25 +231,26 @@ A spine takes the clock from the pin to the middle of the strip, and a balanced
 tree spreads it to the four quadrants, built to a slew of 0.25 ns at the
 register clock pins at the slow corner (0.2 ns behind clock gates), with
 each leaf buffer moved to the middle of its registers. The sign-off run of
-layout L13 (run record *Top closure*) gives the mean clock
+layout N2 (run record *Top closure*) gives the mean clock
 arrival at the block's registers and the skew among the registers at the ports
 as follows:
 
 =============  ============  ==========================  ==========================
 corner         mean arrival  port skew, func (limit      port skew, shift (limit
-                             0.5 ns, 538 registers)      1.2 ns, 10,449 registers)
+                             0.5 ns, 538 registers)      1.2 ns, 10,450 registers)
 =============  ============  ==========================  ==========================
-ss_100C_1v60   7.461 ns      0.495 ns                    1.012 ns
-tt_025C_1v80   4.047 ns      0.273 ns                    0.540 ns
-ff_n40C_1v95   2.641 ns      0.177 ns                    0.340 ns
+ss_100C_1v60   7.402 ns      0.491 ns                    1.062 ns
+tt_025C_1v80   4.023 ns      0.256 ns                    0.556 ns
+ff_n40C_1v95   2.632 ns      0.164 ns                    0.339 ns
 =============  ============  ==========================  ==========================
 
 Every port budget of the top counts from that mean arrival. The chip's clock
 must therefore reach the finders' and the decision block's registers at the
 same time as the mean of the block's registers, about one insertion delay after
-it reaches ``clk``. The hand-off SDC names the register nearest the mean at
-both the slow and fast corners as its reference
-(``u_merge.g_slice[2].u_slice.track[23]$_SDFF_PP0_/CLK``).
+it reaches ``clk``. The three hand-off SDC files name the register nearest the mean at both the
+slow and fast corners as their reference
+(``g_quadrant[3].u_station.g_cand[1].word[1]$_DFF_P_/CLK``). A rebuild of the views
+can pick another register, and these notes then follow it.
 
 Port budgets
 ------------
@@ -292,51 +294,51 @@ credit no wire delay and set the minimum on ``seg_data`` to 0.15 ns.
 the chains unselected. The design limit on transitions is 1.5 ns.
 
 The partition's budgets in ``tlk_linker_budgets.csv`` were measured at its pins
-on the routed top by the hand-off run on layout L13. Each is that of the instance
+on the routed top by the hand-off run on layout N2. Each is that of the instance
 that the top leaves the least slack, the maximum at the slow corner and the
 minimum at the fast one. Each counts from the clock at that instance's ``clk``
-pin, which, midway between its early and late arrival, lies at 4.337 to
-5.119 ns at the slow corner (skew 0.782 ns among the four instances, latest at
-``u_linker1``) and at 1.514 to 1.772 ns at the fast one (skew 0.258 ns). The
-partition's SDC sets a source latency of 4.6333 ns, the slow mean, which drops
+pin, which, midway between its early and late arrival, lies at 4.482 to
+4.923 ns at the slow corner (skew 0.441 ns among the four instances, latest at
+``u_linker1``) and at 1.549 to 1.720 ns at the fast one (skew 0.171 ns). The
+partition's SDC sets a source latency of 4.6569 ns, the slow mean, which drops
 out of all checks and only puts its times on the top's scale. The uncertainty
 is the top's. Functional mode:
 
 ===================  ====  ===============  ===============  ==================
 inputs               bits  max delay (ns)   min delay (ns)   max transition (ns)
 ===================  ====  ===============  ===============  ==================
-``cand_data``        272   8.610            1.014            2.492
-``cand_tag``         6     4.484            1.064            0.346
-``seed_valid``       1     4.960            1.217            0.449
-``seed_index``       5     5.293            1.200            0.610
-``seed_drift``       10    5.659            1.193            0.634
-``seed_arrival``     9     5.697            1.200            0.632
-``seed_window``      32    7.747            1.253            2.928
-``seed_offset``      32    6.255            1.137            0.716
-``cfg_valid``        1     6.538            1.113            0.480
-``cfg_select``       1     7.057            1.059            0.530
-``cfg_data``         32    7.494            0.993            1.417
-``rst_n``            1     7.054            1.202            0.303
+``cand_data``        272   8.990            0.985            2.760
+``cand_tag``         6     4.423            0.986            0.256
+``seed_valid``       1     5.470            1.260            0.243
+``seed_index``       5     5.330            1.114            0.633
+``seed_drift``       10    5.539            1.108            0.569
+``seed_arrival``     9     5.806            1.105            0.643
+``seed_window``      32    7.658            1.231            1.127
+``seed_offset``      32    6.643            1.083            1.227
+``cfg_valid``        1     6.819            0.976            0.424
+``cfg_select``       1     6.229            1.037            0.405
+``cfg_data``         32    7.170            1.004            0.735
+``rst_n``            1     7.617            1.032            0.733
 ===================  ====  ===============  ===============  ==================
 
 ===================  ====  ===============  ===============  ==================
 outputs              bits  max delay (ns)   min delay (ns)   max load (pF)
 ===================  ====  ===============  ===============  ==================
-``trk_valid``        1     2.682            -0.889           0.2299
-``trk_index``        5     2.297            -0.713           0.0169
-``trk_time``         14    2.280            -0.718           0.0299
-``trk_mask``         4     5.537            -0.830           0.1263
-``trk_refit``        1     -0.123           -0.718           0.0298
-``trk_lr``           4     2.103            -0.717           0.0474
-``trk_key_index``    20    5.313            -1.088           0.3236
-``trk_key_tag``      24    5.505            -0.955           0.1974
+``trk_valid``        1     2.212            -1.000           0.3625
+``trk_index``        5     0.136            -0.879           0.0611
+``trk_time``         14    0.149            -0.890           0.0144
+``trk_mask``         4     5.435            -0.797           0.0760
+``trk_refit``        1     -0.789           -0.890           0.0120
+``trk_lr``           4     0.108            -0.885           0.0173
+``trk_key_index``    20    5.175            -0.995           0.2591
+``trk_key_tag``      24    5.449            -1.095           0.3486
 ===================  ====  ===============  ===============  ==================
 
 A minimum output budget below zero means that the top clocks the capturing
 register later than the partition's ``clk`` pin by more than the shortest path
 outside the pin takes. In shift mode the data ports have the same budgets, and
-the scan ports take ``scan_en`` 31.717 and 2.630 ns, ``scan_in`` 29.381 and
-1.092 ns and ``scan_out`` 22.830 and -0.837 ns (maximum and minimum). In func
+the scan ports take ``scan_en`` 32.030 and 2.652 ns, ``scan_in`` 29.814 and
+1.213 ns and ``scan_out`` 21.900 and -0.780 ns (maximum and minimum). In func
 the top times no path through the scan ports, and in neither mode a path
 through ``test_mode``. These keep the budgets of the partition's constraints
 (``constraints/tlk_linker.sdc``) of 70% of the period, 6.73 ns in func and
@@ -375,23 +377,23 @@ Scan
 ----
 
 The block has 39 mux-D chains. ``scan_in[n]`` feeds chain ``n``, which ends at
-``scan_out[n]``. Chains 0 to 10 hold the top's 10,449 flops, and chains
+``scan_out[n]``. Chains 0 to 10 hold the top's 10,450 flops, and chains
 ``11 + 7q`` to ``17 + 7q`` run straight through partition ``q`` with no top
 flop on them. No chain inverts its data. The lengths, from
-``tlk_top_scan_chains.csv`` of the hand-off run on layout L13, are:
+``tlk_top_scan_chains.csv`` of the hand-off run on layout N2, are:
 
 ================================  ====================================  ======
 chains                            flops of                              length
 ================================  ====================================  ======
-0                                 top                                   949
-1 to 10                           top                                   950
+0 to 10                           top                                   950
 ``11 + 7q`` and ``12 + 7q``       partition ``q``, its chains 0 and 1   945
 ``13 + 7q`` to ``17 + 7q``        partition ``q``, its chains 2 to 6    946
 ================================  ====================================  ======
 
-A full load takes 950 shift cycles. On layout L13 all 39 chains shift through
-their traced lengths in the scan shift simulation of the routed netlists (run
-record *Top closure*).
+A full load takes 950 shift cycles. On layout N2 all 39 chains show their
+last flop's capture at ``scan_out`` and shift through their traced lengths in
+the scan shift simulation of the routed netlists (run record *Equivalence,
+four-state, scan shift and gate-level BIST checks*).
 
 ``test_mode`` is raised before the first shift and stays at 1 until the reset
 that ends the scan test, as described below. It keeps both ports of each SRAM
@@ -401,8 +403,8 @@ is sent in test mode. With ``scan_en`` at 1 the chains shift on ``clk`` at up
 to 25 MHz (40 ns). The shift mode's constraints time shift and capture at 40 ns
 with ``test_mode`` at 1. Capture at 104 MHz with ``test_mode`` at 1 is not
 timed. ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have the west
-pins' budget of half the period, 20 ns in shift. On layout L13, shift meets setup
-with 5.591 ns to spare in the flat timing, and sign-off meets hold in every mode
+pins' budget of half the period, 20 ns in shift. On layout N2, shift meets setup
+with 5.292 ns to spare in the flat timing, and sign-off meets hold in every mode
 (run record *Top closure*).
 
 Each ``scan_out`` is its chain's output ANDed with ``test_mode`` at the pin.
@@ -433,7 +435,7 @@ port 1 while port 0 writes each background. A run goes as follows:
    ``r + 3`` and outside BIST mode.
 3. Wait for ``bist_done``. If ``bist_start`` starts the run in cycle ``s``,
    ``bist_done`` is 1 from cycle ``s + 12,303`` (bench run ``bist``, in the
-   sign-off run of layout L13 and on the gate-level netlist), about 118 us at
+   sign-off run of layout N2 and on the gate-level netlist), about 118 us at
    104 MHz, and it stays at 1 until reset.
 4. Read ``bist_fail[7:0]``. Each bit is sticky and valid once ``bist_done`` is
    1.
@@ -468,7 +470,7 @@ The block runs on one supply pair, ``VDD`` and ``VSS``, at 1.8 V. Its supply
 pins are met4 straps 1.6 um wide that run to the north and south die edges,
 where the chip's grid meets the strip. Each net has a strap every 27.6 um, so
 199 ``VDD`` and 200 ``VSS`` straps reach each of the two edges, and 14 and 13
-of them cross the full height (top layout settings and abstract of layout L13).
+of them cross the full height (top layout settings and abstract of layout N2).
 Inside, met5 straps 3.2 um wide at a pitch of 173.4 um, the first 55 um from
 the core's edge, join the met4 straps to the SRAMs and the partitions. A
 ``VDD`` and a ``VSS`` met5 strap 8 um wide just inside each partition's north
@@ -489,8 +491,8 @@ because the drops of the two levels add (limits of both levels, and
 ==============  ======  =================  =====  ==========================================  ===============================
 level           rail    static drop        limit  worst point                                 run
 ==============  ======  =================  =====  ==========================================  ===============================
-``tlk_top``     VDD     1.663% (29.9 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout L13
-``tlk_top``     VSS     1.705% (30.7 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout L13
+``tlk_top``     VDD     1.655% (29.8 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout N2
+``tlk_top``     VSS     1.693% (30.5 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout N2
 ``tlk_linker``  VDD     0.012% (0.22 mV)   1%                                                 partition sign-off
 ``tlk_linker``  VSS     0.0096% (0.17 mV)  1%                                                 partition sign-off
 ==============  ======  =================  =====  ==========================================  ===============================
@@ -499,8 +501,8 @@ Both rails pass at both levels. The partition figures are from its passing
 sign-off run (run record *Partition back end: clock tree, routing and
 sign-off*).
 
-The block draws 422.4 mW in functional mode on the bench run ``workload`` at
-tt_025C_1v80 (sign-off run of layout L13, run record *Top closure*), 27.8 mW
+The block draws 418.6 mW in functional mode on the bench run ``workload`` at
+tt_025C_1v80 (sign-off run of layout N2, run record *Top closure*), 28.1 mW
 of it in the top's clock network. The figure counts each partition at the
 55.2 mW of its sign-off run, of which 12.6 mW is in its clock network, and
 each SRAM at what its Liberty gives. For the IR
@@ -508,7 +510,7 @@ analysis each SRAM is taken at 5 mW (power of the macro in the top's sign-off
 configuration). The activity comes from a simulation without cell delays, so
 glitch power is left out, and both power and IR drop are estimates. No run
 gives supply currents. At 1.8 V the functional power corresponds to about
-235 mA. Power in shift and BIST mode was not measured.
+233 mA. Power in shift and BIST mode was not measured.
 
 SRAM timing view
 ----------------
@@ -519,9 +521,11 @@ sign-off, in the flat timing and in the top's hand-off Liberty. To stand for
 the missing corners, the top's constraints derate the macro's cell delays by
 10% each way (0.90 early, 1.10 late) in place of the 5% of the other cells
 (``constraints/tlk_top.sdc``). Timing figures through an SRAM are therefore
-estimates. On layout L13 the functional SRAM paths (read address, read data and
-configuration writes) keep 0.940 ns of setup slack at the slow corner against
-the 0.5 ns required (``make check-flat``, run record *Top closure*). The kit's
+estimates. On layout N2 the functional SRAM paths (read address, read data and
+configuration writes) keep only 0.253 ns of setup slack at the slow corner
+against the 0.5 ns required (``make check-flat``, run record *Top closure*), on
+the path from the write register's valid flop to an offset SRAM's ``csb0``.
+The read paths keep more. The kit's
 Liberty gives the macro's address and mask pins a 0.04 ns transition limit that
 no kit cell meets. The constraints hold them to the 1.5 ns design limit
 instead, and sign-off excepts them.
@@ -529,30 +533,34 @@ instead, and sign-off excepts them.
 Open items
 ----------
 
-The sign-off run of layout L13 passes timing (setup +0.374 ns and hold
-+0.043 ns over all modes and corners), antennas, clock-pin slew and port
+The sign-off run of layout N2 passes timing (setup +0.074 ns and hold
++0.033 ns over all modes and corners), antennas, clock-pin slew and port
 skew, IR drop, DRC, lvs and routing. Its verdict stays open on two checks,
-and the project's own checks add one item. All three are listed with their
+and the project's own checks add two items. All four are listed with their
 figures among sign-off's pending items. The figures are from the sign-off
-run of layout L13 and the checks of the same layout in run record *Top
+run of layout N2 and the checks of the same layout in run record *Top
 closure*.
 
 ==================  ==============================================================  ==========================
-item                figure on layout L13                                            limit
+item                figure on layout N2                                             limit
 ==================  ==============================================================  ==========================
-electrical          1,300 slew and 161 capacitance misses at ss_100C_1v60, worst    the pins' limits
-                    the router's diodes on long nets at 3.95 ns against 1.5 ns
+electrical          1,036 slew and 150 capacitance misses at ss_100C_1v60, worst    the pins' limits
+                    the partitions' ``cand_data`` inputs, 2.76 ns against 0.75
 die area            7,362,232 um2 (5,535.18 x 1,330.08 um)                          6,100,000 um2
-hold-fix share      3.94% of the top's standard-cell area (3,152 cells,             under 2%
-                    23,176 um2), partition 0.17%
+hold-fix share      2.83% of the top's standard-cell area (2,094 cells,             under 2%
+                    16,669 um2), partition 0.35%
+SRAM paths          0.253 ns of setup slack in the flat timing, on the write        0.5 ns
+                    enable's path to an offset SRAM's ``csb0``
 ==================  ==============================================================  ==========================
 
 Most of the hold-fix cells pad the merge's history shift, the segment
 inputs and the merge's inputs from the partitions, whose clock pins stand
-ahead of the top's registers. Flat timing of both levels passes in every
-mode and corner (setup +0.237 ns, hold +0.043 ns).
+ahead of the top's registers. Flat timing of both levels meets setup and
+hold in every mode and corner (setup +0.054 ns, hold +0.174 ns at ss and
++0.033 ns at ff); only its SRAM-path check fails.
 
-Beyond that list, the hand-off SDC read back with +0.029 ns of setup on the
-top and -0.060 ns on the partition layout (see Hand-off views). Sign-off did not check metal density, and it takes the SRAMs' layouts as the
+Beyond that list, the hand-off SDC read back with -0.073 ns of setup on the
+top and -0.109 ns of setup and -0.039 ns of hold on the partition layout (see
+Hand-off views). Sign-off did not check metal density, and it takes the SRAMs' layouts as the
 kit's black boxes. Supply currents, power in shift and BIST mode and the SRAM
 timing at the slow and fast corners were not measured.

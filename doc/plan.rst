@@ -288,9 +288,11 @@ edge, superlayer 2 at the centre, so that no candidate travels more than about
 Utilization
 ~~~~~~~~~~~
 
-The RTL is frozen at commit c7ecd43 (``rtl/`` has not changed since). At
-synthesis the partition has 288,706 um2 of cells and the top 381,228 um2
-(33,383 cells). The partition's core of 575.92 x 873.12 um holds them at
+The RTL was frozen at commit c7ecd43, and the utilization below is that
+of its synthesis. Since then it has changed only where review rows D1 and D2
+repair it, which leaves the partition's synthesis as it was and gives the top
+33,609 cells of 383,235 um2. At the freeze the partition has 288,706 um2 of
+cells and the top 381,228 um2 (33,383 cells). The partition's core of 575.92 x 873.12 um holds them at
 57.4%, so its outline stays as it is for the target of 58%. For the top, 54%
 of its rows would be 705,978 um2, but the rows that its bands and channels
 hold are 1,870,755 um2 (20.4% at synthesis, 31.5% placed). The bands are

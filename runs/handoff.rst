@@ -203,3 +203,34 @@ func and +5.579 ns in shift on the partition, and hold at the fast corner of
 +0.060 ns on the top and +0.069 ns on the partition. One partition end
 misses, by the whole of the TNS; flat timing of both levels passes
 (+0.237 ns). The hand-off does not judge them.
+
+Hand-off views of layout N2
+---------------------------
+
+``make handoff`` on the final layouts of layout N2 (scripts of commit
+151d298, run record *Top closure*) rebuilt every view, since both levels
+changed, and ``make handoff-update`` replaced the committed small views of
+both levels. The top's SDC give the segments a minimum input delay of
+0.15 ns, and the partition's Liberty views keep their arcs to ``scan_out``.
+The three top SDC take ``g_quadrant[3].u_station.g_cand[1].word[1]$_DFF_P_/CLK``
+as the budgets' reference register. The large views:
+
+========================================  ===========  ================================================================
+view                                            bytes  sha256
+========================================  ===========  ================================================================
+tlk_top/parasitics/ff_n40C_1v95.spef      136,578,794  48056a527a91ca1ebb0b3e08f648ae423071dfb44742b961e29703c189b24fcd
+tlk_top/parasitics/ss_100C_1v60.spef      152,248,451  846d38f9e584e26355a3d4f15c453f767dd264773be5a70402f507dc31d8362b
+tlk_top/parasitics/tt_025C_1v80.spef      144,554,698  83fd7be957614d2035de05a8077399bad7f719a739fd80892d68ac6cbd4fade9
+tlk_top/tlk_top.gds                       183,049,416  108e3ab0263064e64b7b7bf5a0b5fb3e367d15f8f1f0c9f5aa1cae54f35fe3f7
+tlk_top/tlk_top.lvs.v                      34,565,726  6a5114eba31e5f6b150a9d60ff82ec8aee0028c536f0ef1010d2e451076c7090
+tlk_top/tlk_top.v                          20,768,378  e4e85015b15bd58004a3d3a860df6855dad47f676d07e233bb86c865901ce2b2
+tlk_linker/tlk_linker.gds                  48,443,790  863a6e7df837661f5a8e9b5755fdc2f92db88db58943d06d46990f5dcad751b7
+tlk_linker/tlk_linker.v                     7,342,006  3f2e4f8a4350d9fb945c445d23212fe9140ccd68c58547a52d7cc9230c2de129
+========================================  ===========  ================================================================
+
+Read back on their own levels, the SDC give setup at the slow corner of
+-0.073 ns in func and bist and +5.080 ns in shift on the top, -0.109 ns in
+func and +5.595 ns in shift on the partition, and hold at the fast corner of
++0.047 ns on the top and -0.039 ns on the partition. Flat timing of both
+levels meets setup by 0.054 ns and hold by 0.033 ns. The hand-off does not
+judge the read-back.

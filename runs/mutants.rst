@@ -557,13 +557,12 @@ Top survivors after the BIST-mode change
 ----------------------------------------
 
 The decoder now samples ``bist_en`` with the segments, and each collar gives
-its SRAM ports to the functional request first (review row D1), from a write
-enable flop of its own table. The draw follows the RTL, so it changed with
-it. ``signoff run signoff/tlk_top.toml --only
-lock,design,bench,coverage,mutants`` on the RTL of commit 3afc2ce, with the
-bench case ``reset_mode`` chained into the reset run, gave (the RTL of
-commit 86fcd1b, without the enable flops, gave the same figures and
-survivors):
+its SRAM ports to the functional request first (review row D1). The draw
+follows the RTL, so it changed with it. ``signoff run signoff/tlk_top.toml
+--only lock,design,bench,coverage,mutants`` on the RTL of commit 86fcd1b,
+with the bench case ``reset_mode`` chained into the reset run, gave (the RTL
+of commit 3afc2ce, with a write enable flop for each table, gave the same
+figures and survivors, 93 at line 270):
 
 ===========  ================================  ================================
 level        all                               control
@@ -573,9 +572,9 @@ level        all                               control
 ===========  ================================  ================================
 
 The survivors are 92 and 93, the same changes as above; 93's line moved to
-``tlk_table_access.sv:270`` and its copy follows it. The port-0 select that
+``tlk_table_access.sv:259`` and its copy follows it. The port-0 select that
 107 mutated no longer exists, so its proof and copies were removed. ``make
-formal-mutants`` passed (92 in 134 s, 93 in 11 s), and ``make
+formal-mutants`` passed (92 in 151 s, 93 in 10 s), and ``make
 formal-mutants-fail`` ended in FAIL on both changed copies and on 92's
 output run, as it must. The partition's RTL did not change, so its draw and
 survivors stand.

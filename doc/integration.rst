@@ -493,18 +493,18 @@ level           rail    static drop        limit  worst point                   
 ==============  ======  =================  =====  ==========================================  ===============================
 ``tlk_top``     VDD     1.655% (29.8 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout N2
 ``tlk_top``     VSS     1.693% (30.5 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout N2
-``tlk_linker``  VDD     0.012% (0.22 mV)   1%                                                 partition sign-off
-``tlk_linker``  VSS     0.0096% (0.17 mV)  1%                                                 partition sign-off
+``tlk_linker``  VDD     0.014% (0.26 mV)   1%                                                 partition sign-off
+``tlk_linker``  VSS     0.010% (0.19 mV)   1%                                                 partition sign-off
 ==============  ======  =================  =====  ==========================================  ===============================
 
 Both rails pass at both levels. The partition figures are from its passing
-sign-off run (run record *Partition back end: clock tree, routing and
-sign-off*).
+sign-off run on the layout of the same scripts as layout N2 (run record *Top
+closure*, section *Repairs of layout L13's RTL, constraints and checks*).
 
 The block draws 418.6 mW in functional mode on the bench run ``workload`` at
 tt_025C_1v80 (sign-off run of layout N2, run record *Top closure*), 28.1 mW
 of it in the top's clock network. The figure counts each partition at the
-55.2 mW of its sign-off run, of which 12.6 mW is in its clock network, and
+54.9 mW of its sign-off run, of which 12.4 mW is in its clock network, and
 each SRAM at what its Liberty gives. For the IR
 analysis each SRAM is taken at 5 mW (power of the macro in the top's sign-off
 configuration). The activity comes from a simulation without cell delays, so

@@ -114,5 +114,5 @@ top-l14,be4cff6,tlk_top,eco,,,,11333,,,,"L13, and unfenced drivers without room 
 top-l15,be4cff6,tlk_top,sign-off groups,0.269,0,0.052,11333,0,,,"L14 with in-place cells set first and batches taken back when legalising fails; 336 grown; slack, antenna and clocks pass; electrical 1,282/149 at ss but 214/58 at tt; not kept"
 top-l13,131cd7f,tlk_top,sign-off,0.374,0,0.043,11333,0,588630,,"Y's route; the ECO stage of 626cc7c grows 256 drivers in place; SIGNOFF OPEN (electrical 1,300/161 at ss, area goal); antenna, clocks (port skew 0.495 ns, clock-pin slew 138.99 ps), IR, DRC, lvs pass; flat timing setup +0.237, SRAM +0.940, hold +0.043; hold share 3.94%; the layout that stands"
 top-n2a,0ce0e2d,tlk_top,sign-off groups,,,,8236,0,,,"new RTL (table writes by their own cycle's BIST mode, scan_out on test_mode), segments from 0.15 ns; slack passes; port skew 0.528 ns (merge slice 1 track registers 0.553 ns ahead of the mean), antenna 2 nets into the ECO's own antenna buffers; electrical 1,038/151 at ss; run stopped before drc"
-top-n2,151d298,tlk_top,sign-off,0.074,0,0.033,8236,0,588964,45282,"N2a's route; the ECO puts a clkbuf_2 ahead of early port-register leaves and a diode beside an antenna buffer still over the rule; all pass but electrical (1,036/150 at ss) and the area goal (levels read the partition's older report); port skew 0.491 ns; flat setup +0.054, hold +0.174 at ss and +0.033 at ff, SRAM paths 0.253 (miss); hold share 2.83%; the layout that stands"
+top-n2,151d298,tlk_top,sign-off,0.074,0,0.033,8236,0,588964,45282,"N2a's route; the ECO puts a clkbuf_2 ahead of early port-register leaves and a diode beside an antenna buffer still over the rule; all pass but electrical (1,036/150 at ss) and the area goal, SIGNOFF OPEN; port skew 0.491 ns; flat setup +0.054, hold +0.174 at ss and +0.033 at ff, SRAM paths 0.253 (miss); hold share 2.83%; the layout that stands"
 top-n3,3afc2ce,tlk_top,detailed route,-2.097,-3.302,0.058,19579,125,,,"a write enable flop for each table; global route 5.7% of the die over capacity, setup after the groute repair; detailed route stopped after 64 min and 16 iterations at 51 to 171 markers; reverted"

@@ -15,61 +15,54 @@ removal, memory BIST and scan.
 
 The design is **not signed off**. The partition `tlk_linker` gives SIGNOFF
 PASS on its own (`runs/signoff.csv`). The top level `tlk_top` is routed and
-streamed to GDS from layout L13; its whole sign-off run gives SIGNOFF OPEN:
+streamed to GDS from layout N2; its whole sign-off run gives SIGNOFF OPEN:
 it passes timing in every mode, antennas, clock-pin slew and port skew, IR,
 DRC, lvs and routing, and leaves the electrical limits and the area goal open
-(`runs/top_closure.rst`). Of the project's own
-checks, the top's hold-buffer share stays open. Every miss stands in
-`signoff/pending` with its figure and cause. The RTL is frozen at commit
-c7ecd43.
+(`runs/top_closure.rst`). Of the project's own checks, the top's hold-buffer
+share and the functional SRAM paths' setup slack in the flat timing stay
+open. Every miss stands in `signoff/pending` with its figure and
+cause. Layout N2 is a whole run of the flow from the RTL of commit 3d63237;
+no ECO patch or metal change is kept apart from the flow, whose own ECO
+stage (`flow/tlk_top/eco.tcl`) repairs the routed database.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 9.615 ns at ss_100C_1v60, 0.3 ns setup uncertainty, 5% OCV | setup +0.229 ns at ss, hold +0.095 ns at ff | sign-off of the partition, `runs/signoff.csv` |
-| clock, top level | as above | setup +0.374 ns, hold +0.043 ns in every mode | sign-off of layout L13, `runs/signoff.csv` |
-| flat timing of both levels | extracted parasitics, three modes, slow and fast | setup +0.237 ns, shift +5.591 ns, hold +0.043 ns | `make check-flat` on layout L13, `runs/top_closure.rst` |
+| clock, partition | 9.615 ns at ss_100C_1v60, 0.3 ns setup uncertainty, 5% OCV | setup +0.171 ns at ss, hold +0.089 ns at ff | sign-off of the partition, `runs/signoff.csv` |
+| clock, top level | as above | setup +0.074 ns, hold +0.033 ns in every mode | sign-off of layout N2, `runs/signoff.csv` |
+| flat timing of both levels | extracted parasitics, three modes, setup at slow, hold at slow and fast | setup +0.054 ns, shift +5.292 ns; hold +0.174 ns at ss and +0.033 ns at ff | `make check-flat` on layout N2, `runs/top_closure.rst` |
 | seed latency | at most 20 cycles | 20 cycles | bench `workload`, sign-off |
 | throughput | one seed per quadrant per clock | 1.0000 | bench `workload`, sign-off |
 | memory BIST | under 25,000 cycles, all eight macros, both ports | 12,303 cycles, also on the routed netlist | bench `bist`, `make sim-bist-gates` |
 | BIST fail flag | per macro | flags 8'h69 with faults in SRAMs 0, 3, 5 and 6, two of them seen only through port 1 | bench `bist_fault` |
-| scan chains | at most 1,000 flops, balanced within 10% | partition 7 x 945 to 946, top 11 x 949 to 950; all 39 shift on the routed netlists | `make scan-chains`, `make sim-scan` on layout L13 |
+| scan chains | at most 1,000 flops, balanced within 10% | partition 7 x 945 to 946, top 11 x 950; all 39 show their last flop's capture and shift on the routed netlists | `make scan-chains`, `make sim-scan` on layout N2 |
 | channels | at most 50 um | 43 to 48.3 um | floorplan check on the final layout |
 | utilization at RTL freeze | 58% partition, 54% top rows | 57.4% and 20.4% at synthesis (the top's bands are sized by wiring) | floorplan check, `doc/plan.rst` |
 | die area | top at most 6,100,000 um2, partition 512,000 | top 7,362,232 (three outlines nearer the goal failed, open), partition 510,830 | sign-off `goals`, `runs/top_outline.rst` |
-| cells | about 21,000 per partition, 22,000 top | 27,041 and 33,383 at SECTORS = 64 | synthesis, c7ecd43 |
-| hold buffers | under 2% of cell area | partition 0.17%, top 3.94% (open; trials Y6 and S3h, with the global route's hold repair on missed ends only, 2.16% and 2.04% but missed port skew) | `make check-hold-share` on layout L13, `runs/top_closure.rst` |
-| functional SRAM paths | 0.5 ns setup slack | +0.940 ns (typical-only SRAM view) | `make check-flat` on layout L13 |
-| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.012%; top 1.66% VDD, 1.71% VSS | sign-off |
+| cells | about 21,000 per partition, 22,000 top | 27,041 and 33,609 at SECTORS = 64 | synthesis of commit 3d63237 |
+| hold buffers | under 2% of cell area | partition 0.35%, top 2.83% (open) | `make check-hold-share` on layout N2, `runs/top_closure.rst` |
+| functional SRAM paths | 0.5 ns setup slack | 0.253 ns (open; typical-only SRAM view), on the write enable's path to an SRAM's `csb0` | `make check-flat` on layout N2 |
+| static IR drop | 3% per rail (2% top, 1% partition) | partition 0.014%; top 1.65% VDD, 1.69% VSS | sign-off |
 | routing and DRC | no violation | partition 0; top 0 router markers, no violation in the kit's DRC | sign-off `routing`, `drc` |
 | antennas | none | partition 0; top 0 | sign-off `antenna` |
-| clock-pin slew | 150 ps at the typical corner | partition met; top 138.99 ps, 0 of 10,449 pins over (layout L13) | sign-off `clocks` |
-| port skew | 0.5 ns at port registers (1.2 ns in shift) | top 0.495 ns in func, 1.012 ns in shift, at ss (layout L13) | sign-off `clocks` |
-| slew and capacitance | the cells' and views' limits | partition met; top 1,300 slew and 161 capacitance misses at ss (open; 1,629 / 193 before the ECO stage grew drivers in place; trials S2b and S3c, with repair on the global routes, 214 / 42 and 353 / 45 but failed port skew and clock-pin slew) | sign-off `electrical` |
+| clock-pin slew | 150 ps at the typical corner | partition met; top 144.58 ps, 0 of 10,450 pins over | sign-off `clocks` |
+| port skew | 0.5 ns at port registers (1.2 ns in shift) | top 0.491 ns in func, 1.062 ns in shift, at ss | sign-off `clocks` |
+| slew and capacitance | the cells' and views' limits | partition met; top 1,036 slew and 150 capacitance misses at ss (open) | sign-off `electrical` |
 
-The figures of layout L13 and of the partition come from the recorded
+The figures of layout N2 and of the partition come from the recorded
 sign-off runs and the checks of the layouts that the scripts of commit
-626cc7c build (run record *Top closure*, section *Slew and capacitance on
-the routed database*). Every SRAM timing figure rests on the macro's
-typical-only Liberty view with a 10% derate, so it is an estimate. The
-outline is 5,535.18 x 1,330.08 um for the top and 581.44 x 878.56 um for the
-partition.
+151d298 build (run record *Top closure*, section *Layout N2*). Every SRAM
+timing figure rests on the macro's typical-only Liberty view with a 10%
+derate, so it is an estimate. The outline is 5,535.18 x 1,330.08 um for the
+top and 581.44 x 878.56 um for the partition.
 
 ## Release 1.0
 
-Bidarka-TLK 1.0 is tag `v1.0`, commit 9532a5c. From a clean checkout of it,
-`.ci/run` passed in 3,994 s. `make signoff` built all 33 hand-off views
-with the recorded checksums (so `make handoff` had nothing left to do),
-gave the same layouts, and gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the top, whose only failing check beyond the
-four open items was `record`: the tag's `runs/signoff.csv` still held layout
-J's figures, and layout R's were committed after the tag. `signoff run
---release` gives SIGNOFF PASS for the partition and SIGNOFF FAIL for the
-top, on antenna, clock-pin slew, the electrical limits, the area goal and
-that record. The project's own checks all pass except the top's hold-buffer
-share (3.28%). The release is therefore not signed off. Run record *Release
-1.0* gives the verdicts and the two figures that the tag's documents had
-wrong (the top's IR drop and the integration notes' layout).
+Bidarka-TLK 1.0 is tag `v1.0`, commit 9532a5c, and is not signed off (run
+record *Release 1.0*). The design has changed since: table writes follow the
+BIST mode of their own configuration cycle, every `scan_out` is gated by
+`test_mode`, and the segments are held to a 0.15 ns minimum input delay.
 
 ## Documents
 
@@ -100,27 +93,18 @@ the RTL, runs the four-state, scan-shift and gate-level BIST simulations and
 the partition's own bench at its pins (`make sim-linker`), and runs the
 sign-off groups lock, design, bench, coverage and mutants on both levels.
 Stages redo only when the content of their inputs changes. From a clean
-checkout of v1.0 (commit 9532a5c) it took 3,988 s, most of it in the top's
-detailed routing (run record *Release 1.0*); from a clean checkout of commit
-f44aa43, which builds layout T and gave its final DEF again, `.ci/run`
-passed in 2,547 s, and from one of commit 92bf9c9, which builds layout Y
-and gave its route and final DEF again, in 3,143 s. Layout Y5 changes only
-the top's ECO stage; from a clean checkout of commit d4186b1, `.ci/run`
-passed (`make ci` in 2,872 s) and gave Y5's route and final DEF again
-(sha256 f103abc8... and 4232651c...). Layout Y11 again changes only the
-top's ECO stage; from a clean checkout of commit 3d76f2f, `.ci/run` passed
-(`make ci` in 2,649 s) and gave Y11's route and final DEF (sha256
-f103abc8... and 2ad03ec5...). Layout L13 again changes only the top's ECO
-stage; from a clean checkout of commit 86fca13, `.ci/run` passed (`make ci`
-in 2,832 s) and gave L13's route and final DEF (sha256 f103abc8... and
-87a4fe96...).
-CI also runs `make formal-mutants`, the proofs that the three surviving
+checkout of commit 93d26b1, which builds layout N2, `.ci/run` passed
+(`make ci` in 5,907 s, with two sign-off runs sharing the machine) and gave
+N2's route and final DEF again (sha256 10d81691... and b436d57b...). The
+later commits change records and documents only.
+CI also runs `make formal-mutants`, the proofs that the two surviving
 mutants of the top change no output.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off command on
 the partition and then on the top, and then the project's own checks:
 flat timing of both levels with each level's extracted parasitics in the
-three modes at the slow and fast corners, the functional SRAM paths, skew at
+three modes (setup at the slow corner, hold at the slow and fast corners),
+the functional SRAM paths, skew at
 the partition ports, the hold-fix share, the floorplan check on the final
 layouts, the scan-shift, four-state and BIST simulations on the routed
 netlists, and the mutant proofs. It builds the hand-off views first, since

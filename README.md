@@ -50,6 +50,13 @@ stage (`flow/tlk_top/eco.tcl`) repairs the routed database.
 | port skew | 0.5 ns at port registers (1.2 ns in shift) | top 0.491 ns in func, 1.062 ns in shift, at ss | sign-off `clocks` |
 | slew and capacitance | the cells' and views' limits | partition met; top 1,036 slew and 150 capacitance misses at ss (open) | sign-off `electrical` |
 
+`make signoff` on this checkout's build of N2 gave SIGNOFF PASS for the
+partition (30 passed) and SIGNOFF OPEN for the top (30 passed; electrical and
+the area goal open). Of the project's own checks, the flat timing failed on
+the SRAM paths alone and the hold-share check on the top, and the floorplan
+check, the scan-shift, four-state and gate-level BIST simulations on the
+routed netlists and the mutant proofs passed, so the target exits 1.
+
 The figures of layout N2 and of the partition come from the recorded
 sign-off runs and the checks of the layouts that the scripts of commit
 151d298 build (run record *Top closure*, section *Layout N2*). Every SRAM

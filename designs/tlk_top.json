@@ -55,7 +55,7 @@
       "+test=boundary",
       "+test=expiry",
       "+test=bubbles",
-      "+test=reset,reset_sweep,collisions,reset_mode",
+      "+test=reset,reset_sweep,collisions,reset_mode,abandoned_run",
       "+test=window",
       "+test=overflow",
       "+test=bist",

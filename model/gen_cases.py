@@ -2358,6 +2358,85 @@ def case_reset_mode():
     return case
 
 
+# case: abandoned_run
+# The reset falls this many cycles after the start, in the first element (up w0),
+# so the run's last two commands still write through port 0 of every SRAM in
+# cycles f + 3 and f + 4, where the two table writes of the reset arrive.
+ABANDON_AFTER = 120
+
+
+def case_abandoned_run():
+    case = Case("abandoned_run", 116)
+    rng = case.random
+    n = case.start()
+
+    # old and new words of one table address
+    quadrant = 2
+    address = address_of(sector_of(20), 1, bin_of(5))
+    old_window, new_window = [8] * tlk.OUTER, [16] * tlk.OUTER
+    old_offset = [rng.randint(-30, 30) for o in range(tlk.OUTER)]
+    new_offset = [value + 45 for value in old_offset]
+    weights = [rng.randint(2, 12) for sl in range(tlk.SUPERLAYERS)]
+    cuts = [255] * tlk.OUTER
+    n = case.load(n, quadrant, {address: (old_window, old_offset)}, weights, cuts)
+
+    # reset into BIST mode and a run from the first accepted cycle
+    mode_reset = n + 4
+    start = case.reset(mode_reset) + tlk.RESET_DEPTH
+    case.mode(start, start, bist_start=1)
+
+    # The reset that abandons the run lowers bist_en in its cycle f and carries
+    # both writes. The march has not reached the word yet, so a lost write
+    # leaves the word loaded before the run.
+    f = start + ABANDON_AFTER
+    r = case.reset(f)
+    case.mode(mode_reset, f - 1, bist_en=1)
+    case.table(f, quadrant, tlk.TARGET_WINDOW, address, new_window)
+    case.table(f + 1, quadrant, tlk.TARGET_OFFSET, address, new_offset)
+
+    # Weights, cuts and enables again. The word itself is not reloaded, since
+    # that would hide a lost write.
+    n = case.load(r + tlk.RESET_DEPTH, quadrant, {}, weights, cuts)
+    for q in range(tlk.QUADRANTS):
+        case.enable(n + q, q)
+    n += tlk.QUADRANTS + tlk.RESET_DEPTH
+
+    # lr 1 in the new window and lr 0 in the old one, four a cycle
+    plan = case.seed_at(n, quadrant, address)
+    entries = [(new_window, 1, k) for k in range(tlk.WINDOW)] + [(old_window, 0, k) for k in range(tlk.WINDOW)]
+    for o in range(tlk.OUTER):
+        for position, (window, lr, k) in enumerate(entries):
+            case.link(plan, o, k, delta=-(position % 4), lr=lr, spread=20, window=window)
+    case.line(n + tlk.LATENCY + 10)
+    case.highlights = ('bist_interrupted', 'table_write_in_reset', 'table_write_in_bist')
+    case.run()
+
+    # the run, the reset and the writes
+    lines = case.lines
+    require(lines[start].bist_en and lines[start].bist_start and lines[start - tlk.RESET_DEPTH - 1].rst_n == 0
+            and all(line.rst_n for line in lines[start - tlk.RESET_DEPTH:start + 1]),
+            "abandoned_run: the run does not start in the first accepted cycle after the reset into BIST mode")
+    require(all(line.bist_en for line in lines[mode_reset:f]) and not any(line.bist_en for line in lines[f:]),
+            "abandoned_run: bist_en does not fall in cycle f")
+    require(all(lines[cycle].config and lines[cycle].rst_n == 0 and lines[cycle].bist_en == 0
+                for cycle in (f, f + 1)), "abandoned_run: writes outside cycles f and f + 1 or in BIST mode")
+    require(f + tlk.RESET_DEPTH - start < address,
+            "abandoned_run: the run may reach the word, or leave up w0, before the reset")
+    require(case.event("table_write_in_bist") == 0, "abandoned_run: a write ignored in BIST mode")
+    require_events(case, bist_start=1, bist_interrupted=1, table_write_in_reset=2)
+
+    # the seed over both written words
+    seed = case.record(plan)
+    require(case.tracked(plan), "abandoned_run: no track over the written word")
+    require(seed.window_word == pack(new_window) and seed.offset_word == pack(new_offset),
+            "abandoned_run: the seed read a wrong word")
+    require(seed.fit.mask == 0b1111 and all(link.entry.lr == 1 for link in seed.fit.links),
+            "abandoned_run: the seed linked a candidate of the old window")
+    require_sensitive(case, plan, "the window write of cycle f", window=pack(old_window))
+    require_sensitive(case, plan, "the offset write of cycle f + 1", offset=pack(old_offset))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -2374,6 +2453,7 @@ CASES = {
     "reset_sweep": case_reset_sweep,
     "collisions": case_collisions,
     "reset_mode": case_reset_mode,
+    "abandoned_run": case_abandoned_run,
 }
 
 

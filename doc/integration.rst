@@ -219,13 +219,15 @@ shift   40 ns     live         1              0
 bist    9.615 ns  0            0              1
 ======  ========  ===========  =============  ===========
 
-In func and bist the constraints also hold the outputs of
+In func and bist the constraints also hold the registers that copy
+``test_mode`` and ``bist_en`` every cycle at the values at which they hold the
+ports (``constraints/tlk_top_static.sdc``). These are
 ``u_config_decoder.test_mode_sampled`` and ``u_config_decoder.bist_en_sampled``,
-the registers that sample ``test_mode`` and ``bist_en`` every cycle, at the
-values at which they hold the ports (``constraints/tlk_top_static.sdc``).
-Their paths into the input stage's seed acceptance never switch in these
-modes. Sign-off, the flat timing and the
-hand-off SDC of both modes include this setting.
+which feed the input stage's seed acceptance, and the three registers
+``bist_en_sampled``, ``bist_en_decoded`` and ``bist_ports`` in each
+``g_quadrant[q].u_table``, which delay ``bist_en`` to the collars' port
+selects. None of their paths switch in these modes. Sign-off, the flat
+timing and the hand-off SDC of both modes include this setting.
 
 A spine takes the clock from the pin to the middle of the strip, and a balanced
 tree spreads it to the four quadrants, built to a slew of 0.25 ns at the

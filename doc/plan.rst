@@ -190,12 +190,14 @@ and configuration writes) must keep 0.5 ns of setup slack with the collars in
 place.
 
 The BIST controller at the west drives all eight collars in parallel through
-three registered stages, and the fail flags return through three stages. A
-collar gives each port to the functional request whenever there is one, and
-to the controller's command otherwise. The configuration
-decoder samples ``bist_en`` with the segments, so a table write follows the
-mode of its own configuration cycle, also where ``bist_en`` changes during a
-reset. The run is a March C- on port 0 with a solid and a checkerboard
+three registered stages, and the fail flags return through three stages. The
+configuration decoder samples ``bist_en`` with the segments, so a table write
+follows the mode of its own configuration cycle, also where ``bist_en``
+changes during a reset. Each table access delays ``bist_en`` by three
+registers, to the cycle in which a table write reaches port 0, and its
+collars give both ports to the controller's command while that copy is 1 and
+to the functional requests otherwise. The selects are therefore static in
+func and bist, and the write enable drives only the chip selects. The run is a March C- on port 0 with a solid and a checkerboard
 background and a read march on port 1 with port 0 writing the backgrounds. A
 run overwrites the tables, so a reset and a reload follow it.
 

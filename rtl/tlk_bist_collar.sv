@@ -1,16 +1,17 @@
 // BIST collar of one table SRAM
 //
-// A port takes the functional request whenever there is one, and the
-// controller's command otherwise. The decoder drops table writes sent in BIST
-// mode and no seed is accepted in it, so the two never meet in a run, and a
-// write sent in functional mode is made even where bist_en changes, or a run
-// is abandoned, during the reset that follows it. Every BIST read is compared two
-// cycles after its command, port 0 against dout0 registered here and port 1
-// against the functional capture register outside, which keeps dout1 free of
-// collar logic. Any mismatch sets the sticky fail flag.
+// While bist_ports is 1 the controller's command drives both ports of the
+// macro, otherwise the functional requests do. bist_ports is bist_en delayed
+// to the cycle in which a table write reaches port 0, so a write sent in
+// functional mode is made even where bist_en changes, or a run is abandoned,
+// during the reset that follows it. Every BIST read is compared two cycles
+// after its command, port 0 against dout0 registered here and port 1 against
+// the functional capture register outside, which keeps dout1 free of collar
+// logic. Any mismatch sets the sticky fail flag.
 module tlk_bist_collar (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              bist_ports,
   input  logic              test_mode,
   input  tlk_pkg::bist_cmd_t cmd,
   input  logic              f_p0_en,
@@ -37,15 +38,15 @@ module tlk_bist_collar (
   logic p0_en;
   logic p1_en;
 
-  assign p0_en = f_p0_en | cmd.p0_en;
-  assign p1_en = f_p1_en | cmd.p1_en;
+  assign p0_en = bist_ports ? cmd.p0_en : f_p0_en;
+  assign p1_en = bist_ports ? cmd.p1_en : f_p1_en;
   assign csb0 = test_mode | ~p0_en;
-  assign web0 = f_p0_en ? ~f_p0_we : ~cmd.p0_we;
+  assign web0 = bist_ports ? ~cmd.p0_we : ~f_p0_we;
   assign wmask0 = 4'b1111;
-  assign addr0 = f_p0_en ? f_addr0 : cmd.p0_addr;
-  assign din0 = f_p0_en ? f_din0 : bist_pattern(cmd.p0_pat);
+  assign addr0 = bist_ports ? cmd.p0_addr : f_addr0;
+  assign din0 = bist_ports ? bist_pattern(cmd.p0_pat) : f_din0;
   assign csb1 = test_mode | ~p1_en;
-  assign addr1 = f_p1_en ? f_addr1 : cmd.p1_addr;
+  assign addr1 = bist_ports ? cmd.p1_addr : f_addr1;
 
   // expected data beside the read
   logic       read0_issued;

@@ -67,6 +67,22 @@ module tlk_table_access
     write_word <= write_data;
   end
 
+  // BIST mode at the ports
+  //
+  // A write of configuration cycle c reaches port 0 in cycle c + 3, so bist_en
+  // passes three registers before it selects the ports. A write then meets
+  // the mode of its own cycle, and the write enable drives only the chip
+  // selects.
+  logic bist_en_sampled;
+  logic bist_en_decoded;
+  logic bist_ports;
+
+  always_ff @(posedge clk) begin
+    bist_en_sampled <= bist_en;
+    bist_en_decoded <= bist_en_sampled;
+    bist_ports <= bist_en_decoded;
+  end
+
   // forwarding at the edge where both ports latch the same address
   logic        forward_hit;
   logic        forward_window;
@@ -113,6 +129,7 @@ module tlk_table_access
   tlk_bist_collar u_window_collar (
     .clk       (clk),
     .rst_n     (reset_n),
+    .bist_ports(bist_ports),
     .test_mode (test_mode),
     .cmd       (bist_cmd),
     .f_p0_en   (write_valid & ~write_table),
@@ -160,6 +177,7 @@ module tlk_table_access
   tlk_bist_collar u_offset_collar (
     .clk       (clk),
     .rst_n     (reset_n),
+    .bist_ports(bist_ports),
     .test_mode (test_mode),
     .cmd       (bist_cmd),
     .f_p0_en   (write_valid & write_table),

@@ -578,3 +578,21 @@ formal-mutants`` passed (92 in 151 s, 93 in 10 s), and ``make
 formal-mutants-fail`` ended in FAIL on both changed copies and on 92's
 output run, as it must. The partition's RTL did not change, so its draw and
 survivors stand.
+
+Top survivors after the delayed port select
+-------------------------------------------
+
+The collars now select their ports by ``bist_ports``, ``bist_en`` delayed by
+three registers in each table access, and the bench case ``abandoned_run``
+joined the reset run. ``signoff run signoff/tlk_top.toml --only mutants -j 4``
+on the RTL of this change (739 s) gave the same figures as before: 30 of 30
+caught with 1 more proved equivalent, and 18 of 20 control mutants caught
+with 2 more proved equivalent. The survivors are 92 and 93 again, and 93's
+line moved to ``tlk_table_access.sv:277``::
+
+    note: survivor 93 (control): rtl/tlk_table_access.sv:277: u_reset_tree.reset_n[0]
+          stuck at 1 in 'seed_valid <= 1'b0;', in the logic of g_quadrant[1].u_table.seed_valid
+
+Its copy follows the line. ``make formal-mutants`` passed (92 in 179 s, 93 in
+19 s), and ``make formal-mutants-fail`` ended in FAIL on both changed copies
+and on 92's output run.

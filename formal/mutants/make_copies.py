@@ -29,13 +29,13 @@ COPIES = {
     # survivor 93: reset of seed_valid lost
     "m93": {
         "rtl/tlk_table_access.sv": [
-            (258, "if (!reset_n) begin", "if (!1'b1) begin"),
+            (276, "if (!reset_n) begin", "if (!1'b1) begin"),
         ],
     },
     # reset of seed_valid inverted
     "m93_fail": {
         "rtl/tlk_table_access.sv": [
-            (258, "if (!reset_n) begin", "if (reset_n) begin"),
+            (276, "if (!reset_n) begin", "if (reset_n) begin"),
         ],
     },
 }

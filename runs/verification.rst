@@ -277,3 +277,30 @@ some cycles after the configuration cycle, it failed on the first check::
 With the bench's stop after four errors lifted, 10 of its 14 checks came out
 wrong there. On the new RTL all twelve bench runs pass, and the four-state
 watch reports no unknown output over the case's 569 checked cycles.
+
+Writes during an abandoned run
+------------------------------
+
+The bench case ``abandoned_run`` starts a BIST run in the first accepted
+cycle after a reset into BIST mode and abandons it 120 cycles later, in its
+first march element (up w0), by a reset in which ``bist_en`` falls in cycle
+``f``. A window write in cycle ``f`` and an offset write in cycle ``f + 1`` go
+to one word of quadrant 2, which the march has not reached, so they arrive at
+port 0 in cycles ``f + 3`` and ``f + 4`` together with the run's last
+commands. After the reset the weights, cuts and enables are written again,
+but not the word, and one seed reads it with candidates in the new window
+(``lr`` 1) and the old one (``lr`` 0). The case runs behind ``reset_mode``
+as ``+test=reset,reset_sweep,collisions,reset_mode,abandoned_run``.
+
+It passes on the RTL of commit 43afba0, whose collars give each port to the
+functional request first, and on the RTL of commit f9fe2ad, whose collars
+select both ports by ``bist_en`` delayed to the write's port cycle. On a copy
+of 43afba0 whose collars give port 0 to the BIST command first, it fails,
+since the seed reads the old window and offset::
+
+    abandoned_run: mismatch cycle 188 slot 2: expected 0f73de55 (time 988 lr 1111 refit 0 mask 1111 sector 42 valid 1),
+      actual 0f301e55 (time 972 lr 0000 refit 0 mask 1111 sector 42 valid 1)
+    BENCH FAIL first error in cycle 188, 1 in all
+
+The four runs that came before it in the chain and the ``bist`` run pass on
+that copy, so this case alone catches a collar that favours the command.

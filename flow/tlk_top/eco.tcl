@@ -838,12 +838,17 @@ proc eco_antenna_pins {report} {
 # The free row spot nearest to a point, for a cell of the given width, at
 # least a site clear of its neighbours, outside every fence, within the
 # radius (all in database units); empty if there is none
-proc eco_free_spot {x y width radius} {
+proc eco_free_spot {x y width radius {own ""}} {
   set block [ord::get_db_block]
   set fences {}
+  set own_boxes {}
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
-      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$own ne "" && [$region getName] eq $own} {
+        lappend own_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
   set rows {}
@@ -892,6 +897,19 @@ proc eco_free_spot {x y width radius} {
           foreach fence $fences {
             lassign $fence fx0 fy0 fx1 fy1
             if {$spot_x < $fx1 && $spot_x + $width > $fx0 && $row_y < $fy1 && $row_y1 > $fy0} {
+              set inside 1
+            }
+          }
+          # a member of a fence stays inside it
+          if {$own ne ""} {
+            set within 0
+            foreach box $own_boxes {
+              lassign $box fx0 fy0 fx1 fy1
+              if {$spot_x >= $fx0 && $spot_x + $width <= $fx1 && $row_y >= $fy0 && $row_y1 <= $fy1} {
+                set within 1
+              }
+            }
+            if {!$within} {
               set inside 1
             }
           }
@@ -1153,6 +1171,187 @@ if {$markers == 0 && [check_antennas -report_file $out/reports/antenna.repair.rp
     }
   }
 }
+# Last touches in place, after the rounds above, on the few cells that they
+# leave over a limit. Each cell keeps to the free space of its own row, so
+# nothing else moves and only the touched nets are routed again. On layout
+# N4a a clkbuf_8 leaf and a buf_8 gated leaf beside quadrant 3's SRAMs each
+# ran over 520 um to registers south of the stack, and their pins read 0.26
+# to 0.29 ns at ss (181 ps at typical in sign-off). Growing them in the
+# repair round moved their neighbours, and the antenna rounds that followed
+# ran away to 152 nets (trial N4c). One antenna buffer of the rounds also
+# stayed 1.04 times over the met4 rule, with no free site outside the
+# capture registers' fence for its diode, so here the diode joins the
+# buffer's own fence beside it.
+set eco_clock_in_place {
+  sky130_fd_sc_hd__clkbuf_8 {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_12}
+  sky130_fd_sc_hd__buf_8 {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12}
+}
+proc eco_place_in_range {inst width range} {
+  lassign $range left right origin site
+  set box [$inst getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  set x [expr {max($left, min($right - $width, $center - $width / 2))}]
+  set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
+  if {$x + $width > $right} {
+    set x [expr {$x - $site}]
+  }
+  if {$x < $left} {
+    return ""
+  }
+  return $x
+}
+# A diode beside a cell pin that is over the antenna rule, in the free space
+# of the cell's row and inside its fence, as a member of its group
+proc eco_touch_diode {space net_name pin_name over} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  set net [$block findNet $net_name]
+  if {$inst eq "NULL" || $net eq "NULL" || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[string match eco_antenna_touch_* [[$other getInst] getName]]} {
+      puts [format "antenna pin %s: %.2f times the rule, left beside %s" $pin_name $over [[$other getInst] getName]]
+      return 0
+    }
+  }
+  set master [[ord::get_db] findMaster $::diode_cell]
+  set range [eco_free_range $space $inst]
+  set box [$inst getBBox]
+  lassign $range left right
+  if {$range ne "" && [$box xMax] + [$master getWidth] <= $right} {
+    set x [$box xMax]
+  } elseif {$range ne "" && [$box xMin] - [$master getWidth] >= $left} {
+    set x [expr {[$box xMin] - [$master getWidth]}]
+  } else {
+    # the nearest free spot of its fence, or outside every fence
+    set own ""
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+      set own [[$group getRegion] getName]
+    }
+    set pin_box [[$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]] getBBox]
+    set spot [eco_free_spot [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] \
+                [$master getWidth] [expr {round($::eco_antenna_diode_radius * [$block getDbUnitsPerMicron])}] $own]
+    if {$spot eq ""} {
+      puts [format "antenna pin %s: %.2f times the rule, left: no free spot within %.0f um" \
+              $pin_name $over $::eco_antenna_diode_radius]
+      return 0
+    }
+  }
+  set name eco_antenna_touch_[llength $::eco_touch_diodes]
+  set diode [odb::dbInst_create $block $master $name]
+  [$diode findITerm DIODE] connect $net
+  if {[info exists spot]} {
+    lassign $spot x y orient
+    $diode setOrient $orient
+    $diode setLocation $x $y
+  } else {
+    $diode setOrient [$inst getOrient]
+    $diode setLocation $x [$box yMin]
+  }
+  $diode setPlacementStatus LOCKED
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $diode
+  }
+  lappend ::eco_touch_diodes $diode
+  set location [$diode getLocation]
+  puts [format "antenna pin %s: %.2f times the rule, beside %s at %.2f %.2f" $pin_name $over $name \
+          [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+  return 1
+}
+set eco_touch_diodes {}
+set eco_touch_passes 4
+
+# Slow clock leaves grow where their row has room, and cell pins over the
+# antenna rule get a diode beside them. The reroute can rewire a neighbour
+# over the rule, or the grown leaf's own net, so the diodes repeat on what
+# it leaves, a few times.
+proc eco_last_touches {} {
+  set block [ord::get_db_block]
+  eco_extract
+  set grown {}
+  set markers 0
+  for {set pass 0} {$markers == 0 && $pass < $::eco_touch_passes} {incr pass} {
+    set space [eco_row_space]
+    set before [eco_snapshot]
+    global_route -start_incremental -allow_congestion
+
+    if {$pass == 0} {
+      foreach pin [all_registers -clock_pins] {
+        set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+        if {[get_property $lib_cell is_macro] || [get_property $lib_cell is_memory]
+            || [get_property $pin slew_max] <= $::eco_clock_pin_slew} {
+          continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} {
+            continue
+          }
+          set driver [$iterm getInst]
+          set master [[$driver getMaster] getName]
+          if {[$driver isDoNotTouch] || [$driver getName] in $grown || ![dict exists $::eco_clock_in_place $master]} {
+            continue
+          }
+          set range [eco_free_range $space $driver]
+          if {$range eq ""} {
+            continue
+          }
+          foreach bigger [dict get $::eco_clock_in_place $master] {
+            set bigger_master [[ord::get_db] findMaster $bigger]
+            set x [eco_place_in_range $driver [$bigger_master getWidth] $range]
+            if {$x ne ""} {
+              lassign [$driver getLocation] old_x y
+              set status [$driver getPlacementStatus]
+              $driver swapMaster $bigger_master
+              $driver setPlacementStatus PLACED
+              $driver setLocation $x $y
+              $driver setPlacementStatus $status
+              lappend grown [$driver getName]
+              puts [format "clock leaf %s: %s to %s in place, %.2f to %.2f um" [$driver getName] $master $bigger \
+                      [expr {$old_x / 1000.0}] [expr {$x / 1000.0}]]
+              break
+            }
+          }
+        }
+      }
+      set space [eco_row_space]
+    }
+
+    set report $::out/reports/antenna.touches$pass.rpt
+    check_antennas -report_file $report
+    set diodes 0
+    dict for {key over} [eco_antenna_pins $report] {
+      lassign [split $key |] net_name pin_name
+      if {[eco_touch_diode $space $net_name $pin_name $over]} {
+        incr diodes
+        set space [eco_row_space]
+      }
+    }
+    puts "last touches $pass: [llength $grown] clock leaves grown, $diodes diodes"
+    if {(!$pass && ![llength $grown] && !$diodes) || ($pass && !$diodes)} {
+      global_route -end_incremental
+      break
+    }
+    global_connect
+    eco_reroute $before touches$pass
+    set markers [finish_route]
+    if {$markers > 0} {
+      puts "last touches $pass: $markers markers after the small windows"
+      detailed_route -output_drc $::out/reports/touches$pass.full.drc.rpt -verbose 1 -skip_antennas
+      set markers [finish_route]
+    }
+    eco_lap "last touches $pass"
+    puts "last touches $pass: markers left: $markers"
+  }
+  return $markers
+}
+if {$markers == 0} {
+  set markers [eco_last_touches]
+}
+
 set antennas_after [check_antennas -report_file $out/reports/antenna.rpt]
 if {$markers > 0} {
   error "eco: $markers router markers left"

@@ -234,3 +234,35 @@ func and +5.595 ns in shift on the partition, and hold at the fast corner of
 +0.047 ns on the top and -0.039 ns on the partition. Flat timing of both
 levels meets setup by 0.054 ns and hold by 0.033 ns. The hand-off does not
 judge the read-back.
+
+Hand-off views of layout N4
+---------------------------
+
+``make handoff`` on the final layouts of layout N4 (scripts of commit
+bdde34a, run record *Top closure*) rebuilt the top's views and the
+partition's budgets and SDC, and ``make handoff-update`` replaced the
+committed small views. The partition's layout did not change, so its GDS,
+netlists and Liberty views are the ones of N2. The top's SDC hold the three
+``bist_en`` delay registers of each table access in func and bist, as they
+hold the decoder's sampled copy, and still take
+``g_quadrant[3].u_station.g_cand[1].word[1]$_DFF_P_/CLK`` as the budgets'
+reference register. The large views:
+
+========================================  ===========  ================================================================
+view                                            bytes  sha256
+========================================  ===========  ================================================================
+tlk_top/parasitics/ff_n40C_1v95.spef      138,210,895  b098af0189058fd76a7412e4576e7c33944267ed686d89c2263e6742f95014db
+tlk_top/parasitics/ss_100C_1v60.spef      154,416,932  b1f2db69ecd1df8eb91c55b5dbf698309d47f07556d3c6879f1dde124652aa14
+tlk_top/parasitics/tt_025C_1v80.spef      146,436,330  c4277beb7a3a8a6f878abae8c78237e3fb6b4c6f852679a114fdf1ba51fe1c92
+tlk_top/tlk_top.gds                       182,966,972  7bdeb359f365d6beb94759ad6e3b4276503bbff38a2043f3e25e8c8340528239
+tlk_top/tlk_top.lvs.v                      34,407,629  b090b1d5e13875af7832741715552b56804e3fc085a055d7a06c30cc18d5003b
+tlk_top/tlk_top.v                          20,663,743  d6a2273b5af3425fd7126d5479999f464b36e6907c84a1a477581ee102ee78ee
+tlk_linker/tlk_linker.gds                  48,443,790  863a6e7df837661f5a8e9b5755fdc2f92db88db58943d06d46990f5dcad751b7
+tlk_linker/tlk_linker.v                     7,342,006  3f2e4f8a4350d9fb945c445d23212fe9140ccd68c58547a52d7cc9230c2de129
+========================================  ===========  ================================================================
+
+Read back on their own levels, the SDC give setup at the slow corner of
+-0.056 ns in func and bist and +6.930 ns in shift on the top, -0.142 ns in
+func and +6.875 ns in shift on the partition, and hold at the fast corner of
++0.073 ns on the top and -0.132 ns on the partition. The hand-off does not
+judge the read-back.

@@ -334,12 +334,14 @@ bench runs are named by their ``+test`` argument.
        was made when it fell.
      - high
      - The decoder samples ``bist_en`` with the segments, so a table write
-       follows the mode of its own configuration cycle. A collar gives each
-       port to the functional request whenever there is one, and to the
-       controller's command otherwise. The write enable then also drives
-       the port selects, and on layout N2 the SRAM write path keeps only
-       0.253 ns against 0.5 (open).
-     - bench run ``reset,reset_sweep,collisions,reset_mode``
+       follows the mode of its own configuration cycle. Each table access
+       delays ``bist_en`` by three registers, to the cycle in which a write
+       reaches port 0, and its collars select both ports by that copy. A
+       write sent with ``bist_en`` at 0 in cycle ``f`` or ``f + 1`` takes
+       port 0 from an abandoned run's last commands. The write enable drives
+       only the chip selects, so the SRAM write path keeps its margin.
+     - bench run ``reset,reset_sweep,collisions,reset_mode,abandoned_run``,
+       ``make check-flat``
    * - D2
      - At a capture edge every chain's last flop takes its captured bit while
        ``scan_out``, ANDed with ``scan_en``, is held at 0. The first shift

@@ -197,9 +197,10 @@ changes during a reset. Each table access delays ``bist_en`` by three
 registers, to the cycle in which a table write reaches port 0, and its
 collars give both ports to the controller's command while that copy is 1 and
 to the functional requests otherwise. The selects are therefore static in
-func and bist, and the write enable drives only the chip selects. The run is a March C- on port 0 with a solid and a checkerboard
-background and a read march on port 1 with port 0 writing the backgrounds. A
-run overwrites the tables, so a reset and a reload follow it.
+func and bist, and the write enable drives only the chip selects. The run
+is a March C- on port 0 with a solid and a checkerboard background and a
+read march on port 1 with port 0 writing the backgrounds. A run overwrites
+the tables, so a reset and a reload follow it.
 
 Floorplan
 ---------
@@ -293,7 +294,7 @@ Utilization
 The RTL was frozen at commit c7ecd43, and the utilization below is that
 of its synthesis. Since then it has changed only where review rows D1 and D2
 repair it, which leaves the partition's synthesis as it was and gives the top
-33,609 cells of 383,235 um2. At the freeze the partition has 288,706 um2 of
+33,412 cells of 382,024 um2. At the freeze the partition has 288,706 um2 of
 cells and the top 381,228 um2 (33,383 cells). The partition's core of 575.92 x 873.12 um holds them at
 57.4%, so its outline stays as it is for the target of 58%. For the top, 54%
 of its rows would be 705,978 um2, but the rows that its bands and channels

@@ -114,5 +114,10 @@ top-l14,be4cff6,tlk_top,eco,,,,11333,,,,"L13, and unfenced drivers without room 
 top-l15,be4cff6,tlk_top,sign-off groups,0.269,0,0.052,11333,0,,,"L14 with in-place cells set first and batches taken back when legalising fails; 336 grown; slack, antenna and clocks pass; electrical 1,282/149 at ss but 214/58 at tt; not kept"
 top-l13,131cd7f,tlk_top,sign-off,0.374,0,0.043,11333,0,588630,,"Y's route; the ECO stage of 626cc7c grows 256 drivers in place; SIGNOFF OPEN (electrical 1,300/161 at ss, area goal); antenna, clocks (port skew 0.495 ns, clock-pin slew 138.99 ps), IR, DRC, lvs pass; flat timing setup +0.237, SRAM +0.940, hold +0.043; hold share 3.94%; the layout that stands"
 top-n2a,0ce0e2d,tlk_top,sign-off groups,,,,8236,0,,,"new RTL (table writes by their own cycle's BIST mode, scan_out on test_mode), segments from 0.15 ns; slack passes; port skew 0.528 ns (merge slice 1 track registers 0.553 ns ahead of the mean), antenna 2 nets into the ECO's own antenna buffers; electrical 1,038/151 at ss; run stopped before drc"
-top-n2,151d298,tlk_top,sign-off,0.074,0,0.033,8236,0,588964,45282,"N2a's route; the ECO puts a clkbuf_2 ahead of early port-register leaves and a diode beside an antenna buffer still over the rule; all pass but electrical (1,036/150 at ss) and the area goal, SIGNOFF OPEN; port skew 0.491 ns; flat setup +0.054, hold +0.174 at ss and +0.033 at ff, SRAM paths 0.253 (miss); hold share 2.83%; the layout that stands"
+top-n2,151d298,tlk_top,sign-off,0.074,0,0.033,8236,0,588964,45282,"N2a's route; the ECO puts a clkbuf_2 ahead of early port-register leaves and a diode beside an antenna buffer still over the rule; all pass but electrical (1,036/150 at ss) and the area goal, SIGNOFF OPEN; port skew 0.491 ns; flat setup +0.054, hold +0.174 at ss and +0.033 at ff, SRAM paths 0.253 (miss); hold share 2.83%"
 top-n3,3afc2ce,tlk_top,detailed route,-2.097,-3.302,0.058,19579,125,,,"a write enable flop for each table; global route 5.7% of the die over capacity, setup after the groute repair; detailed route stopped after 64 min and 16 iterations at 51 to 171 markers; reverted"
+top-n4a,f9fe2ad,tlk_top,sign-off groups,0.164,0,0.048,12917,0,,,"new RTL: the collars select their ports by bist_en delayed three registers; whole flow; global route 4.1% of the die over capacity; detailed route 0 markers after 27 passes (36 min); antenna 1 net (an ECO antenna buffer in the capture fence, 1.04 times the met4 rule), clock-pin slew 8 pins at 180.85 ps tt; electrical 1,080/135 at ss; flat SRAM paths +1.160, flat setup +0.023"
+top-n4t,f9fe2ad,tlk_top,global route,-0.214,-0.369,0.014,18402,,,,"met5 kept back by 0.1 in the global route, a copy of the scripts; 4.4% of the die over capacity; stopped when N4a's route reached 0 markers"
+top-n4c,f9fe2ad,tlk_top,eco,-0.047,-0.047,0.069,12917,0,,,"N4a's route; slow clock buffers grown again in the repair round and buf_8 leaves to buf_16, a diode at the driver's end; antenna buffer rounds ran away (152 nets in the flow's check); not kept"
+top-n4d,f9fe2ad,tlk_top,eco,0.077,0,0.073,12917,0,,,"N4a's route; a diode at the driver's end only; the pin stayed 1.02 times over the rule in the flow's check; not kept"
+top-n4,bdde34a,tlk_top,sign-off,0.164,0,0.048,12917,0,599140,46237,"N4a's route; the ECO stage's last touches grow three slow clock leaves in place and put diodes beside two pins left over the antenna rule; all pass but electrical (1,083/135 at ss) and the area goal, SIGNOFF OPEN; port skew 0.419/0.813 ns, clock-pin slew 138.18 ps; flat setup +0.023, hold +0.285 at ss and +0.048 at ff, SRAM paths +1.159; hold share 3.82%; the layout that stands"

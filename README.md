@@ -15,51 +15,52 @@ removal, memory BIST and scan.
 
 The design is **not signed off**. The partition `tlk_linker` gives SIGNOFF
 PASS on its own (`runs/signoff.csv`). The top level `tlk_top` is routed and
-streamed to GDS from layout N2; its whole sign-off run gives SIGNOFF OPEN:
+streamed to GDS from layout N4; its whole sign-off run gives SIGNOFF OPEN:
 it passes timing in every mode, antennas, clock-pin slew and port skew, IR,
 DRC, lvs and routing, and leaves the electrical limits and the area goal open
-(`runs/top_closure.rst`). Of the project's own checks, the top's hold-buffer
-share and the functional SRAM paths' setup slack in the flat timing stay
-open. Every miss stands in `signoff/pending` with its figure and
-cause. Layout N2 is a whole run of the flow from the RTL of commit 3d63237;
-no ECO patch or metal change is kept apart from the flow, whose own ECO
-stage (`flow/tlk_top/eco.tcl`) repairs the routed database.
+(`runs/top_closure.rst`). Of the project's own checks, only the top's
+hold-buffer share stays open. Every miss stands in `signoff/pending` with its
+figure and cause. Layout N4 is a whole run of the flow from the RTL of commit
+f9fe2ad with the ECO stage of commit bdde34a; no ECO patch or metal change is
+kept apart from the flow, whose own ECO stage (`flow/tlk_top/eco.tcl`)
+repairs the routed database.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, partition | 9.615 ns at ss_100C_1v60, 0.3 ns setup uncertainty, 5% OCV | setup +0.171 ns at ss, hold +0.089 ns at ff | sign-off of the partition, `runs/signoff.csv` |
-| clock, top level | as above | setup +0.074 ns, hold +0.033 ns in every mode | sign-off of layout N2, `runs/signoff.csv` |
-| flat timing of both levels | extracted parasitics, three modes, setup at slow, hold at slow and fast | setup +0.054 ns, shift +5.292 ns; hold +0.174 ns at ss and +0.033 ns at ff | `make check-flat` on layout N2, `runs/top_closure.rst` |
+| clock, top level | as above | setup +0.164 ns, hold +0.048 ns in every mode | sign-off of layout N4, `runs/signoff.csv` |
+| flat timing of both levels | extracted parasitics, three modes, setup at slow, hold at slow and fast | setup +0.023 ns, shift +7.066 ns; hold +0.285 ns at ss and +0.048 ns at ff | `make check-flat` on layout N4, `runs/top_closure.rst` |
 | seed latency | at most 20 cycles | 20 cycles | bench `workload`, sign-off |
 | throughput | one seed per quadrant per clock | 1.0000 | bench `workload`, sign-off |
 | memory BIST | under 25,000 cycles, all eight macros, both ports | 12,303 cycles, also on the routed netlist | bench `bist`, `make sim-bist-gates` |
 | BIST fail flag | per macro | flags 8'h69 with faults in SRAMs 0, 3, 5 and 6, two of them seen only through port 1 | bench `bist_fault` |
-| scan chains | at most 1,000 flops, balanced within 10% | partition 7 x 945 to 946, top 11 x 950; all 39 show their last flop's capture and shift on the routed netlists | `make scan-chains`, `make sim-scan` on layout N2 |
+| scan chains | at most 1,000 flops, balanced within 10% | partition 7 x 945 to 946, top 10 x 951 and 1 x 952; all 39 show their last flop's capture and shift on the routed netlists | `make scan-chains`, `make sim-scan` on layout N4 |
 | channels | at most 50 um | 43 to 48.3 um | floorplan check on the final layout |
 | utilization at RTL freeze | 58% partition, 54% top rows | 57.4% and 20.4% at synthesis (the top's bands are sized by wiring) | floorplan check, `doc/plan.rst` |
 | die area | top at most 6,100,000 um2, partition 512,000 | top 7,362,232 (three outlines nearer the goal failed, open), partition 510,830 | sign-off `goals`, `runs/top_outline.rst` |
-| cells | about 21,000 per partition, 22,000 top | 27,041 and 33,609 at SECTORS = 64 | synthesis of commit 3d63237 |
-| hold buffers | under 2% of cell area | partition 0.35%, top 2.83% (open) | `make check-hold-share` on layout N2, `runs/top_closure.rst` |
-| functional SRAM paths | 0.5 ns setup slack | 0.253 ns (open; typical-only SRAM view), on the write enable's path to an SRAM's `csb0` | `make check-flat` on layout N2 |
+| cells | about 21,000 per partition, 22,000 top | 27,041 and 33,412 at SECTORS = 64 | synthesis of commit f9fe2ad |
+| hold buffers | under 2% of cell area | partition 0.35%, top 3.82% (open) | `make check-hold-share` on layout N4, `runs/top_closure.rst` |
+| functional SRAM paths | 0.5 ns setup slack | 1.159 ns (typical-only SRAM view), on a chip select from the write register | `make check-flat` on layout N4 |
 | static IR drop | 3% per rail (2% top, 1% partition) | partition 0.014%; top 1.65% VDD, 1.69% VSS | sign-off |
 | routing and DRC | no violation | partition 0; top 0 router markers, no violation in the kit's DRC | sign-off `routing`, `drc` |
 | antennas | none | partition 0; top 0 | sign-off `antenna` |
-| clock-pin slew | 150 ps at the typical corner | partition met; top 144.58 ps, 0 of 10,450 pins over | sign-off `clocks` |
-| port skew | 0.5 ns at port registers (1.2 ns in shift) | top 0.491 ns in func, 1.062 ns in shift, at ss | sign-off `clocks` |
-| slew and capacitance | the cells' and views' limits | partition met; top 1,036 slew and 150 capacitance misses at ss (open) | sign-off `electrical` |
+| clock-pin slew | 150 ps at the typical corner | partition met; top 138.18 ps, 0 of 10,462 pins over | sign-off `clocks` |
+| port skew | 0.5 ns at port registers (1.2 ns in shift) | top 0.419 ns in func, 0.813 ns in shift, at ss | sign-off `clocks` |
+| slew and capacitance | the cells' and views' limits | partition met; top 1,083 slew and 135 capacitance misses at ss (open) | sign-off `electrical` |
 
-`make signoff` on this checkout's build of N2 gave SIGNOFF PASS for the
-partition (30 passed) and SIGNOFF OPEN for the top (30 passed; electrical and
-the area goal open). Of the project's own checks, the flat timing failed on
-the SRAM paths alone and the hold-share check on the top, and the floorplan
-check, the scan-shift, four-state and gate-level BIST simulations on the
-routed netlists and the mutant proofs passed, so the target exits 1.
+`make signoff` on this checkout's build of N4, with each sign-off run
+recorded, gave SIGNOFF PASS for the partition (29 passed) and SIGNOFF OPEN
+for the top (29 passed; electrical and the area goal open). Of the project's
+own checks, only the hold-share check failed, on the top. The flat timing,
+the floorplan check, the scan-shift, four-state and gate-level BIST
+simulations on the routed netlists and the mutant proofs passed, so the
+target exits 1.
 
-The figures of layout N2 and of the partition come from the recorded
+The figures of layout N4 and of the partition come from the recorded
 sign-off runs and the checks of the layouts that the scripts of commit
-151d298 build (run record *Top closure*, section *Layout N2*). Every SRAM
+bdde34a build (run record *Top closure*, section *Layout N4*). Every SRAM
 timing figure rests on the macro's typical-only Liberty view with a 10%
 derate, so it is an estimate. The outline is 5,535.18 x 1,330.08 um for the
 top and 581.44 x 878.56 um for the partition.
@@ -68,8 +69,10 @@ top and 581.44 x 878.56 um for the partition.
 
 Bidarka-TLK 1.0 is tag `v1.0`, commit 9532a5c, and is not signed off (run
 record *Release 1.0*). The design has changed since: table writes follow the
-BIST mode of their own configuration cycle, every `scan_out` is gated by
-`test_mode`, and the segments are held to a 0.15 ns minimum input delay.
+BIST mode of their own configuration cycle, the SRAM collars select their
+ports by `bist_en` delayed to the cycle in which a write reaches port 0,
+every `scan_out` is gated by `test_mode`, and the segments are held to a
+0.15 ns minimum input delay.
 
 ## Documents
 
@@ -100,10 +103,10 @@ the RTL, runs the four-state, scan-shift and gate-level BIST simulations and
 the partition's own bench at its pins (`make sim-linker`), and runs the
 sign-off groups lock, design, bench, coverage and mutants on both levels.
 Stages redo only when the content of their inputs changes. From a clean
-checkout of commit 93d26b1, which builds layout N2, `.ci/run` passed
-(`make ci` in 5,907 s, with two sign-off runs sharing the machine) and gave
-N2's route and final DEF again (sha256 10d81691... and b436d57b...). The
-later commits change records and documents only.
+checkout of commit bdde34a, which builds layout N4, `.ci/run` passed (`make ci` in 6,199 s, at low priority beside a `make signoff`)
+and gave N4's route and final DEF again (sha256 b608c47d... and
+bb202f3a...). The later commits change records, documents, the hand-off
+views and `signoff/pending` only.
 CI also runs `make formal-mutants`, the proofs that the two surviving
 mutants of the top change no output.
 

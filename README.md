@@ -103,9 +103,9 @@ the RTL, runs the four-state, scan-shift and gate-level BIST simulations and
 the partition's own bench at its pins (`make sim-linker`), and runs the
 sign-off groups lock, design, bench, coverage and mutants on both levels.
 Stages redo only when the content of their inputs changes. From a clean
-checkout of commit bdde34a, which builds layout N4, `.ci/run` passed (`make ci` in 6,199 s, at low priority beside a `make signoff`)
-and gave N4's route and final DEF again (sha256 b608c47d... and
-bb202f3a...). The later commits change records, documents, the hand-off
+checkout of commit bdde34a, which builds layout N4, `.ci/run` passed
+(`make ci` in 6,199 s, at low priority beside a `make signoff`) and gave
+N4's route and final DEF again (sha256 b608c47d... and bb202f3a...). The later commits change records, documents, the hand-off
 views and `signoff/pending` only.
 CI also runs `make formal-mutants`, the proofs that the two surviving
 mutants of the top change no output.

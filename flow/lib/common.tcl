@@ -122,25 +122,62 @@ proc flow_blockage {x0 y0 x1 y1 soft} {
   return $blockage
 }
 
-# Run-time copy of a macro's LEF with a gate area on every input pin. The
-# SRAM's LEF and the partition's abstract state none, so check_antennas
-# would pass nets into them that break the rule in the GDS.
+# Run-time copy of a macro's LEF in which every input pin that states no
+# gate area gets 0.06 um2 (sign-off command, notes on closing, sky130hd).
+# The SRAM's LEF states none, so check_antennas would pass nets into it
+# that break the rule in the GDS. The partition's abstract states its own
+# for every input, with the metal inside it and the layer from which its
+# gates join the pin, and is copied as it is: check_antennas then weighs
+# the top's wires and the partition's together from that layer up. The
+# copy is rewritten whenever its content would change.
 proc flow_antenna_lef {source target} {
   flow_need $source
-  if {[file exists $target] && [file mtime $target] >= [file mtime $source]} {
-    return $target
-  }
-  file mkdir [file dirname $target]
   set in [open $source]
   set lines [split [read $in] "\n"]
   close $in
-  set out [open $target.part w]
+  set text {}
+  set pin {}
   foreach line $lines {
-    puts $out $line
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin [list $line]
+      set input 0
+      set gate 0
+      continue
+    }
+    if {[llength $pin] == 0} {
+      lappend text $line
+      continue
+    }
+    lappend pin $line
     if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
-      puts $out "    ANTENNAGATEAREA 0.06 ;"
+      set input 1
+    } elseif {[regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+      set gate 1
+    } elseif {[string trim $line] eq "END $name"} {
+      foreach pin_line $pin {
+        lappend text $pin_line
+        if {$input && !$gate && [regexp {^\s*DIRECTION\s+INPUT\s*;} $pin_line]} {
+          lappend text "    ANTENNAGATEAREA 0.06 ;"
+        }
+      }
+      set pin {}
     }
   }
+  if {[llength $pin] > 0} {
+    error "flow_antenna_lef: $source ends inside a pin"
+  }
+  set text [join $text "\n"]
+  if {[file exists $target]} {
+    set old [open $target]
+    set same [expr {[read $old] eq $text}]
+    close $old
+    if {$same} {
+      return $target
+    }
+  }
+  file mkdir [file dirname $target]
+  set out [open $target.part w]
+  puts -nonewline $out $text
   close $out
   file rename -force $target.part $target
   return $target

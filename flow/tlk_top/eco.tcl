@@ -791,15 +791,9 @@ proc eco_antenna_round {} {
 }
 
 # Pins in an antenna report that break the rule, each with how many times
-# over it the worst layer is
-#
-# A partition pin's rows on met1 and met2 are left out. The partition's
-# abstract states its gate area on met4, and the flow's run-time copy adds
-# 0.06 um2 for every layer, so the check weighs the partition's own met2
-# against that alone: on Y's route 15 partition pins read 1.04 to 8.05
-# times the rule on met2, where sign-off passes them, and the one it fails
-# reads 2.60 times on met5. Buffering all of them (trial Y10) rewired
-# enough neighbours that five rounds of buffers left 32 nets over.
+# over it the worst layer is. A partition pin's figures hold the metal and
+# gates inside the partition, from its abstract, from the layer on which
+# they join the pin.
 proc eco_antenna_pins {report} {
   set found [dict create]
   set net ""
@@ -820,10 +814,6 @@ proc eco_antenna_pins {report} {
     } elseif {[regexp {Required ratio:\s+([0-9.]+).*\(VIOLATED\)} $line -> required]} {
       if {$net eq "" || $pin eq "" || $layer eq "" || $required <= 0} {
         error "eco: antenna report line not understood: $line"
-      }
-      set cell [[ord::get_db] findMaster $master]
-      if {$cell ne "NULL" && [$cell isBlock] && $layer in $::eco_antenna_block_skip} {
-        continue
       }
       set over [expr {$ratio / $required}]
       if {![dict exists $found $net|$pin] || [dict get $found $net|$pin] < $over} {
@@ -990,15 +980,14 @@ proc eco_antenna_buffers {report} {
 proc eco_antenna_block_buffer {net inst pin_name over} {
   set block [ord::get_db_block]
   set iterm [$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
-  # The flow's run-time copy of the partition's LEF adds a gate area of
-  # 0.06 um2 to pins that state their own, so its check flags partition
-  # pins that sign-off passes; on trial S3h the rounds put three buffers
-  # in a row ahead of one pin. A pin gets one buffer.
+  # A pin gets one buffer. Where the buffer's own net is over the rule,
+  # a second buffer ahead of the first would leave that net as it is, so
+  # the pin gets a diode beside it, which joins it below the layer over the
+  # rule.
   foreach other [$net getITerms] {
     if {[$other isOutputSignal] && [string match eco_antenna_block_* [[$other getInst] getName]]} {
-      puts [format "antenna pin %s: %.2f times the rule by the flow's check, already behind %s" \
-              $pin_name $over [[$other getInst] getName]]
-      return 0
+      puts [format "antenna pin %s: %.2f times the rule, behind %s" $pin_name $over [[$other getInst] getName]]
+      return [eco_antenna_diode $net $inst $pin_name $over]
     }
   }
   set box [$iterm getBBox]
@@ -1036,8 +1025,9 @@ proc eco_antenna_block_buffer {net inst pin_name over} {
           [expr {$spot_x / 1000.0}] [expr {$spot_y / 1000.0}]]
   return 1
 }
-# A diode beside the input of one of this stage's antenna buffers, placed
-# and locked in the nearest free spot like a partition pin's buffer
+# A diode beside the input of one of this stage's antenna buffers, or
+# beside a partition pin, placed and locked in the nearest free spot like a
+# partition pin's buffer
 proc eco_antenna_diode {net inst pin_name over} {
   set block [ord::get_db_block]
   foreach other [$net getITerms] {
@@ -1073,7 +1063,6 @@ set eco_antenna_diodes {}
 set eco_antenna_diode_radius 30
 
 set eco_block_buffers {}
-set eco_antenna_block_skip {met1 met2}
 set eco_antenna_block_radius 150
 set eco_antenna_block_slack 0.3
 
@@ -1200,14 +1189,15 @@ proc eco_place_in_range {inst width range} {
   }
   return $x
 }
-# A diode beside a cell pin that is over the antenna rule, in the free space
-# of the cell's row and inside its fence, as a member of its group
+# A diode beside a pin that is over the antenna rule: a cell's in the free
+# space of the cell's row and inside its fence, as a member of its group; a
+# partition's in the nearest free spot outside every fence
 proc eco_touch_diode {space net_name pin_name over} {
   set block [ord::get_db_block]
   set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
   set net [$block findNet $net_name]
-  if {$inst eq "NULL" || $net eq "NULL" || [[$inst getMaster] isBlock]} {
-    return 0
+  if {$inst eq "NULL" || $net eq "NULL"} {
+    error "eco: antenna pin $pin_name on $net_name not found"
   }
   foreach other [$net getITerms] {
     if {[string match eco_antenna_touch_* [[$other getInst] getName]]} {

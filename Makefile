@@ -49,7 +49,7 @@ TOP := $(BUILD)/tlk_top
 all: synth
 
 ci: check-cases synth-linker synth-top scan-chains place-linker final-linker abstract-linker-final place-top early \
-    check-floorplan final-top layout-linker layout-top equiv sim-fourstate sim-scan sim-bist-gates sim-linker formal-mutants signoff-quick
+    check-floorplan final-top layout-linker layout-top check-antennas equiv sim-fourstate sim-scan sim-bist-gates sim-linker formal-mutants signoff-quick
 
 # test cases from the reference model
 cases: $(BUILD)/cases/done

@@ -1,7 +1,7 @@
 # Checks of the routed levels beside sign-off's own, and the whole sign-off run.
 # The Makefile includes this file after its own variables and targets.
 
-.PHONY: check-flat check-hold-share check-floorplan-final signoff
+.PHONY: check-flat check-hold-share check-antennas check-floorplan-final signoff
 
 CHECKS := $(BUILD)/check
 
@@ -53,6 +53,23 @@ check-hold-share:
 	grep -h '^check' $(CHECKS)/hold_share_tlk_linker.txt $(CHECKS)/hold_share_tlk_top.txt; \
 	exit $$status
 
+# Antennas of each level's final layout, with the metal and gates inside
+# the top's macros as their LEFs state them
+ANTENNA_LINKER_DEF ?= $(LINKER)/final/tlk_linker.def
+ANTENNA_TOP_DEF ?= $(TOP)/final/tlk_top.def
+ANTENNA_LINKER_LEFS := $(TECH_LEF) $(CELL_LEF)
+ANTENNA_TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(TOP)/views/$(SRAM).lef $(LINKER_VIEWS)/tlk_linker.lef
+
+check-antennas:
+	mkdir -p $(CHECKS)
+	status=0; \
+	ANTENNA_DEF=$(ANTENNA_LINKER_DEF) ANTENNA_LEFS="$(ANTENNA_LINKER_LEFS)" ANTENNA_REPORT=$(CHECKS)/antenna_tlk_linker.rpt \
+	  $(PNR_RUN) scripts/check_antennas.tcl > $(CHECKS)/antenna_tlk_linker.log 2>&1 || status=1; \
+	ANTENNA_DEF=$(ANTENNA_TOP_DEF) ANTENNA_LEFS="$(ANTENNA_TOP_LEFS)" ANTENNA_REPORT=$(CHECKS)/antenna_tlk_top.rpt \
+	  $(PNR_RUN) scripts/check_antennas.tcl > $(CHECKS)/antenna_tlk_top.log 2>&1 || status=1; \
+	grep -h -i '^check-antennas\|^over the rule\|error' $(CHECKS)/antenna_tlk_linker.log $(CHECKS)/antenna_tlk_top.log; \
+	exit $$status
+
 # The placed levels' floorplan check, on the final layouts
 check-floorplan-final:
 	mkdir -p $(CHECKS)
@@ -87,6 +104,7 @@ signoff: final-linker abstract-linker-final final-top handoff
 	$(call signoff_step,tlk_top,$(SIGNOFF_RUN) signoff/tlk_top.toml -j 6 --out $(BUILD)/signoff/tlk_top)
 	$(call signoff_step,check-flat,$(CHECKS_MAKE) check-flat)
 	$(call signoff_step,check-hold-share,$(CHECKS_MAKE) check-hold-share)
+	$(call signoff_step,check-antennas,$(CHECKS_MAKE) check-antennas)
 	$(call signoff_step,check-floorplan-final,$(CHECKS_MAKE) check-floorplan-final)
 	$(call signoff_step,sim-scan,$(CHECKS_MAKE) sim-scan $(ROUTED_NETLISTS))
 	$(call signoff_step,sim-fourstate,$(CHECKS_MAKE) sim-fourstate $(ROUTED_NETLISTS))

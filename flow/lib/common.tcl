@@ -122,16 +122,25 @@ proc flow_blockage {x0 y0 x1 y1 soft} {
   return $blockage
 }
 
-# Run-time copy of a macro's LEF in which every input pin that states no
-# gate area gets 0.06 um2 (sign-off command, notes on closing, sky130hd).
-# The SRAM's LEF states none, so check_antennas would pass nets into it
-# that break the rule in the GDS. The partition's abstract states its own
-# for every input, with the metal inside it and the layer from which its
-# gates join the pin, and is copied as it is: check_antennas then weighs
-# the top's wires and the partition's together from that layer up. The
-# copy is rewritten whenever its content would change.
+# Run-time copy of a macro's LEF for the layout tool's antenna repair and
+# check. An input pin that states no gate area gets 0.06 um2 (sign-off
+# command, notes on closing, sky130hd): the SRAM's LEF states none, so the
+# check would pass nets into it that break the rule in the GDS.
+#
+# The partition's abstract states, for each input, the metal inside the
+# partition by layer and the gate and diffusion areas on the layer from
+# which they join the pin. The layout tool's check counts that metal from
+# that layer up, as the GDS does; sign-off's check takes the gates and
+# diodes as joined on every layer and counts none of the partition's metal.
+# The copy asks for both: gates and diodes on every layer, and the
+# partition's metal and cuts from the lowest layer on which its gates join. On
+# layout N5's final DEF this copy flags the five nets that sign-off failed
+# and on N4's the one that the GDS shows over the rule.
+#
+# The copy is rewritten whenever its content would change.
 proc flow_antenna_lef {source target} {
   flow_need $source
+  set level {met1 1 met2 2 met3 3 met4 4 met5 5 via 1 via2 2 via3 3 via4 4}
   set in [open $source]
   set lines [split [read $in] "\n"]
   close $in
@@ -142,6 +151,7 @@ proc flow_antenna_lef {source target} {
       set pin [list $line]
       set input 0
       set gate 0
+      set join 0
       continue
     }
     if {[llength $pin] == 0} {
@@ -151,10 +161,25 @@ proc flow_antenna_lef {source target} {
     lappend pin $line
     if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
       set input 1
-    } elseif {[regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+    } elseif {[regexp {^\s*ANTENNAGATEAREA\s+\S+(?:\s+LAYER\s+(\S+))?\s*;} $line -> layer]} {
       set gate 1
+      if {$layer ne ""} {
+        if {![dict exists $level $layer]} {
+          error "flow_antenna_lef: $source: pin $name states a gate area on $layer"
+        }
+        set join [expr {$join == 0 ? [dict get $level $layer] : min($join, [dict get $level $layer])}]
+      }
     } elseif {[string trim $line] eq "END $name"} {
       foreach pin_line $pin {
+        if {[regexp {^\s*ANTENNAPARTIAL(?:METAL|METALSIDE|CUT)AREA\s+\S+\s+LAYER\s+(\S+)\s*;} $pin_line -> layer]} {
+          if {![dict exists $level $layer]} {
+            error "flow_antenna_lef: $source: pin $name states metal on $layer"
+          }
+          if {[dict get $level $layer] < $join} {
+            continue
+          }
+        }
+        regsub {^(\s*ANTENNA(?:GATE|DIFF)AREA\s+\S+)\s+LAYER\s+\S+\s*;} $pin_line {\1 ;} pin_line
         lappend text $pin_line
         if {$input && !$gate && [regexp {^\s*DIRECTION\s+INPUT\s*;} $pin_line]} {
           lappend text "    ANTENNAGATEAREA 0.06 ;"

@@ -5,12 +5,13 @@
 # does, with ANTENNA_DEF (the final DEF), ANTENNA_LEFS (technology, cells,
 # macros) and ANTENNA_REPORT (the report to write) set.
 #
-# Each macro is read from the LEF that its level hands on: the partition's
-# abstract, whose input pins state the partition's own metal and gate area
-# by layer, and the SRAM's run-time copy, whose inputs get 0.06 um2 since
-# the kit's LEF states none. check_antennas then weighs the top's wires on
-# each layer together with the partition's metal on that layer, against the
-# partition's gates, from the layer on which they join the pin. Exit 0 only
+# Each macro is read from the LEF that the level's flow reads: the top's
+# run-time copies, made by flow_antenna_lef (flow/lib/common.tcl). The
+# SRAM's inputs get 0.06 um2 of gate area, which the kit's LEF leaves out.
+# The partition's inputs keep the metal inside the partition from the
+# layer on which its gates join the pin, as the GDS counts it, and their
+# gates and diodes count on every layer, as sign-off's check takes them, so
+# check_antennas holds the top's wires to both readings at once. Exit 0 only
 # if the check ran and found no net over the rule.
 
 proc need {name} {

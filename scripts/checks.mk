@@ -53,12 +53,12 @@ check-hold-share:
 	grep -h '^check' $(CHECKS)/hold_share_tlk_linker.txt $(CHECKS)/hold_share_tlk_top.txt; \
 	exit $$status
 
-# Antennas of each level's final layout, with the metal and gates inside
-# the top's macros as their LEFs state them
+# Antennas of each level's final layout, with the top's macros read from
+# the flow's run-time copies of their LEFs
 ANTENNA_LINKER_DEF ?= $(LINKER)/final/tlk_linker.def
 ANTENNA_TOP_DEF ?= $(TOP)/final/tlk_top.def
 ANTENNA_LINKER_LEFS := $(TECH_LEF) $(CELL_LEF)
-ANTENNA_TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(TOP)/views/$(SRAM).lef $(LINKER_VIEWS)/tlk_linker.lef
+ANTENNA_TOP_LEFS := $(TECH_LEF) $(CELL_LEF) $(TOP)/views/$(SRAM).lef $(TOP)/views/tlk_linker.lef
 
 check-antennas:
 	mkdir -p $(CHECKS)

@@ -791,9 +791,9 @@ proc eco_antenna_round {} {
 }
 
 # Pins in an antenna report that break the rule, each with how many times
-# over it the worst layer is. A partition pin's figures hold the metal and
-# gates inside the partition, from its abstract, from the layer on which
-# they join the pin.
+# over it the worst layer is. A partition pin's figures count its gates on
+# every layer and the partition's own metal from the layer on which they
+# join the pin (the flow's run-time copy of its LEF).
 proc eco_antenna_pins {report} {
   set found [dict create]
   set net ""

@@ -266,3 +266,35 @@ Read back on their own levels, the SDC give setup at the slow corner of
 func and +6.875 ns in shift on the partition, and hold at the fast corner of
 +0.073 ns on the top and -0.132 ns on the partition. The hand-off does not
 judge the read-back.
+
+Hand-off views of layout N6
+---------------------------
+
+``make handoff`` on the final layouts of layout N6 (scripts of commit
+f2608b9, run record *Top closure*, section *Partition pins' antennas:
+layouts N5 and N6*) rebuilt the top's views and the partition's budgets and
+SDC, and ``make handoff-update`` replaced the committed small views. The
+partition's layout did not change, so its GDS, netlists and Liberty views
+are the ones of N4. The top's abstract carries the antenna values of N6's
+pins. The top's SDC now take
+``u_merge.g_slice[3].u_slice.g_history_key[19].stored[43]$_DFF_P_/CLK`` as
+the budgets' reference register. The large views:
+
+========================================  ===========  ================================================================
+view                                            bytes  sha256
+========================================  ===========  ================================================================
+tlk_top/parasitics/ff_n40C_1v95.spef      138,473,331  61444b2e3509cfae3c482f12219c0800cf6142601e7768f346c45e67268fd6ab
+tlk_top/parasitics/ss_100C_1v60.spef      154,763,942  273223738f91ae35ea0ba90267538e8a349b0985fffe3525358eddb0f533060f
+tlk_top/parasitics/tt_025C_1v80.spef      146,783,697  3ec95eb1590ebae4782288f7f2e3e39c17f51fc280f7ade571e708d77063cd84
+tlk_top/tlk_top.gds                       183,104,904  6ce77e9fc9dfbe5061d6f19afda6ef90d047e5b699acc5a7b46867533f4c2880
+tlk_top/tlk_top.lvs.v                      34,338,015  9e0b45654971c1efc4e76987ea041134081c0d1a7a38087b3e430348a258d07d
+tlk_top/tlk_top.v                          20,629,793  824a3f54ad50b653489e09f562c1490ba50c8ffac54193a459c6ad9452ed5bfe
+tlk_linker/tlk_linker.gds                  48,443,790  863a6e7df837661f5a8e9b5755fdc2f92db88db58943d06d46990f5dcad751b7
+tlk_linker/tlk_linker.v                     7,342,006  3f2e4f8a4350d9fb945c445d23212fe9140ccd68c58547a52d7cc9230c2de129
+========================================  ===========  ================================================================
+
+Read back on their own levels, the SDC give setup at the slow corner of
+-0.039 ns in func and bist and +6.911 ns in shift on the top, -0.127 ns in
+func and +6.856 ns in shift on the partition, and hold at the fast corner of
++0.073 ns on the top and -0.138 ns on the partition. The hand-off does not
+judge the read-back.

@@ -288,11 +288,17 @@ bench runs are named by their ``+test`` argument.
        rewire neighbours; layout Y5 leaves 1 net, a partition input with
        about 560 um of met5 where its pin takes about 215 um. The ECO stage
        now puts a partition pin over the ratio behind a ``buf_16`` in the
-       nearest free row spot within 150 um, locked there, and leaves the
-       partition's own met1 and met2 out of the flow's check, which weighs
-       them against the run-time LEF's added gate area alone. Layout Y11
-       passes sign-off ``antenna``. Closed.
-     - sign-off ``antenna``, run record *Top closure*
+       nearest free row spot within 150 um, locked there. Layout N4 passed
+       sign-off ``antenna``, but its GDS had one partition input over the
+       rule on met3 once the partition's own metal is counted. The flow's
+       run-time copy of the partition's abstract now counts that metal from
+       the layer on which the partition's gates join, and the gates and
+       diodes on every layer as sign-off does; the ECO stage takes partition
+       pins on every layer and ends with the router's own antenna cure, and
+       ``make check-antennas`` holds each final layout to that copy. Layout
+       N6 passes both. Closed.
+     - sign-off ``antenna``, ``make check-antennas``, run record *Top
+       closure*, section *Partition pins' antennas: layouts N5 and N6*
    * - C8
      - Every repair on the routed top set the router off to thousands of
        markers, so the flow had no working ECO stage.

@@ -12,8 +12,8 @@ hardened partition ``tlk_linker``, eight 512x32 table SRAMs
 functions and cycle rules are given in *Bidarka-TLK interface specification*
 and are not repeated here.
 
-The final layout is layout N4, made by the runs of run record *Top closure*,
-and the figures below are those of layout N4 and its sign-off run. The block is
+The final layout is layout N6, made by the runs of run record *Top closure*,
+and the figures below are those of layout N6 and its sign-off run. The block is
 not signed off, and the items that are still open are listed at the end.
 
 Outline and pins
@@ -24,7 +24,7 @@ origin at the south-west corner. It blocks all layers from li1 to met5 over the
 whole outline, and the chip cannot route across the block. Signal pins are on
 met2 (0.14 x 0.49 um) on the north and south edges and on met3 (0.8 x 0.3 um)
 on the west edge. The east edge has no pins. Positions are pin centres taken
-from the abstract of layout N4, and bit indices rise from west to east and from
+from the abstract of layout N6, and bit indices rise from west to east and from
 south to north.
 
 North edge, segments from the finders. Superlayer 2 sits at the centre of the
@@ -88,7 +88,7 @@ SDC is then read back once on the layout it was written for.
 ``make handoff-update`` copies the small views into ``handoff/`` in the
 repository, and ``make signoff`` builds the views before it runs sign-off,
 which holds the committed views equal to the built ones at both levels. The
-views described here come from the hand-off run on layout N4 and on the
+views described here come from the hand-off run on layout N6 and on the
 partition layout of its passing sign-off run. Both
 GDS files match the checksums that the two sign-off runs read.
 
@@ -150,18 +150,18 @@ GDS files match the checksums that the two sign-off runs read.
 The partition's folder ``tlk_linker/`` holds the same views, with SDC for the
 func and shift modes only, no BIST flags, and ``tlk_linker_budgets.csv``, the
 port budgets measured on the routed top (``scripts/handoff_budgets.py``,
-described under Port budgets). The built views of the hand-off run on layout N4
+described under Port budgets). The built views of the hand-off run on layout N6
 are these (full checksums in the manifest):
 
 =============================================  ============  ====================
 built view                                     bytes         SHA-256, first digits
 =============================================  ============  ====================
-``tlk_top/tlk_top.gds``                        182,966,972   ``7bdeb359f365d6be``
-``tlk_top/tlk_top.v``                          20,663,743    ``d6a2273b5af3425f``
-``tlk_top/tlk_top.lvs.v``                      34,407,629    ``b090b1d5e13875af``
-``tlk_top/parasitics/ss_100C_1v60.spef``       154,416,932   ``b1f2db69ecd1df8e``
-``tlk_top/parasitics/tt_025C_1v80.spef``       146,436,330   ``c4277beb7a3a8a6f``
-``tlk_top/parasitics/ff_n40C_1v95.spef``       138,210,895   ``b098af0189058fd7``
+``tlk_top/tlk_top.gds``                        183,104,904   ``6ce77e9fc9dfbe50``
+``tlk_top/tlk_top.v``                          20,629,793    ``824a3f54ad50b653``
+``tlk_top/tlk_top.lvs.v``                      34,338,015    ``9e0b45654971c1ef``
+``tlk_top/parasitics/ss_100C_1v60.spef``       154,763,942   ``273223738f91ae35``
+``tlk_top/parasitics/tt_025C_1v80.spef``       146,783,697   ``3ec95eb1590ebae4``
+``tlk_top/parasitics/ff_n40C_1v95.spef``       138,473,331   ``61444b2e3509cfae``
 ``tlk_linker/tlk_linker.gds``                  48,443,790    ``863a6e7df837661f``
 ``tlk_linker/tlk_linker.v``                    7,342,006     ``3f2e4f8a4350d9fb``
 ``tlk_linker/tlk_linker.lvs.v``                10,943,444    ``d489df88fdb2650d``
@@ -178,27 +178,28 @@ and ``test_mode``, and none to ``scan_out``. The partition's views hold
 none on ``test_mode`` itself. Those pins are timed by the SDC alone. The SPEF take the kit's rule decks, maximum RC with the slow
 cells, nominal with the typical and minimum RC with the fast ones.
 
-In the hand-off run on layout N4 the read-back of each SDC reported these
+In the hand-off run on layout N6 the read-back of each SDC reported these
 slacks, which the hand-off does not judge:
 
 ==============  =====  ======================  ==================
 level           mode   setup, slow (ns)        hold, fast (ns)
 ==============  =====  ======================  ==================
-``tlk_top``     func   -0.056                  +0.073
-``tlk_top``     shift  +6.930                  +0.073
-``tlk_top``     bist   -0.056                  +0.073
-``tlk_linker``  func   -0.142                  -0.132
-``tlk_linker``  shift  +6.875                  -0.132
+``tlk_top``     func   -0.039                  +0.073
+``tlk_top``     shift  +6.911                  +0.073
+``tlk_top``     bist   -0.039                  +0.073
+``tlk_linker``  func   -0.127                  -0.138
+``tlk_linker``  shift  +6.856                  -0.138
 ==============  =====  ======================  ==================
 
 The read-back times the partitions through their Liberty views, where
 sign-off and the flat timing use their netlists and parasitics. The top's
-read-back reads 56 ps short at the slow corner, where sign-off gives
-+0.164 ns. The partition's functional SDC carries the budgets measured on
-the top, and with them the partition alone reads 142 ps short of setup and
-132 ps short of hold. Timed flat, with the netlists and parasitics of both
-levels, the block meets setup by 0.023 ns and hold by 0.285 ns at ss and
-0.048 ns at ff.
+read-back reads 39 ps short at the slow corner, where sign-off gives
++0.135 ns. The partition's functional SDC carries the budgets measured on
+the top, and with them the partition alone reads 127 ps short of setup and
+138 ps short of hold. Timed flat, with the netlists and parasitics of both
+levels, the block misses setup by 0.006 ns on one path from ``u_linker3``
+into a merge slice in func and bist, and meets hold by 0.292 ns at ss and
+0.043 ns at ff (see Open items).
 
 Clock and modes
 ---------------
@@ -231,7 +232,7 @@ A spine takes the clock from the pin to the middle of the strip, and a balanced
 tree spreads it to the four quadrants, built to a slew of 0.25 ns at the
 register clock pins at the slow corner (0.2 ns behind clock gates), with
 each leaf buffer moved to the middle of its registers. The sign-off run of
-layout N4 (run record *Top closure*) gives the mean clock
+layout N6 (run record *Top closure*) gives the mean clock
 arrival at the block's registers and the skew among the registers at the ports
 as follows:
 
@@ -239,9 +240,9 @@ as follows:
 corner         mean arrival  port skew, func (limit      port skew, shift (limit
                              0.5 ns, 538 registers)      1.2 ns, 10,462 registers)
 =============  ============  ==========================  ==========================
-ss_100C_1v60   7.492 ns      0.419 ns                    0.813 ns
-tt_025C_1v80   4.069 ns      0.251 ns                    0.405 ns
-ff_n40C_1v95   2.666 ns      0.169 ns                    0.246 ns
+ss_100C_1v60   7.502 ns      0.459 ns                    0.803 ns
+tt_025C_1v80   4.073 ns      0.271 ns                    0.399 ns
+ff_n40C_1v95   2.666 ns      0.180 ns                    0.241 ns
 =============  ============  ==========================  ==========================
 
 Every port budget of the top counts from that mean arrival. The chip's clock
@@ -249,7 +250,7 @@ must therefore reach the finders' and the decision block's registers at the
 same time as the mean of the block's registers, about one insertion delay after
 it reaches ``clk``. The three hand-off SDC files name the register nearest the mean at both the
 slow and fast corners as their reference
-(``g_quadrant[3].u_station.g_cand[1].word[1]$_DFF_P_/CLK``). A rebuild of the views
+(``u_merge.g_slice[3].u_slice.g_history_key[19].stored[43]$_DFF_P_/CLK``). A rebuild of the views
 can pick another register, and these notes then follow it.
 
 Port budgets
@@ -294,51 +295,51 @@ credit no wire delay and set the minimum on ``seg_data`` to 0.15 ns.
 the chains unselected. The design limit on transitions is 1.5 ns.
 
 The partition's budgets in ``tlk_linker_budgets.csv`` were measured at its pins
-on the routed top by the hand-off run on layout N4. Each is that of the instance
+on the routed top by the hand-off run on layout N6. Each is that of the instance
 that the top leaves the least slack, the maximum at the slow corner and the
 minimum at the fast one. Each counts from the clock at that instance's ``clk``
-pin, which, midway between its early and late arrival, lies at 4.259 to
-5.184 ns at the slow corner (skew 0.925 ns among the four instances, latest at
-``u_linker2``) and at 1.490 to 1.802 ns at the fast one (skew 0.312 ns). The
-partition's SDC sets a source latency of 4.7292 ns, the slow mean, which drops
+pin, which, midway between its early and late arrival, lies at 4.250 to
+5.190 ns at the slow corner (skew 0.940 ns among the four instances, latest at
+``u_linker1``) and at 1.489 to 1.808 ns at the fast one (skew 0.320 ns). The
+partition's SDC sets a source latency of 4.7280 ns, the slow mean, which drops
 out of all checks and only puts its times on the top's scale. The uncertainty
 is the top's. Functional mode:
 
 ===================  ====  ===============  ===============  ==================
 inputs               bits  max delay (ns)   min delay (ns)   max transition (ns)
 ===================  ====  ===============  ===============  ==================
-``cand_data``        272   9.273            0.983            2.071
-``cand_tag``         6     4.870            1.020            0.443
-``seed_valid``       1     5.269            1.233            0.231
-``seed_index``       5     5.451            1.237            0.633
-``seed_drift``       10    5.229            1.210            0.558
-``seed_arrival``     9     5.087            1.225            0.675
-``seed_window``      32    6.374            1.206            0.534
-``seed_offset``      32    6.267            1.211            1.193
-``cfg_valid``        1     6.796            1.083            0.456
-``cfg_select``       1     6.298            1.020            0.403
-``cfg_data``         32    9.783            0.981            3.970
-``rst_n``            1     4.312            1.011            0.311
+``cand_data``        272   9.341            0.988            2.067
+``cand_tag``         6     4.875            1.020            0.443
+``seed_valid``       1     5.275            1.238            0.231
+``seed_index``       5     5.474            1.248            0.662
+``seed_drift``       10    5.185            1.218            0.553
+``seed_arrival``     9     5.043            1.232            0.608
+``seed_window``      32    6.531            1.204            0.539
+``seed_offset``      32    6.247            1.208            1.744
+``cfg_valid``        1     6.825            1.080            0.481
+``cfg_select``       1     6.301            1.017            0.403
+``cfg_data``         32    8.486            0.979            4.000
+``rst_n``            1     4.306            1.011            0.311
 ===================  ====  ===============  ===============  ==================
 
 ===================  ====  ===============  ===============  ==================
 outputs              bits  max delay (ns)   min delay (ns)   max load (pF)
 ===================  ====  ===============  ===============  ==================
-``trk_valid``        1     2.064            -0.986           0.3017
-``trk_index``        5     0.295            -0.792           0.0644
-``trk_time``         14    0.033            -0.803           0.0361
-``trk_mask``         4     5.689            -0.789           0.0826
-``trk_refit``        1     -0.085           -0.781           0.0144
-``trk_lr``           4     -0.184           -0.867           0.0199
-``trk_key_index``    20    5.382            -1.043           0.3882
-``trk_key_tag``      24    5.619            -1.172           0.1487
+``trk_valid``        1     2.081            -0.985           0.3020
+``trk_index``        5     0.292            -0.793           0.0644
+``trk_time``         14    0.039            -0.804           0.0361
+``trk_mask``         4     5.720            -0.790           0.0931
+``trk_refit``        1     -0.080           -0.779           0.0144
+``trk_lr``           4     -0.188           -0.866           0.0199
+``trk_key_index``    20    5.386            -1.044           0.3890
+``trk_key_tag``      24    5.627            -1.170           0.1486
 ===================  ====  ===============  ===============  ==================
 
 A minimum output budget below zero means that the top clocks the capturing
 register later than the partition's ``clk`` pin by more than the shortest path
 outside the pin takes. In shift mode the data ports have the same budgets, and
-the scan ports take ``scan_en`` 30.657 and 2.210 ns, ``scan_in`` 29.663 and
-1.243 ns and ``scan_out`` 22.024 and -0.997 ns (maximum and minimum). In func
+the scan ports take ``scan_en`` 30.677 and 2.276 ns, ``scan_in`` 29.737 and
+1.238 ns and ``scan_out`` 22.055 and -1.036 ns (maximum and minimum). In func
 the top times no path through the scan ports, and in neither mode a path
 through ``test_mode``. These keep the budgets of the partition's constraints
 (``constraints/tlk_linker.sdc``) of 70% of the period, 6.73 ns in func and
@@ -380,7 +381,7 @@ The block has 39 mux-D chains. ``scan_in[n]`` feeds chain ``n``, which ends at
 ``scan_out[n]``. Chains 0 to 10 hold the top's 10,462 flops, and chains
 ``11 + 7q`` to ``17 + 7q`` run straight through partition ``q`` with no top
 flop on them. No chain inverts its data. The lengths, from
-``tlk_top_scan_chains.csv`` of the hand-off run on layout N4, are:
+``tlk_top_scan_chains.csv`` of the hand-off run on layout N6, are:
 
 ================================  ====================================  ======
 chains                            flops of                              length
@@ -391,7 +392,7 @@ chains                            flops of                              length
 ``13 + 7q`` to ``17 + 7q``        partition ``q``, its chains 2 to 6    946
 ================================  ====================================  ======
 
-A full load takes 952 shift cycles. On layout N4 all 39 chains show their
+A full load takes 952 shift cycles. On layout N6 all 39 chains show their
 last flop's capture at ``scan_out`` and shift through their traced lengths in
 the scan shift simulation of the routed netlists (run record *Equivalence,
 four-state, scan shift and gate-level BIST checks*).
@@ -404,8 +405,8 @@ is sent in test mode. With ``scan_en`` at 1 the chains shift on ``clk`` at up
 to 25 MHz (40 ns). The shift mode's constraints time shift and capture at 40 ns
 with ``test_mode`` at 1. Capture at 104 MHz with ``test_mode`` at 1 is not
 timed. ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have the west
-pins' budget of half the period, 20 ns in shift. On layout N4, shift meets setup
-with 7.066 ns to spare in the flat timing, and sign-off meets hold in every mode
+pins' budget of half the period, 20 ns in shift. On layout N6, shift meets setup
+with 7.056 ns to spare in the flat timing, and sign-off meets hold in every mode
 (run record *Top closure*).
 
 Each ``scan_out`` is its chain's output ANDed with ``test_mode`` at the pin.
@@ -436,7 +437,7 @@ port 1 while port 0 writes each background. A run goes as follows:
    ``r + 3`` and outside BIST mode.
 3. Wait for ``bist_done``. If ``bist_start`` starts the run in cycle ``s``,
    ``bist_done`` is 1 from cycle ``s + 12,303`` (bench run ``bist``, in the
-   sign-off run of layout N4 and on the gate-level netlist), about 118 us at
+   sign-off run of layout N6 and on the gate-level netlist), about 118 us at
    104 MHz, and it stays at 1 until reset.
 4. Read ``bist_fail[7:0]``. Each bit is sticky and valid once ``bist_done`` is
    1.
@@ -471,7 +472,7 @@ The block runs on one supply pair, ``VDD`` and ``VSS``, at 1.8 V. Its supply
 pins are met4 straps 1.6 um wide that run to the north and south die edges,
 where the chip's grid meets the strip. Each net has a strap every 27.6 um, so
 199 ``VDD`` and 200 ``VSS`` straps reach each of the two edges, and 14 and 13
-of them cross the full height (top layout settings and abstract of layout N4).
+of them cross the full height (top layout settings and abstract of layout N6).
 Inside, met5 straps 3.2 um wide at a pitch of 173.4 um, the first 55 um from
 the core's edge, join the met4 straps to the SRAMs and the partitions. A
 ``VDD`` and a ``VSS`` met5 strap 8 um wide just inside each partition's north
@@ -492,18 +493,19 @@ because the drops of the two levels add (limits of both levels, and
 ==============  ======  =================  =====  ==========================================  ===============================
 level           rail    static drop        limit  worst point                                 run
 ==============  ======  =================  =====  ==========================================  ===============================
-``tlk_top``     VDD     1.653% (29.8 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout N4
-``tlk_top``     VSS     1.691% (30.4 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout N4
+``tlk_top``     VDD     1.653% (29.8 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout N6
+``tlk_top``     VSS     1.691% (30.4 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout N6
 ``tlk_linker``  VDD     0.014% (0.26 mV)   1%                                                 partition sign-off
 ``tlk_linker``  VSS     0.010% (0.19 mV)   1%                                                 partition sign-off
 ==============  ======  =================  =====  ==========================================  ===============================
 
 Both rails pass at both levels. The partition figures are from its passing
-sign-off run on the layout of the same scripts as layout N4 (run record *Top
-closure*, section *Repairs of layout L13's RTL, constraints and checks*).
+sign-off run in the same ``make signoff`` as layout N6's; the partition's
+layout is the one of run record *Top closure*, section *Repairs of layout
+L13's RTL, constraints and checks*, rebuilt unchanged.
 
 The block draws 420.1 mW in functional mode on the bench run ``workload`` at
-tt_025C_1v80 (sign-off run of layout N4, run record *Top closure*), 28.1 mW
+tt_025C_1v80 (sign-off run of layout N6, run record *Top closure*), 28.1 mW
 of it in the top's clock network. The figure counts each partition at the
 54.9 mW of its sign-off run, of which 12.4 mW is in its clock network, and
 each SRAM at what its Liberty gives. For the IR
@@ -522,8 +524,8 @@ sign-off, in the flat timing and in the top's hand-off Liberty. To stand for
 the missing corners, the top's constraints derate the macro's cell delays by
 10% each way (0.90 early, 1.10 late) in place of the 5% of the other cells
 (``constraints/tlk_top.sdc``). Timing figures through an SRAM are therefore
-estimates. On layout N4 the functional SRAM paths (read address, read data and
-configuration writes) keep 1.159 ns of setup slack at the slow corner against
+estimates. On layout N6 the functional SRAM paths (read address, read data and
+configuration writes) keep 0.932 ns of setup slack at the slow corner against
 the 0.5 ns required (``make check-flat``, run record *Top closure*), on a chip
 select from the write register. The collars select their ports by a copy of
 ``bist_en`` that the constraints hold, so no port select is timed as
@@ -535,30 +537,39 @@ instead, and sign-off excepts them.
 Open items
 ----------
 
-The sign-off run of layout N4 passes timing (setup +0.164 ns and hold
-+0.048 ns over all modes and corners), antennas, clock-pin slew and port
+The sign-off run of layout N6 passes timing (setup +0.135 ns and hold
++0.043 ns over all modes and corners), antennas, clock-pin slew and port
 skew, IR drop, DRC, lvs and routing. Its verdict stays open on two checks,
-and the project's own checks add one item. All three are listed with their
+and the project's own checks add two items. All four are listed with their
 figures among sign-off's pending items. The figures are from the sign-off
-run of layout N4 and the checks of the same layout in run record *Top
+run of layout N6 and the checks of the same layout in run record *Top
 closure*.
 
 ==================  ==============================================================  ==========================
-item                figure on layout N4                                             limit
+item                figure on layout N6                                             limit
 ==================  ==============================================================  ==========================
-electrical          1,083 slew and 135 capacitance misses at ss_100C_1v60, worst    the pins' limits
-                    a partition's ``cfg_data`` input, 3.43 ns against 0.75
+electrical          1,189 slew and 141 capacitance misses at ss_100C_1v60, worst    the pins' limits
+                    a collar gate's input, 4.50 ns against 1.5
 die area            7,362,232 um2 (5,535.18 x 1,330.08 um)                          6,100,000 um2
-hold-fix share      3.82% of the top's standard-cell area (3,113 cells,             under 2%
-                    22,872 um2), partition 0.35%
+hold-fix share      3.83% of the top's standard-cell area (3,113 cells,             under 2%
+                    22,871 um2), partition 0.35%
+flat setup          -0.006 ns at ss in func and bist, one path from                 0 ns
+                    ``u_linker3/trk_key_tag[21]`` into merge slice 0
 ==================  ==============================================================  ==========================
 
-Flat timing of both levels meets setup and hold in every mode and corner
-(setup +0.023 ns, hold +0.285 ns at ss and +0.048 ns at ff), and its
+Flat timing of both levels meets hold in every mode and corner (+0.292 ns
+at ss and +0.043 ns at ff) and setup in shift (+7.056 ns), and its
 SRAM-path check passes.
 
-Beyond that list, the hand-off SDC read back with -0.056 ns of setup on the
-top and -0.142 ns of setup and -0.132 ns of hold on the partition layout (see
+The antennas of the nets into the partitions were checked with the metal
+inside the partition that its abstract states, counted from the layer on
+which its gates join, and with its gates on every layer (``make
+check-antennas``, no net over the rule on layout N6). Sign-off's own antenna
+check does not count that metal. The chip's check of nets into the block
+needs the antenna values of the block's abstract (``tlk_top.lef``).
+
+Beyond that list, the hand-off SDC read back with -0.039 ns of setup on the
+top and -0.127 ns of setup and -0.138 ns of hold on the partition layout (see
 Hand-off views). Sign-off did not check metal density, and it takes the SRAMs' layouts as the
 kit's black boxes. Supply currents, power in shift and BIST mode and the SRAM
 timing at the slow and fast corners were not measured.

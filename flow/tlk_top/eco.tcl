@@ -678,6 +678,24 @@ proc eco_limits_batches {plan size} {
   return $kept
 }
 
+# The partitions' timing views give their clock-to-output shorter than
+# their netlists take on the top's clock: on layout N6 the view gave
+# u_linker3's trk_key_tag[21] 3.63 ns from its clk pin and the flat timing
+# 3.75 ns, and a merge slice's flag behind it missed setup by 0.006 ns in
+# the flat timing where this stage read +0.12 ns. Setup repair therefore
+# derates the partitions' arcs late by 8.5% in place of the SDC's 5%; on
+# N6's database that reads the same path at -0.001 ns, and the stage's worst
+# setup at -0.04 ns with -0.10 ns in all.
+set eco_block_late_derate 1.085
+set eco_sdc_late_derate 1.05
+proc eco_block_derate {derate} {
+  set cells [get_lib_cells */tlk_linker]
+  if {[llength $cells] == 0} {
+    error "eco: no timing view of the partition is loaded"
+  }
+  set_timing_derate -late -cell_delay $derate $cells
+}
+
 # One round of repair: slew and capacitance where few pins miss, setup by
 # sizing, hold on the ends that miss, then the touched nets rerouted.
 proc eco_repair_round {tag grow_clocks} {
@@ -700,7 +718,9 @@ proc eco_repair_round {tag grow_clocks} {
   }
 
   # Sizing keeps every net as it is routed, where buffers and rebuilt logic
-  # had the repair's own timing end 2 ns worse and taken back.
+  # had the repair's own timing end 2 ns worse and taken back. The
+  # partitions' arcs are derated by eco_block_late_derate meanwhile.
+  eco_block_derate $::eco_block_late_derate
   repair_timing -setup -setup_margin $::eco_setup_margin -sequence size -skip_cell_moves -skip_placing_again
   eco_grow_sram_read_paths
   eco_lap "$tag setup repair"
@@ -713,6 +733,7 @@ proc eco_repair_round {tag grow_clocks} {
   repair_timing -setup -setup_margin $::eco_setup_margin -sequence size -skip_cell_moves -skip_placing_again
   set_case_analysis 0 [get_ports bist_en]
   unset_case_analysis [get_ports scan_en]
+  eco_block_derate $::eco_sdc_late_derate
   eco_lap "$tag bist setup repair"
 
   # Only ends that miss are padded, to the margin. Without -hold_missed_only

@@ -272,7 +272,7 @@ Hand-off views of layout N6
 
 ``make handoff`` on the final layouts of layout N6 (scripts of commit
 f2608b9, run record *Top closure*, section *Partition pins' antennas:
-layouts N5 and N6*) rebuilt the top's views and the partition's budgets and
+layouts N5 to N7*) rebuilt the top's views and the partition's budgets and
 SDC, and ``make handoff-update`` replaced the committed small views. The
 partition's layout did not change, so its GDS, netlists and Liberty views
 are the ones of N4. The top's abstract carries the antenna values of N6's
@@ -297,4 +297,34 @@ Read back on their own levels, the SDC give setup at the slow corner of
 -0.039 ns in func and bist and +6.911 ns in shift on the top, -0.127 ns in
 func and +6.856 ns in shift on the partition, and hold at the fast corner of
 +0.073 ns on the top and -0.138 ns on the partition. The hand-off does not
+judge the read-back.
+
+Hand-off views of layout N7
+---------------------------
+
+``make handoff`` on the final layouts of layout N7 (scripts of commit
+27293f6, run record *Top closure*, section *Layout N7*) rebuilt the top's
+views and the partition's budgets and SDC again, and ``make
+handoff-update`` replaced the committed small views. The partition's own
+views are still those of N4. The top's SDC take
+``u_merge.g_slice[3].u_slice.g_history_key[1].stored[9]$_DFF_P_/CLK`` as
+the budgets' reference register. The large views:
+
+========================================  ===========  ================================================================
+view                                            bytes  sha256
+========================================  ===========  ================================================================
+tlk_top/parasitics/ff_n40C_1v95.spef      138,562,661  60a7f91059a2e64f02a46bec368b438c9683d15f050fa4f8009bfa53cc679593
+tlk_top/parasitics/ss_100C_1v60.spef      154,819,762  bffda71e7c1aac63c878e735dce17bddecd08bac33625e1d39e9ce7929147084
+tlk_top/parasitics/tt_025C_1v80.spef      146,807,392  e128623b670a4728bd0bde12a8c4ebe3ef20b231e181e32e47f375df5819636c
+tlk_top/tlk_top.gds                       183,169,618  dda888ac102fe50e8fd74bfb99c6292a88331c3221790a4fd145015ee64a6d2b
+tlk_top/tlk_top.lvs.v                      34,346,183  3d8640998037c6ffd15dbc3fdd347d445bc3f1258299512d74e1cba752917892
+tlk_top/tlk_top.v                          20,633,677  c8471423b94f903ced6363ece6bfa2a8ac576e78b996af93a670ffc95beda749
+tlk_linker/tlk_linker.gds                  48,443,790  863a6e7df837661f5a8e9b5755fdc2f92db88db58943d06d46990f5dcad751b7
+tlk_linker/tlk_linker.v                     7,342,006  3f2e4f8a4350d9fb945c445d23212fe9140ccd68c58547a52d7cc9230c2de129
+========================================  ===========  ================================================================
+
+Read back on their own levels, the SDC give setup at the slow corner of
++0.054 ns in func and bist and +6.923 ns in shift on the top, -0.028 ns in
+func and +6.873 ns in shift on the partition, and hold at the fast corner of
++0.071 ns on the top and -0.138 ns on the partition. The hand-off does not
 judge the read-back.

@@ -123,4 +123,5 @@ top-n4d,f9fe2ad,tlk_top,eco,0.077,0,0.073,12917,0,,,"N4a's route; a diode at the
 top-n4,bdde34a,tlk_top,sign-off,0.164,0,0.048,12917,0,599140,46237,"N4a's route; the ECO stage's last touches grow three slow clock leaves in place and put diodes beside two pins left over the antenna rule; all pass but electrical (1,083/135 at ss) and the area goal, SIGNOFF OPEN; port skew 0.419/0.813 ns, clock-pin slew 138.18 ps; flat setup +0.023, hold +0.285 at ss and +0.048 at ff, SRAM paths +1.159; hold share 3.82%; its GDS had one partition input over the antenna rule once the partition's own metal is counted; replaced by N6"
 top-n5a,111265f,tlk_top,eco,0.090,0,0.074,12917,0,,,"the partition's abstract as it is in the top's LEF copy; the ECO stage takes partition pins on every layer; 12 nets over the antenna rule before the ECO's rounds, 6 cell pins after four passes of last touches; not kept"
 top-n5,7032c14,tlk_top,final,0.350,0,0.063,12917,0,598039,,"N5a's route; the router's antenna cure ends the ECO stage (8 jumpers on 6 nets); make check-antennas 0 with that copy; sign-off failed antenna on 5 partition pins whose gates join on met4 (651.64 against 400 on met2, worst listed first); stopped after 20 groups; not kept"
-top-n6,f2608b9,tlk_top,sign-off,0.135,0,0.043,12917,0,597657,45781,"the LEF copy counts a partition pin's gates on every layer and its own metal from the layer they join; antenna passes in sign-off and make check-antennas; all pass but electrical (1,189/141 at ss) and the area goal, SIGNOFF OPEN; port skew 0.459/0.803 ns, clock-pin slew 141.64 ps; flat setup -0.006 (one end, open), hold +0.292 at ss and +0.043 at ff, SRAM paths +0.932; hold share 3.83%; the layout that stands"
+top-n6,f2608b9,tlk_top,sign-off,0.135,0,0.043,12917,0,597657,45781,"the LEF copy counts a partition pin's gates on every layer and its own metal from the layer they join; antenna passes in sign-off and make check-antennas; all pass but electrical (1,189/141 at ss) and the area goal, SIGNOFF OPEN; port skew 0.459/0.803 ns, clock-pin slew 141.64 ps; flat setup -0.006 (one end, open), hold +0.292 at ss and +0.043 at ff, SRAM paths +0.932; hold share 3.83%; replaced by N7"
+top-n7,27293f6,tlk_top,sign-off,0.216,0,0.048,12917,0,597761,45823,"N6's route; the ECO stage's setup repair derates the partitions' arcs late by 8.5% in place of 5% (40 ends, 24 cells resized); antenna passes in sign-off and make check-antennas; all pass but electrical (1,177/141 at ss) and the area goal, SIGNOFF OPEN; port skew 0.452/0.808 ns, clock-pin slew 144.95 ps; flat setup +0.074, hold +0.292 at ss and +0.048 at ff, SRAM paths +0.929; hold share 3.83%; the layout that stands"

@@ -296,9 +296,9 @@ bench runs are named by their ``+test`` argument.
        diodes on every layer as sign-off does; the ECO stage takes partition
        pins on every layer and ends with the router's own antenna cure, and
        ``make check-antennas`` holds each final layout to that copy. Layout
-       N6 passes both. Closed.
+       N7 passes both. Closed.
      - sign-off ``antenna``, ``make check-antennas``, run record *Top
-       closure*, section *Partition pins' antennas: layouts N5 and N6*
+       closure*, section *Partition pins' antennas: layouts N5 to N7*
    * - C8
      - Every repair on the routed top set the router off to thousands of
        markers, so the flow had no working ECO stage.

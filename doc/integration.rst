@@ -12,8 +12,8 @@ hardened partition ``tlk_linker``, eight 512x32 table SRAMs
 functions and cycle rules are given in *Bidarka-TLK interface specification*
 and are not repeated here.
 
-The final layout is layout N6, made by the runs of run record *Top closure*,
-and the figures below are those of layout N6 and its sign-off run. The block is
+The final layout is layout N7, made by the runs of run record *Top closure*,
+and the figures below are those of layout N7 and its sign-off run. The block is
 not signed off, and the items that are still open are listed at the end.
 
 Outline and pins
@@ -24,7 +24,7 @@ origin at the south-west corner. It blocks all layers from li1 to met5 over the
 whole outline, and the chip cannot route across the block. Signal pins are on
 met2 (0.14 x 0.49 um) on the north and south edges and on met3 (0.8 x 0.3 um)
 on the west edge. The east edge has no pins. Positions are pin centres taken
-from the abstract of layout N6, and bit indices rise from west to east and from
+from the abstract of layout N7, and bit indices rise from west to east and from
 south to north.
 
 North edge, segments from the finders. Superlayer 2 sits at the centre of the
@@ -88,7 +88,7 @@ SDC is then read back once on the layout it was written for.
 ``make handoff-update`` copies the small views into ``handoff/`` in the
 repository, and ``make signoff`` builds the views before it runs sign-off,
 which holds the committed views equal to the built ones at both levels. The
-views described here come from the hand-off run on layout N6 and on the
+views described here come from the hand-off run on layout N7 and on the
 partition layout of its passing sign-off run. Both
 GDS files match the checksums that the two sign-off runs read.
 
@@ -150,18 +150,18 @@ GDS files match the checksums that the two sign-off runs read.
 The partition's folder ``tlk_linker/`` holds the same views, with SDC for the
 func and shift modes only, no BIST flags, and ``tlk_linker_budgets.csv``, the
 port budgets measured on the routed top (``scripts/handoff_budgets.py``,
-described under Port budgets). The built views of the hand-off run on layout N6
+described under Port budgets). The built views of the hand-off run on layout N7
 are these (full checksums in the manifest):
 
 =============================================  ============  ====================
 built view                                     bytes         SHA-256, first digits
 =============================================  ============  ====================
-``tlk_top/tlk_top.gds``                        183,104,904   ``6ce77e9fc9dfbe50``
-``tlk_top/tlk_top.v``                          20,629,793    ``824a3f54ad50b653``
-``tlk_top/tlk_top.lvs.v``                      34,338,015    ``9e0b45654971c1ef``
-``tlk_top/parasitics/ss_100C_1v60.spef``       154,763,942   ``273223738f91ae35``
-``tlk_top/parasitics/tt_025C_1v80.spef``       146,783,697   ``3ec95eb1590ebae4``
-``tlk_top/parasitics/ff_n40C_1v95.spef``       138,473,331   ``61444b2e3509cfae``
+``tlk_top/tlk_top.gds``                        183,169,618   ``dda888ac102fe50e``
+``tlk_top/tlk_top.v``                          20,633,677    ``c8471423b94f903c``
+``tlk_top/tlk_top.lvs.v``                      34,346,183    ``3d8640998037c6ff``
+``tlk_top/parasitics/ss_100C_1v60.spef``       154,819,762   ``bffda71e7c1aac63``
+``tlk_top/parasitics/tt_025C_1v80.spef``       146,807,392   ``e128623b670a4728``
+``tlk_top/parasitics/ff_n40C_1v95.spef``       138,562,661   ``60a7f91059a2e64f``
 ``tlk_linker/tlk_linker.gds``                  48,443,790    ``863a6e7df837661f``
 ``tlk_linker/tlk_linker.v``                    7,342,006     ``3f2e4f8a4350d9fb``
 ``tlk_linker/tlk_linker.lvs.v``                10,943,444    ``d489df88fdb2650d``
@@ -178,28 +178,27 @@ and ``test_mode``, and none to ``scan_out``. The partition's views hold
 none on ``test_mode`` itself. Those pins are timed by the SDC alone. The SPEF take the kit's rule decks, maximum RC with the slow
 cells, nominal with the typical and minimum RC with the fast ones.
 
-In the hand-off run on layout N6 the read-back of each SDC reported these
+In the hand-off run on layout N7 the read-back of each SDC reported these
 slacks, which the hand-off does not judge:
 
 ==============  =====  ======================  ==================
 level           mode   setup, slow (ns)        hold, fast (ns)
 ==============  =====  ======================  ==================
-``tlk_top``     func   -0.039                  +0.073
-``tlk_top``     shift  +6.911                  +0.073
-``tlk_top``     bist   -0.039                  +0.073
-``tlk_linker``  func   -0.127                  -0.138
-``tlk_linker``  shift  +6.856                  -0.138
+``tlk_top``     func   +0.054                  +0.071
+``tlk_top``     shift  +6.923                  +0.071
+``tlk_top``     bist   +0.054                  +0.071
+``tlk_linker``  func   -0.028                  -0.138
+``tlk_linker``  shift  +6.873                  -0.138
 ==============  =====  ======================  ==================
 
 The read-back times the partitions through their Liberty views, where
 sign-off and the flat timing use their netlists and parasitics. The top's
-read-back reads 39 ps short at the slow corner, where sign-off gives
-+0.135 ns. The partition's functional SDC carries the budgets measured on
-the top, and with them the partition alone reads 127 ps short of setup and
+read-back meets setup by 0.054 ns at the slow corner, where sign-off gives
++0.216 ns. The partition's functional SDC carries the budgets measured on
+the top, and with them the partition alone reads 28 ps short of setup and
 138 ps short of hold. Timed flat, with the netlists and parasitics of both
-levels, the block misses setup by 0.006 ns on one path from ``u_linker3``
-into a merge slice in func and bist, and meets hold by 0.292 ns at ss and
-0.043 ns at ff (see Open items).
+levels, the block meets setup by 0.074 ns and hold by 0.292 ns at ss and
+0.048 ns at ff.
 
 Clock and modes
 ---------------
@@ -232,7 +231,7 @@ A spine takes the clock from the pin to the middle of the strip, and a balanced
 tree spreads it to the four quadrants, built to a slew of 0.25 ns at the
 register clock pins at the slow corner (0.2 ns behind clock gates), with
 each leaf buffer moved to the middle of its registers. The sign-off run of
-layout N6 (run record *Top closure*) gives the mean clock
+layout N7 (run record *Top closure*) gives the mean clock
 arrival at the block's registers and the skew among the registers at the ports
 as follows:
 
@@ -240,9 +239,9 @@ as follows:
 corner         mean arrival  port skew, func (limit      port skew, shift (limit
                              0.5 ns, 538 registers)      1.2 ns, 10,462 registers)
 =============  ============  ==========================  ==========================
-ss_100C_1v60   7.502 ns      0.459 ns                    0.803 ns
-tt_025C_1v80   4.073 ns      0.271 ns                    0.399 ns
-ff_n40C_1v95   2.666 ns      0.180 ns                    0.241 ns
+ss_100C_1v60   7.493 ns      0.452 ns                    0.808 ns
+tt_025C_1v80   4.069 ns      0.267 ns                    0.403 ns
+ff_n40C_1v95   2.666 ns      0.178 ns                    0.243 ns
 =============  ============  ==========================  ==========================
 
 Every port budget of the top counts from that mean arrival. The chip's clock
@@ -250,7 +249,7 @@ must therefore reach the finders' and the decision block's registers at the
 same time as the mean of the block's registers, about one insertion delay after
 it reaches ``clk``. The three hand-off SDC files name the register nearest the mean at both the
 slow and fast corners as their reference
-(``u_merge.g_slice[3].u_slice.g_history_key[19].stored[43]$_DFF_P_/CLK``). A rebuild of the views
+(``u_merge.g_slice[3].u_slice.g_history_key[1].stored[9]$_DFF_P_/CLK``). A rebuild of the views
 can pick another register, and these notes then follow it.
 
 Port budgets
@@ -295,51 +294,51 @@ credit no wire delay and set the minimum on ``seg_data`` to 0.15 ns.
 the chains unselected. The design limit on transitions is 1.5 ns.
 
 The partition's budgets in ``tlk_linker_budgets.csv`` were measured at its pins
-on the routed top by the hand-off run on layout N6. Each is that of the instance
+on the routed top by the hand-off run on layout N7. Each is that of the instance
 that the top leaves the least slack, the maximum at the slow corner and the
 minimum at the fast one. Each counts from the clock at that instance's ``clk``
-pin, which, midway between its early and late arrival, lies at 4.250 to
-5.190 ns at the slow corner (skew 0.940 ns among the four instances, latest at
-``u_linker1``) and at 1.489 to 1.808 ns at the fast one (skew 0.320 ns). The
-partition's SDC sets a source latency of 4.7280 ns, the slow mean, which drops
+pin, which, midway between its early and late arrival, lies at 4.260 to
+5.187 ns at the slow corner (skew 0.926 ns among the four instances, latest at
+``u_linker2``) and at 1.491 to 1.804 ns at the fast one (skew 0.313 ns). The
+partition's SDC sets a source latency of 4.7294 ns, the slow mean, which drops
 out of all checks and only puts its times on the top's scale. The uncertainty
 is the top's. Functional mode:
 
 ===================  ====  ===============  ===============  ==================
 inputs               bits  max delay (ns)   min delay (ns)   max transition (ns)
 ===================  ====  ===============  ===============  ==================
-``cand_data``        272   9.341            0.988            2.067
+``cand_data``        272   9.319            0.984            2.047
 ``cand_tag``         6     4.875            1.020            0.443
-``seed_valid``       1     5.275            1.238            0.231
-``seed_index``       5     5.474            1.248            0.662
-``seed_drift``       10    5.185            1.218            0.553
-``seed_arrival``     9     5.043            1.232            0.608
-``seed_window``      32    6.531            1.204            0.539
-``seed_offset``      32    6.247            1.208            1.744
-``cfg_valid``        1     6.825            1.080            0.481
-``cfg_select``       1     6.301            1.017            0.403
-``cfg_data``         32    8.486            0.979            4.000
+``seed_valid``       1     5.252            1.239            0.231
+``seed_index``       5     5.475            1.244            0.669
+``seed_drift``       10    5.175            1.213            0.564
+``seed_arrival``     9     5.095            1.223            0.607
+``seed_window``      32    7.383            1.207            1.642
+``seed_offset``      32    6.281            1.209            1.736
+``cfg_valid``        1     6.824            1.081            0.478
+``cfg_select``       1     6.301            1.018            0.403
+``cfg_data``         32    9.847            0.980            4.012
 ``rst_n``            1     4.306            1.011            0.311
 ===================  ====  ===============  ===============  ==================
 
 ===================  ====  ===============  ===============  ==================
 outputs              bits  max delay (ns)   min delay (ns)   max load (pF)
 ===================  ====  ===============  ===============  ==================
-``trk_valid``        1     2.081            -0.985           0.3020
-``trk_index``        5     0.292            -0.793           0.0644
+``trk_valid``        1     2.207            -0.982           0.3058
+``trk_index``        5     0.292            -0.793           0.0643
 ``trk_time``         14    0.039            -0.804           0.0361
-``trk_mask``         4     5.720            -0.790           0.0931
-``trk_refit``        1     -0.080           -0.779           0.0144
-``trk_lr``           4     -0.188           -0.866           0.0199
-``trk_key_index``    20    5.386            -1.044           0.3890
-``trk_key_tag``      24    5.627            -1.170           0.1486
+``trk_mask``         4     5.565            -0.806           0.0924
+``trk_refit``        1     -0.079           -0.782           0.0144
+``trk_lr``           4     -0.186           -0.867           0.0200
+``trk_key_index``    20    5.386            -1.044           0.3873
+``trk_key_tag``      24    5.626            -1.170           0.3226
 ===================  ====  ===============  ===============  ==================
 
 A minimum output budget below zero means that the top clocks the capturing
 register later than the partition's ``clk`` pin by more than the shortest path
 outside the pin takes. In shift mode the data ports have the same budgets, and
-the scan ports take ``scan_en`` 30.677 and 2.276 ns, ``scan_in`` 29.737 and
-1.238 ns and ``scan_out`` 22.055 and -1.036 ns (maximum and minimum). In func
+the scan ports take ``scan_en`` 30.660 and 2.277 ns, ``scan_in`` 29.676 and
+1.241 ns and ``scan_out`` 21.956 and -0.997 ns (maximum and minimum). In func
 the top times no path through the scan ports, and in neither mode a path
 through ``test_mode``. These keep the budgets of the partition's constraints
 (``constraints/tlk_linker.sdc``) of 70% of the period, 6.73 ns in func and
@@ -381,7 +380,7 @@ The block has 39 mux-D chains. ``scan_in[n]`` feeds chain ``n``, which ends at
 ``scan_out[n]``. Chains 0 to 10 hold the top's 10,462 flops, and chains
 ``11 + 7q`` to ``17 + 7q`` run straight through partition ``q`` with no top
 flop on them. No chain inverts its data. The lengths, from
-``tlk_top_scan_chains.csv`` of the hand-off run on layout N6, are:
+``tlk_top_scan_chains.csv`` of the hand-off run on layout N7, are:
 
 ================================  ====================================  ======
 chains                            flops of                              length
@@ -392,7 +391,7 @@ chains                            flops of                              length
 ``13 + 7q`` to ``17 + 7q``        partition ``q``, its chains 2 to 6    946
 ================================  ====================================  ======
 
-A full load takes 952 shift cycles. On layout N6 all 39 chains show their
+A full load takes 952 shift cycles. On layout N7 all 39 chains show their
 last flop's capture at ``scan_out`` and shift through their traced lengths in
 the scan shift simulation of the routed netlists (run record *Equivalence,
 four-state, scan shift and gate-level BIST checks*).
@@ -405,8 +404,8 @@ is sent in test mode. With ``scan_en`` at 1 the chains shift on ``clk`` at up
 to 25 MHz (40 ns). The shift mode's constraints time shift and capture at 40 ns
 with ``test_mode`` at 1. Capture at 104 MHz with ``test_mode`` at 1 is not
 timed. ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` have the west
-pins' budget of half the period, 20 ns in shift. On layout N6, shift meets setup
-with 7.056 ns to spare in the flat timing, and sign-off meets hold in every mode
+pins' budget of half the period, 20 ns in shift. On layout N7, shift meets setup
+with 7.073 ns to spare in the flat timing, and sign-off meets hold in every mode
 (run record *Top closure*).
 
 Each ``scan_out`` is its chain's output ANDed with ``test_mode`` at the pin.
@@ -437,7 +436,7 @@ port 1 while port 0 writes each background. A run goes as follows:
    ``r + 3`` and outside BIST mode.
 3. Wait for ``bist_done``. If ``bist_start`` starts the run in cycle ``s``,
    ``bist_done`` is 1 from cycle ``s + 12,303`` (bench run ``bist``, in the
-   sign-off run of layout N6 and on the gate-level netlist), about 118 us at
+   sign-off run of layout N7 and on the gate-level netlist), about 118 us at
    104 MHz, and it stays at 1 until reset.
 4. Read ``bist_fail[7:0]``. Each bit is sticky and valid once ``bist_done`` is
    1.
@@ -472,7 +471,7 @@ The block runs on one supply pair, ``VDD`` and ``VSS``, at 1.8 V. Its supply
 pins are met4 straps 1.6 um wide that run to the north and south die edges,
 where the chip's grid meets the strip. Each net has a strap every 27.6 um, so
 199 ``VDD`` and 200 ``VSS`` straps reach each of the two edges, and 14 and 13
-of them cross the full height (top layout settings and abstract of layout N6).
+of them cross the full height (top layout settings and abstract of layout N7).
 Inside, met5 straps 3.2 um wide at a pitch of 173.4 um, the first 55 um from
 the core's edge, join the met4 straps to the SRAMs and the partitions. A
 ``VDD`` and a ``VSS`` met5 strap 8 um wide just inside each partition's north
@@ -493,19 +492,19 @@ because the drops of the two levels add (limits of both levels, and
 ==============  ======  =================  =====  ==========================================  ===============================
 level           rail    static drop        limit  worst point                                 run
 ==============  ======  =================  =====  ==========================================  ===============================
-``tlk_top``     VDD     1.653% (29.8 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout N6
-``tlk_top``     VSS     1.691% (30.4 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout N6
+``tlk_top``     VDD     1.653% (29.8 mV)   2%     middle of ``u_linker2`` (3,831.34, 645.32)  sign-off of layout N7
+``tlk_top``     VSS     1.691% (30.4 mV)   2%     ``u_linker1`` (1,743.86, 645.32)            sign-off of layout N7
 ``tlk_linker``  VDD     0.014% (0.26 mV)   1%                                                 partition sign-off
 ``tlk_linker``  VSS     0.010% (0.19 mV)   1%                                                 partition sign-off
 ==============  ======  =================  =====  ==========================================  ===============================
 
 Both rails pass at both levels. The partition figures are from its passing
-sign-off run in the same ``make signoff`` as layout N6's; the partition's
+sign-off run in the same ``make signoff`` as layout N7's; the partition's
 layout is the one of run record *Top closure*, section *Repairs of layout
 L13's RTL, constraints and checks*, rebuilt unchanged.
 
 The block draws 420.1 mW in functional mode on the bench run ``workload`` at
-tt_025C_1v80 (sign-off run of layout N6, run record *Top closure*), 28.1 mW
+tt_025C_1v80 (sign-off run of layout N7, run record *Top closure*), 28.1 mW
 of it in the top's clock network. The figure counts each partition at the
 54.9 mW of its sign-off run, of which 12.4 mW is in its clock network, and
 each SRAM at what its Liberty gives. For the IR
@@ -524,8 +523,8 @@ sign-off, in the flat timing and in the top's hand-off Liberty. To stand for
 the missing corners, the top's constraints derate the macro's cell delays by
 10% each way (0.90 early, 1.10 late) in place of the 5% of the other cells
 (``constraints/tlk_top.sdc``). Timing figures through an SRAM are therefore
-estimates. On layout N6 the functional SRAM paths (read address, read data and
-configuration writes) keep 0.932 ns of setup slack at the slow corner against
+estimates. On layout N7 the functional SRAM paths (read address, read data and
+configuration writes) keep 0.929 ns of setup slack at the slow corner against
 the 0.5 ns required (``make check-flat``, run record *Top closure*), on a chip
 select from the write register. The collars select their ports by a copy of
 ``bist_en`` that the constraints hold, so no port select is timed as
@@ -537,39 +536,37 @@ instead, and sign-off excepts them.
 Open items
 ----------
 
-The sign-off run of layout N6 passes timing (setup +0.135 ns and hold
-+0.043 ns over all modes and corners), antennas, clock-pin slew and port
+The sign-off run of layout N7 passes timing (setup +0.216 ns and hold
++0.048 ns over all modes and corners), antennas, clock-pin slew and port
 skew, IR drop, DRC, lvs and routing. Its verdict stays open on two checks,
-and the project's own checks add two items. All four are listed with their
+and the project's own checks add one item. All three are listed with their
 figures among sign-off's pending items. The figures are from the sign-off
-run of layout N6 and the checks of the same layout in run record *Top
+run of layout N7 and the checks of the same layout in run record *Top
 closure*.
 
 ==================  ==============================================================  ==========================
-item                figure on layout N6                                             limit
+item                figure on layout N7                                             limit
 ==================  ==============================================================  ==========================
-electrical          1,189 slew and 141 capacitance misses at ss_100C_1v60, worst    the pins' limits
-                    a collar gate's input, 4.50 ns against 1.5
+electrical          1,177 slew and 141 capacitance misses at ss_100C_1v60, worst    the pins' limits
+                    a partition's ``cfg_data`` input, 3.45 ns against 0.75
 die area            7,362,232 um2 (5,535.18 x 1,330.08 um)                          6,100,000 um2
 hold-fix share      3.83% of the top's standard-cell area (3,113 cells,             under 2%
-                    22,871 um2), partition 0.35%
-flat setup          -0.006 ns at ss in func and bist, one path from                 0 ns
-                    ``u_linker3/trk_key_tag[21]`` into merge slice 0
+                    22,876 um2), partition 0.35%
 ==================  ==============================================================  ==========================
 
-Flat timing of both levels meets hold in every mode and corner (+0.292 ns
-at ss and +0.043 ns at ff) and setup in shift (+7.056 ns), and its
+Flat timing of both levels meets setup and hold in every mode and corner
+(setup +0.074 ns, hold +0.292 ns at ss and +0.048 ns at ff), and its
 SRAM-path check passes.
 
 The antennas of the nets into the partitions were checked with the metal
 inside the partition that its abstract states, counted from the layer on
 which its gates join, and with its gates on every layer (``make
-check-antennas``, no net over the rule on layout N6). Sign-off's own antenna
+check-antennas``, no net over the rule on layout N7). Sign-off's own antenna
 check does not count that metal. The chip's check of nets into the block
 needs the antenna values of the block's abstract (``tlk_top.lef``).
 
-Beyond that list, the hand-off SDC read back with -0.039 ns of setup on the
-top and -0.127 ns of setup and -0.138 ns of hold on the partition layout (see
+Beyond that list, the hand-off SDC read back with -0.028 ns of setup and
+-0.138 ns of hold on the partition layout (see
 Hand-off views). Sign-off did not check metal density, and it takes the SRAMs' layouts as the
 kit's black boxes. Supply currents, power in shift and BIST mode and the SRAM
 timing at the slow and fast corners were not measured.

@@ -113,11 +113,9 @@ the RTL, runs the four-state, scan-shift and gate-level BIST simulations and
 the partition's own bench at its pins (`make sim-linker`), and runs the
 sign-off groups lock, design, bench, coverage and mutants on both levels.
 Stages redo only when the content of their inputs changes. From a clean
-checkout of commit f2608b9, which builds layout N6, `.ci/run` passed
-(`make ci` in 4,720 s, at low priority beside a `make signoff`) and gave
-N6's route and final DEF again (sha256 4b86e6cc... and d4dd229e...).
-Commit 27293f6, which builds N7, changes only the ECO stage's setup repair;
-a clean-checkout run of it had not ended when these notes were written. The
+checkout of commit 27293f6, which builds layout N7, `.ci/run` passed
+(`make ci` in 4,623 s, at low priority beside a `make signoff`) and gave
+N7's route and final DEF again (sha256 4b86e6cc... and 17a29dbe...). The
 later commits change records, documents, the hand-off views and
 `signoff/pending` only.
 CI also runs `make formal-mutants`, the proofs that the two surviving
